@@ -1,0 +1,231 @@
+FDE interface
+=============
+
+The block has three streams on core_clk (samples in, taps in, chips out), an
+AHB-Lite register port on fab_clk and the scan ports. Every stream uses a
+valid-only or a valid/ready handshake, and a transfer takes place on a rising
+edge of core_clk at which valid (and ready, where there is one) is high.
+
+
+Ports
+-----
+
+============== ===== ====== ========== ==========================================
+port           dir   width  clock      function
+============== ===== ====== ========== ==========================================
+core_clk       in    1                 core clock, 115 MHz
+core_rst_n     in    1                 core reset, active low, asynchronous
+smp_valid      in    1      core_clk   a sample pair is on smp_data
+smp_data       in    32     core_clk   sample pair, see below
+tap_valid      in    1      core_clk   a tap beat is on tap_data
+tap_data       in    64     core_clk   tap beat, see below
+tap_ready      out   1      core_clk   the block takes the beat
+chip_valid     out   1      core_clk   a chip is on chip_data
+chip_data      out   32     core_clk   chip word, see below
+chip_ready     in    1      core_clk   the consumer takes the chip
+fab_clk        in    1                 fabric clock, 100 MHz, asynchronous
+fab_rst_n      in    1                 fabric reset, active low, asynchronous
+ahb_hsel       in    1      fab_clk    AHB-Lite slave select
+ahb_haddr      in    12     fab_clk    byte address
+ahb_htrans     in    2      fab_clk    transfer type
+ahb_hwrite     in    1      fab_clk    write
+ahb_hsize      in    3      fab_clk    transfer size
+ahb_hwdata     in    32     fab_clk    write data
+ahb_hready     in    1      fab_clk    previous transfer complete on the bus
+ahb_hreadyout  out   1      fab_clk    this slave's transfer complete
+ahb_hresp      out   1      fab_clk    always 0 (OKAY)
+ahb_hrdata     out   32     fab_clk    read data
+scan_en        in    1      both       scan shift enable
+scan_mode      in    1                 scan test mode, 0 in functional use
+scan_in        in    8      both       chain inputs, 0 to 6 core_clk, 7 fab_clk
+scan_out       out   8      both       chain outputs
+============== ===== ====== ========== ==========================================
+
+Port timing budgets (outside the block) are 4.3 ns for samples, 3.5 ns for
+taps and chips in each direction, 4.5 ns for the register port in each
+direction and 30% of the period for the scan ports, in functional mode. In
+scan shift every port has 12 ns. Drivers are sg13g2_buf_4 and loads 20 fF.
+
+Input bits that the design does not read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ==========================================================
+bits               reason
+================== ==========================================================
+tap_data[54:48]    reserved in every beat, sent as 0
+tap_data[47:16]    of a header beat: reserved, sent as 0 (read in tap beats)
+ahb_haddr[1:0]     registers are word aligned
+ahb_htrans[0]      sequential and non-sequential transfers are treated alike
+scan_in[7:0]       read by the scan chains, which are stitched in the layout
+================== ==========================================================
+
+
+Sample stream
+-------------
+
+smp_data carries one chip of both antennas:
+
+======== ==================
+bits     field
+======== ==================
+31:24    antenna 1 Q
+23:16    antenna 1 I
+15:8     antenna 0 Q
+7:0      antenna 0 I
+======== ==================
+
+Samples arrive at the chip rate, one every 29.95 core cycles on average. A
+sample is captured only while the block is enabled and out of reset, and the
+first sample after the enable bit is set is chip 0 of block 0. The stream has
+no ready: a sample that arrives while the block is disabled or in reset is
+lost.
+
+
+Tap stream
+----------
+
+Each slot the channel estimator sends every user's taps as a burst of 33
+beats, a header and then taps 0 to 31.
+
+======== ============================= ============================
+bits     header beat                   tap beat
+======== ============================= ============================
+63       1                             0
+62:60    user                          user
+59:55    0                             tap index
+54:48    reserved                      reserved
+47:36    reserved                      antenna 1 Q
+35:24    reserved                      antenna 1 I
+23:12    reserved                      antenna 0 Q
+11:0     (15:0) noise variance         antenna 0 I
+======== ============================= ============================
+
+The header's noise variance is bits 15:0, unsigned, in units of |H(k)|^2 (a
+tap of 1,024 is unit gain, see the specification).
+
+Outcome of each beat:
+
+=================================================== =====================================
+beat                                                outcome
+=================================================== =====================================
+any beat before the first header after reset        taken and discarded
+tap beat outside a burst                            taken and discarded
+header with user >= USERS                           taken, discarded, error counted
+header with user < USERS, weight unit busy or no    held (tap_ready low) until a block
+block start                                         takes on the update
+header taken by a block                             starts the burst
+tap with the expected user and index                taken, written to the banks
+tap with another user or index, or a header         the burst is abandoned and an error
+                                                    counted; a header stays held, a tap
+                                                    is discarded
+last tap later than TAP_LIMIT cycles after the end  the burst is abandoned and an error
+of the user's combine                               counted
+=================================================== =====================================
+
+A header is held while the scheduler has not yet reached the end of a
+block's spectrum copy. A header that arrives during a burst of another user
+abandons that burst. The stream must deliver the 33 beats within the user's
+combine (256 cycles from the header). A slower stream delays the block by up
+to TAP_LIMIT cycles.
+
+tap_ready is low during a core reset.
+
+
+Chip stream
+-----------
+
+========= ================================================
+bits      field
+========= ================================================
+31:28     block sequence number (blocks modulo 16)
+27        first chip of the block for this user
+26:24     user
+23:12     Q
+11:0      I
+========= ================================================
+
+Each user sends 224 chips a block, chips 224b to 224b + 223 in order. The
+users of a block follow each other, in the order given in the specification.
+
+The consumer must accept at least 224 chips in every 256 cycles of an output
+window. An output window is the 256-cycle combine of the next user during
+which a user's chips are read out. A consumer that stalls longer delays the
+schedule. The capture ring absorbs about 7,400 cycles of such delay. Beyond
+that the capture drops whole blocks, the sequence number skips, and the
+overrun flag and counter record it. chip_valid stays high once raised until
+the chip is taken, and chip_data does not change meanwhile.
+
+chip_valid is low during a core reset. A chip that was offered but not taken
+when the core reset is asserted is lost.
+
+
+Register port
+-------------
+
+The register port is an AHB-Lite slave with 32-bit registers at word
+addresses. Every transfer gets an OKAY response. Writes whose ahb_hsize is
+not 2 (word) are ignored, reads return the whole word. Unmapped addresses
+read as 0 and ignore writes. A read has no wait states. A write to a
+core-side register (CTRL, USER_EN, TAP_LIMIT, CLEAR) holds ahb_hreadyout low
+until the core has acknowledged the new control set, about 60 ns. A write to
+any other address completes without wait states.
+
+========= =========== ====== ==================================================
+address   name        access function
+========= =========== ====== ==================================================
+0x000     ID          R      31:16 0x0FDE, 15:8 revision (1 base, 2 final),
+                             3:0 USERS
+0x004     CTRL        RW     0 enable
+0x008     USER_EN     RW     USERS-1:0 user enables (bits at and above USERS
+                             read 0)
+0x00C     TAP_LIMIT   RW     7:0 tap limit in cycles, reset value 64
+0x010     STATUS      R      0 core in reset, 1 overrun (sticky), 2 tap error
+                             (sticky), 3 running, 15:8 weights valid per user
+0x014     CLEAR       W      1 clears the overrun flag and counter, 2 clears
+                             the tap error flag and counter, 3 clears the
+                             cycle figures; reads 0
+0x018     OVERRUNS    R      15:0 blocks dropped since reset or clear
+0x01C     TAP_ERRORS  R      15:0 abandoned or rejected bursts
+0x020     BLOCKS      R      15:0 blocks completed, modulo 65,536
+0x024     CYCLES      R      15:0 most core cycles of one block,
+                             31:16 most core cycles of one transform
+========= =========== ====== ==================================================
+
+The reset value of every register is 0 unless given. STATUS to CYCLES are
+read from the last status set that the core delivered. "running" is set while
+the block is enabled and the scheduler is working on a block.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+======================================== =====================================
+case                                     outcome
+======================================== =====================================
+two writes to core-side registers back   the second waits until the first is
+to back                                  acknowledged, both reach the core in
+                                         order
+write to CTRL while a block is running   takes effect at the next block start
+user enable cleared during a block       the user's chips of the running block
+                                         are still sent if it was sampled
+                                         enabled at the block start
+clear and a new overrun in one cycle     the new overrun wins: the counter
+                                         holds the blocks just dropped and
+                                         the flag is set
+clear and a new tap error in one cycle   the new error wins
+transfer starting while fab_rst_n is     ahb_hreadyout stays low until the
+released                                 reset synchronizer has released, then
+                                         the transfer completes
+write while the core is in reset         completes without wait states, and
+                                         reaches the core when it leaves reset
+status read while the core is in reset   STATUS reads 1 (core in reset), the
+                                         other status registers read 0
+======================================== =====================================
+
+
+Scan
+----
+
+scan_mode = 1 selects test mode: the reset synchronizers are bypassed. With
+scan_en = 1 every flip-flop shifts from scan_in to scan_out along its chain
+and the memory enables are held off. Chains 0 to 6 run on core_clk and chain
+7 on fab_clk. A capture pattern pulses one clock only.

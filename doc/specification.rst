@@ -1,0 +1,423 @@
+FDE block specification
+=======================
+
+The ``fde`` block equalizes up to eight E-DCH users of one sector carrier in
+the frequency domain. Two receive antennas are sampled at one sample per chip
+(3.84 Mcps). Chips are grouped in blocks of 256 with a 32-chip overlap, so a
+new block starts every 224 chips. Each block is transformed per antenna,
+multiplied per bin by each user's MMSE weights, combined over the antennas and
+transformed back per user. The uplink baseband chip carries three of these
+blocks, one per sector carrier.
+
+The block is one level, ``fde``, implemented flat with about 32,000 cells and
+ten SRAM macros in IHP SG13G2. Its ports, register map and the contract of
+each stream are given in the interface description. This document is the
+reference for the function, the arithmetic, the schedule, clocking, scan and
+the floorplan.
+
+Two revisions share the RTL tree, the outline and every pin. The base revision
+is ``fde-base``. The final revision, ``fde-final``, adds per-user carrier
+derotation of the output and is selected by a define that only its design file
+sets.
+
+
+Block timing
+------------
+
+At 115 MHz a block of 224 new chips takes 224 x 115 / 3.84 = 6,708 core
+cycles. A slot of 2,560 chips is 76,667 cycles or 11.4 blocks.
+
+Block ``b`` covers chips 224b to 224b + 255. Positions 0 to 223 of each
+inverse transform are kept and the last 32 are dropped (overlap-save), so
+every user gives chips 224b to 224b + 223 for block ``b``. The last positions
+are dropped because the equalizer conj(H)/D is mostly anti-causal: position
+``t`` needs chips ``t`` to ``t + 31``. The two-sided 1/D part still leaks a
+little at both ends. The reference model prints that residual error for a
+multipath case.
+
+
+Units
+-----
+
+============== ==============================================================
+unit           function
+============== ==============================================================
+capture        writes each sample pair into the capture ring, tracks block
+               boundaries and overrun, and loads a block into regions R0 and
+               R1 of the banks
+tap input      frames the tap stream, holds a waiting header for the
+               scheduler and writes a user's taps, zero-filled, into R0 and R1
+engine         one radix-4 butterfly a cycle in place on the four banks,
+               forward or inverse, with the twiddle table and both crossbars
+copy           moves both antennas' spectra from the banks into the spectrum
+               store, and a user's channel spectra into its table rows
+combiner       reads one bin of the store and one weight word a cycle, forms
+               W0 R0 + W1 R1 and writes it into R2 or R3
+weight unit    serial, 16 cycles a bin: reads H0(k), H1(k) from a user's
+               table rows, computes both weights and writes them back in place
+output         reads an inverse transform in chip order, drops the overlap
+               and sends the chips with the user tag
+scheduler      sequences each block, selects the owner of every bank port,
+               of the store and of the tables, and enforces the update window
+register file  AHB-Lite slave on fab_clk with the control and status crossings
+clock, reset   reset synchronizers, clock gates and scan control, each behind
+               a wrapper
+============== ==============================================================
+
+The sizing parameter is ``USERS``, the number of users held (planned 8,
+accepted 6 to 8). It sets the per-user state and the scheduler's user loop.
+The memories keep their full size for any value.
+
+
+Memories
+--------
+
+All ten are kit macros behind wrappers. A wrapper ties A_DLY and B_DLY high,
+ties the BIST inputs to their inactive levels, holds the memory enables off
+while ``scan_en`` is asserted and registers the read data at the macro pins.
+Nothing is computed in the read cycle, so a read issued in cycle ``c`` gives
+registered data in cycle ``c + 2``.
+
+======== ================================= ============== ============================
+instance macro                             size (um)      use
+======== ================================= ============== ============================
+ring     RM_IHPSG13_2P_512x32_c2_bm_bist   685.5 x 219.8  capture ring, one word a chip
+bank0..3 RM_IHPSG13_2P_256x32_c2_bm_bist   702.8 x 137.0  transform banks
+store    RM_IHPSG13_1P_256x48_c2_bm_bist   596.5 x 118.8  spectrum store, one bin a word
+table0..3 RM_IHPSG13_1P_512x64_c2_bm_bist  784.5 x 191.3  weight tables, one user and bin a word
+======== ================================= ============== ============================
+
+The slow-corner read clock-to-output at 0.19 ns clock slew and 34 fF is
+6.69 ns (ring), 5.40 ns (banks and store) and 6.55 ns (tables).
+
+Word formats
+~~~~~~~~~~~~
+
+========= ================================================================
+memory    word (most significant field first)
+========= ================================================================
+ring      ant1 Q[7:0], ant1 I[7:0], ant0 Q[7:0], ant0 I[7:0]
+bank      unused[7:0] (written 0), Q[11:0], I[11:0]
+store     R1 Q[11:0], R1 I[11:0], R0 Q[11:0], R0 I[11:0]
+table     antenna 1 Q[15:0], antenna 1 I[15:0], antenna 0 Q[15:0], antenna 0 I[15:0]
+========= ================================================================
+
+A table word holds the channel spectrum H0(k), H1(k) (12-bit values sign
+extended to 16 bits) between the channel copy and the weight unit's pass, and
+the weights W0(k), W1(k) after it.
+
+Bank mapping
+~~~~~~~~~~~~
+
+The banks hold four regions of 256 points. Point ``n`` of region ``r``, with
+base-4 digits d3 d2 d1 d0, lives in bank (d3 + d2 + d1 + d0 + r) mod 4 at
+address {r, d3, d2, d1} (two bits each). The four points of any radix-4
+butterfly differ in one digit only, so they fall in four different banks. The
+region term keeps the same point of two regions in two different banks, so
+both antennas can be written or read on one port in one cycle.
+
+User ``u``'s weights live in table (u mod 4) at row (u div 4) x 256 + k for
+bin ``k``, so consecutive users never share a table.
+
+
+Arithmetic
+----------
+
+Every value is a two's complement integer. The reference model is bit-exact
+with the RTL, and this section defines both. Two operations recur:
+
+* rnd(x, n) is x for n = 0 and floor((x + 2^(n-1)) / 2^n) for n > 0
+  (round half up, an arithmetic shift of the sum).
+* sat(x, w) limits x to the range -2^(w-1) to 2^(w-1) - 1.
+
+Sample loading
+~~~~~~~~~~~~~~
+
+An 8-bit sample component ``s`` is written into the banks as the 12-bit value
+8s (range -1,024 to 1,016). Antenna 0 goes to region R0 and antenna 1 to R1, at
+point ``t`` for chip 224b + t.
+
+Transform
+~~~~~~~~~
+
+A transform works in place on the 256 points x[n] of one region, in four
+radix-4 decimation-in-frequency stages. Stage ``s`` (0 to 3) has span
+L = 4^(3-s) (64, 16, 4, 1). Its 64 butterflies take the points
+
+    n_m = g x 4L + j + m x L,   m = 0 to 3, group g, 0 <= j < L
+
+and compute, for a_m = x[n_m],
+
+* forward: y0 = a0 + a1 + a2 + a3, y1 = a0 - j a1 - a2 + j a3,
+  y2 = a0 - a1 + a2 - a3, y3 = a0 + j a1 - a2 - j a3
+* inverse: y0 and y2 as forward, y1 = a0 + j a1 - a2 - j a3,
+  y3 = a0 - j a1 - a2 + j a3
+
+Each component is scaled, t_m = rnd(y_m, sh_s), and multiplied by the twiddle
+of exponent e_m = (m x j x 4^s) mod 256:
+
+    p_I = sat(rnd(t_I C - t_Q S, 12), 12),  p_Q = sat(rnd(t_I S + t_Q C, 12), 12)
+
+with C = floor(4096 cos(2 pi e / 256) + 0.5) and
+S = -floor(4096 sin(2 pi e / 256) + 0.5) for the forward transform, S negated
+for the inverse. p_m is written back to x[n_m]. In the last stage every
+exponent is 0, the twiddle is (4096, 0) and the product is exact, so only the
+saturation acts.
+
+After the fourth stage bin ``k`` of the result stands at position
+digit-reverse(k), the base-4 digits of ``k`` in reverse order. The scaling
+per stage, sh_0 to sh_3, depends on the transform:
+
+=================== ============ ===================
+transform           sh_0..sh_3   total scaling
+=================== ============ ===================
+antenna, forward    2, 1, 1, 1   1/32
+channel, forward    0, 1, 1, 0   1/4
+user, inverse       1, 1, 1, 0   1/8
+=================== ============ ===================
+
+The channel transform's first stage needs no scaling, because only points 0
+to 31 are non-zero and its butterflies add three zeros to each point.
+
+Channel spectrum
+~~~~~~~~~~~~~~~~
+
+A user's 32 taps per antenna (12-bit I and Q) are written to points 0 to 31
+of R0 (antenna 0) and R1 (antenna 1), and points 32 to 255 are zero. After
+the channel transforms the copy writes H0(k), H1(k) into the user's table
+rows. A tap value of 1,024 stands for unit gain relative to the loaded
+samples, so a single path of 1,024 gives |H(k)| = 256.
+
+Weights
+~~~~~~~
+
+For each bin the weight unit computes, from H0 = (a, b) and H1 = (c, d) and
+the user's noise variance sigma2 (16 bits, unsigned, in units of |H(k)|^2):
+
+1. D = a^2 + b^2 + c^2 + d^2 + sigma2, a 26-bit unsigned value.
+2. If D = 0, both weights are 0. Otherwise ``z`` is the number of leading
+   zeros of D as a 26-bit value (0 to 25), and M is bits 25 to 10 of
+   D x 2^z, so 32,768 <= M <= 65,535.
+3. R = floor((2^31 - 1) / M), a 16-bit unsigned reciprocal.
+4. For each component q of conj(H0) = (a, -b) and conj(H1) = (c, -d):
+   W = sat(shift(q R, z - 19), 16), where shift(x, e) is x x 2^e for e >= 0
+   and rnd(x, -e) for e < 0.
+
+This approximates W_a = conj(H_a) x 2^22 / D with a relative error of
+about 2^-14 from the truncated mantissa and reciprocal. A single path of 1,024 on both antennas and
+sigma2 = 0 gives W = 8,192.
+
+Combiner
+~~~~~~~~
+
+For bin ``k`` of user ``u``, with R0, R1 from the store and W0, W1 from the
+table:
+
+    Y_I = W0_I R0_I - W0_Q R0_Q + W1_I R1_I - W1_Q R1_Q
+    Y_Q = W0_I R0_Q + W0_Q R0_I + W1_I R1_Q + W1_Q R1_I
+
+and sat(rnd(Y, 14), 12) is written to point ``k`` of the user's region, in
+natural bin order, ready for the inverse transform.
+
+Output
+~~~~~~
+
+Chip ``t`` (0 to 223) of a user is read from position digit-reverse(t) of its
+inverse transform and sent as it stands, since the inverse transform's last
+stage already gives 12 bits. With the scaling above, a unit-gain channel
+returns the transmitted chip at the scale of the loaded samples.
+
+
+Engine pipeline
+---------------
+
+A transform is four stages of 64 butterflies. The in-place turnaround bounds
+bank read to write-back at 7 cycles, so a stage takes 64 + 7 + 1 = 72 cycles
+and a transform 288. Port A of every bank reads and port B writes.
+
+==== ================================================================
+edge step
+==== ================================================================
+0    read address and enables sampled by the four banks (port A)
+1    read data registered at the bank pins
+2    read crossbar, bank order to leg order; twiddle lookup starts
+3    butterfly additions and scaling
+4    twiddle products, partial
+5    twiddle products, final sum, rounding and saturation
+6    write crossbar into the write registers
+7    write sampled by the four banks (port B)
+==== ================================================================
+
+Stage s + 1 starts reading one cycle after stage s has written its last
+butterfly, so no read meets a write to the same address.
+
+
+Block schedule
+--------------
+
+Regions R0 and R1 hold the antenna data and, later in the block, the channel
+data of the user being updated. R2 and R3 alternate between users. At most
+one user's weights are updated in a block. A block takes on an update when a
+header is waiting on the tap stream at the end of the spectrum copy and the
+weight unit is idle. That user, ``v``, is combined first.
+
+============================================== ======== ===========================
+step                                           cycles   bank ports
+============================================== ======== ===========================
+load both antennas from the ring into R0, R1   256      B writes, overlaps the last
+                                                        output of the previous block
+forward transforms, antenna 0 and 1            576      A and B
+spectrum copy to the store                     256      A reads
+combine v into R2, taps of v into R0, R1       256      B writes (combine), A writes
+inverse transform of v                         288      A and B
+channel transforms of v, both antennas         576      A and B
+channel copy into v's table rows               256      A reads
+7 more users: combine and inverse transform    7 x 544  combine on B, output on A
+total                                          6,272    6.5% margin to 6,708
+============================================== ======== ===========================
+
+Each user's 224 chips are read out during the next user's combine, because
+the following inverse transform needs port A. The last user's chips are read
+out during the next block's load. Every hand-over between steps costs a few
+cycles, counted by the ``block_cycles`` figure.
+
+Without an update the block runs load, forward transforms, spectrum copy and
+then combine and inverse transform for each user (5,440 cycles for eight).
+
+The users of a block are the enabled users whose weights are valid, taken in
+increasing user number, with ``v`` first when it is one of them. Enables are
+sampled at each block start.
+
+Update window
+~~~~~~~~~~~~~
+
+After the channel copy the weight unit rewrites v's 256 table words in place,
+bin by bin, at 16 cycles a bin (4,096 cycles). It waits while the combiner or
+the copy uses the same table. A new update is not taken on while the weight
+unit is busy. v's next combine is at least 4,900 cycles after the copy, and
+the scheduler holds it until the weight unit reports v complete. Because v
+was combined before its rows were overwritten, every block uses one complete
+set of weights for every user, and new weights are effective from the next
+block.
+
+A user's weights become valid when its first update after reset, or after it
+was last enabled, has completed. Disabling a user clears its valid flag, and
+a user's chips are sent only while its flag is set.
+
+Tap framing
+~~~~~~~~~~~
+
+A user's taps arrive as 33 beats: a header with the user number and noise
+variance, then 32 beats with tap ``i`` of both antennas, ``i`` = 0 to 31. Every
+beat carries its type, the user number and, for taps, the tap index.
+
+* Beats are discarded until a header after reset. A tap beat that arrives
+  outside a burst is discarded.
+* A header naming a user at or above ``USERS`` is discarded and counted as an
+  error.
+* A valid header is held at the head of the stream (tap_ready low) until a
+  block takes on the update.
+* During the update the beats are taken as they come. A tap out of order, a
+  beat of another user or a header abandons the update. So does a burst whose
+  last tap has not arrived ``TAP_LIMIT`` cycles after the end of v's combine.
+  A header that abandons an update stays at the head of the stream.
+* An abandoned update leaves v's old weights in place and is counted as an
+  error. The block skips v's channel transforms and copy.
+
+Capture and overrun
+~~~~~~~~~~~~~~~~~~~
+
+The ring holds 512 chips at address ``c mod 512`` for chip ``c``. Block ``b``
+is ready once chip 224b + 255 has been written. It is intact while at most
+511 chips have been written since chip 224b, so no chip of it is overwritten
+before the load reads it. Because at most one sample arrives in a cycle, a
+block that is intact when its load starts stays intact through the load.
+
+When the next block to load is no longer intact, the capture drops it and
+each later block until it reaches one that is intact, adds the number dropped
+to the overrun counter and sets the sticky overrun flag. The block sequence
+number, which counts blocks modulo 16, skips the dropped blocks.
+
+A block's 256 chips are loaded within 256 cycles of the scheduler starting
+it, and the next block needs only its last 32, so about 247 chips (7,400
+cycles) of delay can accumulate before an overrun.
+
+
+Clocks, resets and modes
+------------------------
+
+======== ============ ============================================ ==========================
+clock    period       use                                          in shift
+======== ============ ============================================ ==========================
+core_clk 8.695 ns     everything but the register file             40 ns
+fab_clk  10.0 ns      AHB-Lite register file, asynchronous         40 ns
+======== ============ ============================================ ==========================
+
+Resets core_rst_n and fab_rst_n are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain. While
+``scan_mode`` is 1 the synchronizer is bypassed and the reset pin acts
+directly.
+
+A reset of one domain alone returns that domain's registers to their reset
+values. No port accepts a transfer while the logic behind it is in reset:
+tap_ready and chip_valid are low during a core reset, samples are ignored,
+and ahb_hreadyout is low during a fabric reset. The other domain sees a
+synchronized flag that this domain is in reset, and its crossing is idle
+meanwhile.
+
+* During a core reset the register file keeps its control values, accepts
+  writes at once without a handshake and reads status as zero with the
+  core-reset flag set. When the core leaves reset the register file sends the
+  whole control set again, so the core resumes with the values last written.
+* During a fabric reset the core keeps running with its current control
+  values. When the register file leaves reset it sends its reset values, so
+  the core is then disabled.
+
+Control crossing
+~~~~~~~~~~~~~~~~
+
+A write to a core-side register updates the register file's copy, then sends
+the whole control set (enable, user enables, tap limit and the one-shot clear
+bits) to the core by a four-phase request and acknowledge. ahb_hreadyout
+stays low until the acknowledge has returned and fallen again, about 60 ns,
+so back-to-back writes are never lost or mixed. The clear bits are sent only
+with the write that sets them.
+
+Status crossing
+~~~~~~~~~~~~~~~
+
+The core captures its status word set (flags, counters and cycle figures),
+holds it, and offers it to the register file by request and acknowledge. The
+register file keeps the last acknowledged set for reads. The core captures a
+new set as soon as the previous one is acknowledged, so a status read is at
+most about 200 ns old.
+
+Modes
+~~~~~
+
+===== ===================================== ==================
+mode  held by case analysis                 clocks
+===== ===================================== ==================
+func  scan_mode = 0, scan_en = 0            8.695 ns, 10 ns
+shift scan_mode = 1                         both 40 ns
+===== ===================================== ==================
+
+In shift, scan_en is a timed input, so the shift paths, the capture paths at
+the tester rate, the reset bypass and the scan enable's own buffer tree are
+all timed there.
+
+
+Scan and clock gating
+---------------------
+
+There are eight chains: seven on core_clk (scan_in[0] to scan_in[6]) and one
+on fab_clk (scan_in[7]), so no chain mixes clocks. Flip-flops are swapped for
+scan flip-flops after the floorplan and stitched by location after the first
+global placement. A pattern captures in one clock domain at a time, because
+the two trees differ by more than a hold margin at a shared tester edge.
+
+Clock gates are sg13g2_slgcp_1 behind a wrapper, with the test enable on
+scan_en. The gated groups are the engine, the combiner, the weight unit, the
+output stage and the register file's write bank. Each gated unit's clock is
+enabled in the cycle that starts it and for as long as it reports itself
+busy.
