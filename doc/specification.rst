@@ -421,3 +421,72 @@ scan_en. The gated groups are the engine, the combiner, the weight unit, the
 output stage and the register file's write bank. Each gated unit's clock is
 enabled in the cycle that starts it and for as long as it reports itself
 busy.
+
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 wide to 1 high. Utilization is the
+standard-cell area (cells and taps, no fill) over the core area left free by
+the macros and their halos. The outline is set for 50% utilization of the
+base revision's scan netlist and is fixed at RTL freeze. The final revision
+then sits near 54% in the same outline.
+
+The macros form five rows, with their pin edges facing three horizontal
+bands. The SRAMs block Metal1 to Metal4 over their whole area, so signals
+cross a macro row only in a channel. The left and right macro of each row
+leave a central channel of at least 80 um, aligned through all rows, for the
+clock trunk and the buses between bands.
+
+====================== =========== =======================================
+rows, north to south   orientation band between them
+====================== =========== =======================================
+table0, table1         R0          band Y: the tables' read registers
+table2, table3         MX
+bank0, bank1           R0          band X: the transform engine
+bank2, bank3           MX
+ring, store            R0          band Z, along the south edge: capture,
+                                   the ring's and the store's registers
+====================== =========== =======================================
+
+East of the macros a column holds the combiner, the weight unit, the
+scheduler, the output stage, the register file and the crossings, with the
+register file in the northeast under the register port pins. Macros are
+placed in R0 or MX only, so their Metal4 supply pins stay upright.
+
+Pins on the west and east edges are on Metal3, on the north edge on Metal4.
+core_clk sits at the southwest corner. The samples enter at band Z, the taps
+at band X, the chips leave at band X on the east edge, and the register and
+scan ports sit in the northeast, clear of the tables.
+
+
+Clock tree
+----------
+
+The core_clk pin is at the southwest corner, and most sinks lie north and
+east, so the trunk spends much of the insertion budget before any leaf. The
+trunk runs east along band Z to the central channel and north in it to the
+middle of band X, in strong buffers about every 250 um with double width and
+spacing on Metal4 and Metal5. From there a balanced tree feeds bands Y, X and
+Z and the east column, five levels within the kit's fanout limit of 8, with a
+buffer after each clock gate. The budget is 2.8 ns of insertion at the slow
+corner against the 3.0 ns limit.
+
+Skew is counted over every core_clk sink, macro clock pins included, and must
+stay within 0.6 ns. Every macro clock pin leads the registers around it by a
+fixed 0.3 to 0.4 ns and is never later than its read register: the lead
+covers the macros' input hold times at the fast corner (0.31 to 0.48 ns) and
+keeps the read margin of about 1.0 ns. The registers' own spread must then
+stay within about 0.25 ns. fab_clk is a small tree in the northeast.
+
+
+Power grid
+----------
+
+Metal1 rails follow the rows. TopMetal1 straps run north to south over the
+whole core, and Metal5 straps run east to west across every macro row and
+band, so that they cross each macro's Metal4 VDD!, VDDARRAY! and VSS! pins.
+TopMetal2 is left to the chip. The block's supply pins are the TopMetal1
+straps. The static drop is analyzed at the eight-user workload with sources
+where the chip's TopMetal2 straps are assumed to cross, and must stay within
+3% of 1.2 V (36 mV) per rail.

@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by
+working concrete cases through it. Each finding below was shown with a
+failing case and fixed in the plan before the RTL was written. The last
+column names the bench run or layout run that covers the fix, and its outcome
+as last run.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 22 14
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - outcome
+   * - R1
+     - Keeping positions 32 to 255 of the inverse transform: with a single
+       path at tap 31, positions 225 to 255 need chips of the next block, so
+       31 of every 224 chips are wrong.
+     - Positions 0 to 223 are kept and the last 32 dropped. The model states
+       the residual leakage of the two-sided 1/D part.
+     - bench run ``test=delay31``; model report
+     - see below
+   * - R2
+     - chip_ready low for more than about 32 cycles of an output window
+       stalls the engine; a consumer ready half the time overruns the ring.
+       The ring slack was misstated.
+     - The interface states the consumer contract (224 chips in every 256
+       cycles of an output window). Longer stalls delay the schedule and are
+       absorbed by the ring (about 247 chips). An overrun drops whole blocks,
+       skips the sequence number and sets a sticky flag and counter.
+     - bench runs ``test=backpressure`` and ``test=overrun``
+     - see below
+   * - R3
+     - An unframed tap stream is misframed for good by a core reset in
+       mid-burst, a short or stalled burst or a user number out of range.
+     - Every beat carries type, user and tap index. Beats are discarded until
+       a header after reset. A bad user, a tap out of order or a burst past
+       the tap limit abandons the update and counts an error.
+     - bench run ``test=tap_errors``
+     - see below
+   * - R4
+     - A single held register and toggle loses or mixes back-to-back AHB
+       writes, and the status path fails alike.
+     - Four-phase request and acknowledge for control and status.
+       ahb_hreadyout stays low until the acknowledge has returned.
+     - bench run ``test=ahb``
+     - see below
+   * - R5
+     - With toggle crossings the outcome of a reset of one domain depends on
+       whether an even or odd number of writes came before it.
+     - Each side sees a synchronized flag that the other is in reset, the
+       crossing is idle meanwhile, and the whole control set is sent again
+       after either reset.
+     - bench runs ``test=core_reset`` and ``test=fab_reset``
+     - see below
+   * - R6
+     - A write whose address phase is sampled while the register file's
+       reset is being released completes with OKAY and is lost.
+     - ahb_hreadyout is low while the synchronized fabric reset is active, so
+       the transfer waits and then completes.
+     - bench run ``test=fab_reset``
+     - see below
+   * - R7
+     - scan_en held constant in both modes leaves its tree, the clock gates'
+       test enables and the capture paths untimed.
+     - In shift only scan_mode is held. scan_en is a timed input with the
+       12 ns budget.
+     - ``signoff run --early`` in both modes; shift-mode slack at sign-off
+     - see below
+   * - R8
+     - A single 40 um channel cannot carry the traffic between bands X and Y.
+     - A central channel of at least 80 um through all rows. The combiner and
+       the weight unit sit in the east column.
+     - global route of the first full layout, congestion map in runs/
+     - see below
+   * - R9
+     - The three bands had 344 um of height for about 396 um of logic at 65%
+       density.
+     - Band Y holds only the tables' read registers, band heights follow the
+       units' area at 65% or less.
+     - placement density and per-band utilization, first placement record
+     - see below
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 22 14
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - outcome
+   * - r1
+     - The ring's read margin is about 1.0 ns, and a macro clocked late could
+       lose it.
+     - Every macro clock pin leads its read register.
+     - slow-corner setup at sign-off; own skew script
+     - open until the clock tree
+   * - r2
+     - Hold into the macros at the fast corner fails by 0.25 to 0.32 ns on
+       about 700 pins.
+     - Macro clock pins lead the registers by a fixed 0.3 to 0.4 ns.
+     - fast-corner hold at sign-off; own skew script
+     - open until the clock tree
+   * - r3
+     - Four fanout-8 levels cannot reach about 5,000 registers.
+     - Five levels, a buffer after each gate, 2.8 ns budget.
+     - own insertion and skew script after the clock tree
+     - open until the clock tree
+   * - r4
+     - A user disabled and enabled again kept its old weights.
+     - Weights-valid is cleared on disable, enables are sampled at block
+       start.
+     - bench run ``test=user_toggle``
+     - see below
+   * - r5
+     - In the final revision a frequency word lands whenever software writes
+       it.
+     - The word is staged and applied at a block boundary.
+     - final-revision bench run
+     - open until the final revision
+   * - r6
+     - Scan capture across the two domains races at a shared tester edge.
+     - One domain captures per pattern, stated in the integration notes.
+     - scan shift simulation; integration notes
+     - open until the first full pass
+   * - r7
+     - The weight unit's deadline is about 4,900 cycles, not 5,300.
+     - Figure corrected.
+     - bench run ``test=workload`` (updates in consecutive blocks)
+     - see below
+   * - r8
+     - The spectrum copy's last store writes meet the first combiner reads on
+       the single-port store.
+     - Hand-over cycles counted, combine starts after the copy's last write.
+     - ``block_cycles`` figure of ``test=workload``
+     - see below
+   * - r9
+     - The SRAM read times were quoted at the fastest clock slew.
+     - Quoted at 0.19 ns slew and 34 fF.
+     - none needed
+     - closed
