@@ -1,0 +1,433 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import sys
+
+POINTS = 256
+STEP = 224
+OVERLAP = 32
+TAPS = 32
+USERS = 8
+
+SHIFTS_ANTENNA = (2, 1, 1, 1)
+SHIFTS_CHANNEL = (0, 1, 1, 0)
+SHIFTS_INVERSE = (1, 1, 1, 0)
+
+
+# integer arithmetic
+
+def rnd(x, n):
+    if n == 0:
+        return x
+    return (x + (1 << (n - 1))) >> n
+
+
+def sat(x, width):
+    top = (1 << (width - 1)) - 1
+    return max(-top - 1, min(top, x))
+
+
+def shift(x, e):
+    if e >= 0:
+        return x << e
+    return rnd(x, -e)
+
+
+def signed(value, width):
+    value &= (1 << width) - 1
+    if value >> (width - 1):
+        value -= 1 << width
+    return value
+
+
+def digit_reverse(n):
+    return ((n & 3) << 6) | (((n >> 2) & 3) << 4) | (((n >> 4) & 3) << 2) | (n >> 6)
+
+
+# transform
+
+def twiddle(e, inverse):
+    c = math.floor(4096 * math.cos(2 * math.pi * e / POINTS) + 0.5)
+    s = -math.floor(4096 * math.sin(2 * math.pi * e / POINTS) + 0.5)
+    if inverse:
+        s = -s
+    return c, s
+
+
+TWIDDLES = {inverse: [twiddle(e, inverse) for e in range(POINTS)] for inverse in (False, True)}
+
+
+def butterfly(a, inverse):
+    (i0, q0), (i1, q1), (i2, q2), (i3, q3) = a
+    y0 = (i0 + i1 + i2 + i3, q0 + q1 + q2 + q3)
+    y2 = (i0 - i1 + i2 - i3, q0 - q1 + q2 - q3)
+    minus_j = (i0 + q1 - i2 - q3, q0 - i1 - q2 + i3)
+    plus_j = (i0 - q1 - i2 + q3, q0 + i1 - q2 - i3)
+    if inverse:
+        return y0, plus_j, y2, minus_j
+    return y0, minus_j, y2, plus_j
+
+
+def transform(points, inverse, shifts):
+    x = list(points)
+    table = TWIDDLES[inverse]
+    for stage in range(4):
+        span = 4 ** (3 - stage)
+        scale = shifts[stage]
+        for group in range(POINTS // (4 * span)):
+            for j in range(span):
+                index = [group * 4 * span + j + m * span for m in range(4)]
+                y = butterfly([x[n] for n in index], inverse)
+                for m in range(4):
+                    t_i = rnd(y[m][0], scale)
+                    t_q = rnd(y[m][1], scale)
+                    c, s = table[(m * j * 4 ** stage) % POINTS]
+                    x[index[m]] = (sat(rnd(t_i * c - t_q * s, 12), 12),
+                                   sat(rnd(t_i * s + t_q * c, 12), 12))
+    return x
+
+
+def bins(positions):
+    return [positions[digit_reverse(k)] for k in range(POINTS)]
+
+
+# block steps
+
+def load_antenna(samples):
+    return [(8 * i, 8 * q) for i, q in samples]
+
+
+def antenna_spectrum(samples):
+    return bins(transform(load_antenna(samples), False, SHIFTS_ANTENNA))
+
+
+def channel_spectrum(taps):
+    points = list(taps) + [(0, 0)] * (POINTS - len(taps))
+    return bins(transform(points, False, SHIFTS_CHANNEL))
+
+
+def weight_bin(h0, h1, sigma2):
+    a, b = h0
+    c, d = h1
+    denominator = a * a + b * b + c * c + d * d + sigma2
+    assert 0 <= denominator < 1 << 26
+    if denominator == 0:
+        return (0, 0), (0, 0)
+    zeros = 26 - denominator.bit_length()
+    mantissa = ((denominator << zeros) >> 10) & 0xFFFF
+    reciprocal = ((1 << 31) - 1) // mantissa
+    w = [sat(shift(q * reciprocal, zeros - 19), 16) for q in (a, -b, c, -d)]
+    return (w[0], w[1]), (w[2], w[3])
+
+
+def weights(h0, h1, sigma2):
+    return [weight_bin(h0[k], h1[k], sigma2) for k in range(POINTS)]
+
+
+def combine(user_weights, r0, r1):
+    y = []
+    for (w0, w1), (r0_i, r0_q), (r1_i, r1_q) in zip(user_weights, r0, r1):
+        y_i = w0[0] * r0_i - w0[1] * r0_q + w1[0] * r1_i - w1[1] * r1_q
+        y_q = w0[0] * r0_q + w0[1] * r0_i + w1[0] * r1_q + w1[1] * r1_i
+        y.append((sat(rnd(y_i, 14), 12), sat(rnd(y_q, 14), 12)))
+    return y
+
+
+def user_chips(y):
+    positions = transform(y, True, SHIFTS_INVERSE)
+    return [positions[digit_reverse(t)] for t in range(STEP)]
+
+
+def chip_word(block, first, user, chip):
+    i, q = chip
+    return ((block & 15) << 28) | (first << 27) | (user << 24) | ((q & 0xFFF) << 12) | (i & 0xFFF)
+
+
+# stream words
+
+def sample_word(s0, s1):
+    return ((s1[1] & 0xFF) << 24) | ((s1[0] & 0xFF) << 16) | ((s0[1] & 0xFF) << 8) | (s0[0] & 0xFF)
+
+
+def unpack_sample(word):
+    s0 = (signed(word, 8), signed(word >> 8, 8))
+    s1 = (signed(word >> 16, 8), signed(word >> 24, 8))
+    return s0, s1
+
+
+def header_beat(user, sigma2):
+    return (1 << 63) | (user << 60) | (sigma2 & 0xFFFF)
+
+
+def tap_beat(user, index, tap0, tap1):
+    return ((user << 60) | (index << 55)
+            | ((tap1[1] & 0xFFF) << 36) | ((tap1[0] & 0xFFF) << 24)
+            | ((tap0[1] & 0xFFF) << 12) | (tap0[0] & 0xFFF))
+
+
+def burst_beats(burst):
+    beats = [header_beat(burst.user, burst.sigma2)]
+    for index in range(TAPS):
+        beats.append(tap_beat(burst.user, index, burst.taps[0][index], burst.taps[1][index]))
+    return beats
+
+
+def unpack_burst(beats):
+    header = beats[0]
+    assert header >> 63 == 1
+    user = (header >> 60) & 7
+    sigma2 = header & 0xFFFF
+    taps = ([], [])
+    for index, beat in enumerate(beats[1:]):
+        assert beat >> 63 == 0 and (beat >> 60) & 7 == user and (beat >> 55) & 31 == index
+        taps[0].append((signed(beat, 12), signed(beat >> 12, 12)))
+        taps[1].append((signed(beat >> 24, 12), signed(beat >> 36, 12)))
+    return user, sigma2, taps
+
+
+# case
+
+class Burst:
+    def __init__(self, block, user, sigma2, taps):
+        self.block = block
+        self.user = user
+        self.sigma2 = sigma2
+        self.taps = taps
+
+
+class Case:
+    def __init__(self, samples, bursts, users_enabled, blocks):
+        self.samples = samples
+        self.bursts = bursts
+        self.users_enabled = users_enabled
+        self.blocks = blocks
+
+
+def block_samples(samples, block):
+    words = samples[block * STEP:block * STEP + POINTS]
+    pairs = [unpack_sample(word) for word in words]
+    return [pair[0] for pair in pairs], [pair[1] for pair in pairs]
+
+
+def schedule(case):
+    taken = {}
+    last = -1
+    for burst in case.bursts:
+        assert burst.block > last, "one update a block"
+        taken[burst.block] = burst
+        last = burst.block
+    valid = set()
+    for block in range(case.blocks):
+        update = taken.get(block)
+        enabled = [u for u in range(USERS) if case.users_enabled >> u & 1]
+        users = [u for u in enabled if u in valid]
+        if update is not None and update.user in users:
+            users.remove(update.user)
+            users.insert(0, update.user)
+        yield block, users, update
+        if update is not None and update.user in enabled:
+            valid.add(update.user)
+
+
+def run(case):
+    user_weights = {}
+    outputs = []
+    for block, users, update in schedule(case):
+        antenna0, antenna1 = block_samples(case.samples, block)
+        r0 = antenna_spectrum(antenna0)
+        r1 = antenna_spectrum(antenna1)
+        for user in users:
+            chips = user_chips(combine(user_weights[user], r0, r1))
+            outputs.append((block, user, chips))
+        if update is not None:
+            h0 = channel_spectrum(update.taps[0])
+            h1 = channel_spectrum(update.taps[1])
+            user_weights[update.user] = weights(h0, h1, update.sigma2)
+    return outputs
+
+
+def chip_words(outputs):
+    words = []
+    for block, user, chips in outputs:
+        for t, chip in enumerate(chips):
+            words.append(chip_word(block, int(t == 0), user, chip))
+    return words
+
+
+# case files
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+def read_case(directory):
+    settings = {}
+    with open(os.path.join(directory, "case.txt")) as handle:
+        for line in handle:
+            key, _, value = line.strip().partition(" ")
+            if key and key != "note":
+                settings[key] = value
+    samples = read_hex(os.path.join(directory, "samples.hex"))
+    beats = read_hex(os.path.join(directory, "bursts.hex"))
+    with open(os.path.join(directory, "bursts.txt")) as handle:
+        lines = [line.split() for line in handle if line.strip()]
+    bursts = []
+    for number, (block, user) in enumerate(lines):
+        burst_user, sigma2, taps = unpack_burst(beats[33 * number:33 * number + 33])
+        assert burst_user == int(user)
+        bursts.append(Burst(int(block), burst_user, sigma2, taps))
+    return Case(samples, bursts, int(settings["users_enabled"], 16), int(settings["blocks"]))
+
+
+# floating-point references
+
+def to_complex(values):
+    import numpy as np
+    return np.array([complex(i, q) for i, q in values])
+
+
+def float_weights(taps, sigma2, size=POINTS):
+    import numpy as np
+    h = [np.fft.fft(to_complex(t), size) / 1024 for t in taps]
+    denominator = abs(h[0]) ** 2 + abs(h[1]) ** 2 + sigma2 / 65536
+    return [np.conj(h[a]) / denominator for a in range(2)]
+
+
+def run_float(case):
+    import numpy as np
+    user_weights = {}
+    outputs = []
+    for block, users, update in schedule(case):
+        antennas = block_samples(case.samples, block)
+        spectra = [np.fft.fft(8 * to_complex(s)) for s in antennas]
+        for user in users:
+            w = user_weights[user]
+            y = np.fft.ifft(w[0] * spectra[0] + w[1] * spectra[1])
+            outputs.append((block, user, y[:STEP]))
+        if update is not None:
+            user_weights[update.user] = float_weights(update.taps, update.sigma2)
+    return outputs
+
+
+def ideal_equalizer(received, taps, sigma2):
+    import numpy as np
+    size = 1 << (len(received[0]) + 2 * POINTS - 1).bit_length()
+    w = float_weights(taps, sigma2, size)
+    y = w[0] * np.fft.fft(received[0], size) + w[1] * np.fft.fft(received[1], size)
+    return np.fft.ifft(y)[:len(received[0])]
+
+
+def received_signal(case):
+    import numpy as np
+    pairs = [unpack_sample(word) for word in case.samples]
+    return [8 * to_complex([p[a] for p in pairs]) for a in range(2)]
+
+
+def error_db(test, reference, power):
+    import numpy as np
+    test = np.asarray(test)
+    reference = np.asarray(reference)
+    return 10 * math.log10(np.mean(abs(test - reference) ** 2) / power)
+
+
+def per_user(outputs, user, first_block=0):
+    import numpy as np
+    blocks = [b for b, u, _ in outputs if u == user and b >= first_block]
+    chips = [np.asarray(c if np.iscomplexobj(c) else to_complex(c))
+             for b, u, c in outputs if u == user and b >= first_block]
+    return blocks, np.concatenate(chips)
+
+
+def transmitted(chips, blocks):
+    import numpy as np
+    return np.concatenate([8 * chips[b * STEP:b * STEP + STEP] for b in blocks])
+
+
+# report
+
+def report_line(label, value):
+    print("  %-44s %7.1f dB" % (label, value))
+
+
+def report_multipath():
+    import numpy as np
+    import make_cases
+    stimulus = make_cases.multipath_stimulus()
+    case, chips = stimulus.case, stimulus.chips
+    power = 64 * np.mean(abs(chips[0]) ** 2)
+    fixed = run(case)
+    floating = run_float(case)
+    ideal = ideal_equalizer(received_signal(case), case.bursts[0].taps, case.bursts[0].sigma2)
+    blocks, fixed_chips = per_user(fixed, 0)
+    _, float_chips = per_user(floating, 0)
+    ideal_chips = np.concatenate([ideal[b * STEP:b * STEP + STEP] for b in blocks])
+    sent = transmitted(chips[0], blocks)
+    print("multipath: one user, %d paths, SNR %.0f dB, sigma2 %d, blocks %d to %d"
+          % (stimulus.paths, stimulus.snr_db, case.bursts[0].sigma2, blocks[0], blocks[-1]))
+    report_line("fixed point against float equalizer", error_db(fixed_chips, float_chips, power))
+    report_line("float equalizer against ideal linear MMSE", error_db(float_chips, ideal_chips, power))
+    report_line("float equalizer against transmitted chips", error_db(float_chips, sent, power))
+    report_line("ideal linear MMSE against transmitted chips", error_db(ideal_chips, sent, power))
+    report_line("fixed point against transmitted chips", error_db(fixed_chips, sent, power))
+
+
+def report_delay31():
+    import numpy as np
+    import make_cases
+    stimulus = make_cases.delay31_alone_stimulus()
+    case, chips = stimulus.case, stimulus.chips
+    power = 64 * np.mean(abs(chips[0]) ** 2)
+    fixed = run(case)
+    blocks, fixed_chips = per_user(fixed, 0)
+    sent = transmitted(chips[0], blocks)
+    late = []
+    for block in blocks:
+        antenna0, antenna1 = block_samples(case.samples, block)
+        h = [channel_spectrum(t) for t in case.bursts[0].taps]
+        y = combine(weights(h[0], h[1], case.bursts[0].sigma2), antenna_spectrum(antenna0), antenna_spectrum(antenna1))
+        positions = transform(y, True, SHIFTS_INVERSE)
+        late.append(to_complex([positions[digit_reverse(t)] for t in range(OVERLAP, POINTS)]))
+    late_sent = np.concatenate([8 * chips[0][b * STEP + OVERLAP:b * STEP + POINTS] for b in blocks])
+    print("delay31: one user, single path at delay 31, no noise, sigma2 0")
+    report_line("fixed point against transmitted chips", error_db(fixed_chips, sent, power))
+    report_line("same, positions 32 to 255 kept instead", error_db(np.concatenate(late), late_sent, power))
+
+
+def report_cases(root):
+    import numpy as np
+    for name in sorted(os.listdir(root)):
+        directory = os.path.join(root, name)
+        if not os.path.isfile(os.path.join(directory, "case.txt")):
+            continue
+        case = read_case(directory)
+        fixed = run(case)
+        floating = run_float(case)
+        expected = read_hex(os.path.join(directory, "chips.hex"))
+        match = "matches" if chip_words(fixed) == expected else "DIFFERS from"
+        fixed_all = np.concatenate([to_complex(c) for _, _, c in fixed])
+        float_all = np.concatenate([c for _, _, c in floating])
+        power = np.mean(abs(float_all) ** 2)
+        print("case %s: %d chips, model %s chips.hex" % (name, len(expected), match))
+        report_line("fixed point against float equalizer", error_db(fixed_all, float_all, power))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", action="store_true")
+    parser.add_argument("--case")
+    parser.add_argument("--cases", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    args = parser.parse_args()
+    if args.case:
+        for word in chip_words(run(read_case(args.case))):
+            print("%08x" % word)
+    if args.report:
+        sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+        report_multipath()
+        report_delay31()
+        report_cases(args.cases)
+
+
+if __name__ == "__main__":
+    main()
