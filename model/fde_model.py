@@ -351,19 +351,25 @@ def report_line(label, value):
     print("  %-44s %7.1f dB" % (label, value))
 
 
+def single_user_chips(stimulus, fixed_point=True):
+    import numpy as np
+    case = stimulus.case
+    floating = run_float(case)
+    ideal = ideal_equalizer(received_signal(case), case.bursts[0].taps, case.bursts[0].sigma2)
+    blocks, float_chips = per_user(floating, 0)
+    ideal_chips = np.concatenate([ideal[b * STEP:b * STEP + STEP] for b in blocks])
+    sent = transmitted(stimulus.chips[0], blocks)
+    fixed_chips = per_user(run(case), 0)[1] if fixed_point else None
+    return blocks, fixed_chips, float_chips, ideal_chips, sent
+
+
 def report_multipath():
     import numpy as np
     import make_cases
     stimulus = make_cases.multipath_stimulus()
-    case, chips = stimulus.case, stimulus.chips
-    power = 64 * np.mean(abs(chips[0]) ** 2)
-    fixed = run(case)
-    floating = run_float(case)
-    ideal = ideal_equalizer(received_signal(case), case.bursts[0].taps, case.bursts[0].sigma2)
-    blocks, fixed_chips = per_user(fixed, 0)
-    _, float_chips = per_user(floating, 0)
-    ideal_chips = np.concatenate([ideal[b * STEP:b * STEP + STEP] for b in blocks])
-    sent = transmitted(chips[0], blocks)
+    case = stimulus.case
+    power = 64 * np.mean(abs(stimulus.chips[0]) ** 2)
+    blocks, fixed_chips, float_chips, ideal_chips, sent = single_user_chips(stimulus)
     print("multipath: one user, %d paths, SNR %.0f dB, sigma2 %d, blocks %d to %d"
           % (stimulus.paths, stimulus.snr_db, case.bursts[0].sigma2, blocks[0], blocks[-1]))
     report_line("fixed point against float equalizer", error_db(fixed_chips, float_chips, power))
@@ -371,6 +377,25 @@ def report_multipath():
     report_line("float equalizer against transmitted chips", error_db(float_chips, sent, power))
     report_line("ideal linear MMSE against transmitted chips", error_db(ideal_chips, sent, power))
     report_line("fixed point against transmitted chips", error_db(fixed_chips, sent, power))
+    first = [STEP * n for n in range(len(blocks))]
+    report_line("fixed point against float, chip 0 of a block", error_db(fixed_chips[first], float_chips[first], power))
+
+
+def report_channels(count=30):
+    import numpy as np
+    import make_cases
+    leakage = []
+    loss = []
+    for number in range(count):
+        stimulus = make_cases.multipath_stimulus(seed=1000 + number, paths=2 + number % 3, blocks=12)
+        power = 64 * np.mean(abs(stimulus.chips[0]) ** 2)
+        _, _, float_chips, ideal_chips, sent = single_user_chips(stimulus, fixed_point=False)
+        leakage.append(error_db(float_chips, ideal_chips, power))
+        loss.append(error_db(float_chips, sent, power) - error_db(ideal_chips, sent, power))
+    print("%d random channels: one user, 2 to 4 paths, SNR %.0f dB, median and worst"
+          % (count, make_cases.SNR_DB))
+    print("  %-44s %7.1f dB %5.1f dB" % ("float equalizer against ideal linear MMSE", np.median(leakage), max(leakage)))
+    print("  %-44s %7.1f dB %5.1f dB" % ("error increase over ideal linear MMSE", np.median(loss), max(loss)))
 
 
 def report_delay31():
@@ -410,7 +435,7 @@ def report_cases(root):
         float_all = np.concatenate([c for _, _, c in floating])
         power = np.mean(abs(float_all) ** 2)
         print("case %s: %d chips, model %s chips.hex" % (name, len(expected), match))
-        report_line("fixed point against float equalizer", error_db(fixed_all, float_all, power))
+        report_line("fixed point against float, to output power", error_db(fixed_all, float_all, power))
 
 
 def main():
@@ -425,6 +450,7 @@ def main():
     if args.report:
         sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
         report_multipath()
+        report_channels()
         report_delay31()
         report_cases(args.cases)
 

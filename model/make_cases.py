@@ -88,7 +88,7 @@ def noise_sigma2(amplitude, sigma):
 
 
 def receive(rng, count, users, sigma):
-    # users: list of (chips with TAPS - 1 leading chips, [(first chip, taps), ...])
+    # each user gives its chips, led by 31 earlier ones, and its channel epochs (first chip, taps)
     antennas = []
     for antenna in range(2):
         signal = np.zeros(count, dtype=complex)
@@ -114,7 +114,7 @@ def sample_count(blocks):
 
 
 def build(seed, blocks, amplitude, plan, sigma, users_enabled=None):
-    # plan: {user: [(burst block, first chip of this channel, taps), ...]}
+    # plan maps each user to its channels as (burst block, first chip in the samples, taps)
     rng = random.Random(seed)
     count = sample_count(blocks)
     chips = {}
@@ -136,7 +136,9 @@ def amplitude_for(users):
     return max(1, round(FULL_SCALE_RMS / math.sqrt(users)))
 
 
-def sigma_for(amplitude, snr_db=SNR_DB):
+def sigma_for(amplitude, snr_db=None):
+    if snr_db is None:
+        snr_db = SNR_DB
     return amplitude / 10 ** (snr_db / 20)
 
 
@@ -179,13 +181,12 @@ CASES = {"workload": workload, "delay31": delay31, "short": short}
 
 # report stimuli
 
-def multipath_stimulus():
-    rng = random.Random(41)
+def multipath_stimulus(seed=41, paths=4, blocks=40, snr_db=SNR_DB):
+    rng = random.Random(seed)
     amplitude = amplitude_for(1)
-    paths = 4
     plan = {0: [(0, 0, multipath_taps(rng, paths))]}
-    case, chips = build(42, 40, amplitude, plan, sigma_for(amplitude))
-    return Stimulus(case, chips, paths, SNR_DB)
+    case, chips = build(seed + 1, blocks, amplitude, plan, sigma_for(amplitude, snr_db))
+    return Stimulus(case, chips, paths, snr_db)
 
 
 def delay31_alone_stimulus():
@@ -205,8 +206,8 @@ def write_lines(path, lines):
         handle.write("".join(line + "\n" for line in lines))
 
 
-def write_case(name, case, notes):
-    directory = os.path.join(ROOT, name)
+def write_case(root, name, case, notes):
+    directory = os.path.join(root, name)
     os.makedirs(directory, exist_ok=True)
     words = fde.chip_words(fde.run(case))
     beats = [beat for burst in case.bursts for beat in fde.burst_beats(burst)]
@@ -228,7 +229,7 @@ def main():
     names = sys.argv[1:] or sorted(CASES)
     for name in names:
         case, _, notes = CASES[name]()
-        count = write_case(name, case, notes)
+        count = write_case(ROOT, name, case, notes)
         print("%s: %d samples, %d bursts, %d chips" % (name, len(case.samples), len(case.bursts), count))
 
 
