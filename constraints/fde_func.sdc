@@ -67,7 +67,7 @@ set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
 # core_rst_n is asserted at any time and released through its own two-stage synchronizer, so it has no
-# budget; the bound keeps the pin to both stages within half a core period
+# budget. The bound keeps the pin to both stages within half a core period.
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports core_rst_n]
 # the synchronizer, not the hold time of its stages, decides when the release is seen
 set_false_path -hold -from [get_ports core_rst_n]
