@@ -120,9 +120,11 @@ module fde_scheduler
     end
   end
 
-  // port A and weight unit conditions
-  assign port_free = !reading || out_read_done;
-  assign weight_active = weight_start || (weight_busy && !weight_done);
+  // Port A, the taps step and the weight unit are judged from registered
+  // flags. Their completion pulses come out of deep logic, so only the
+  // engine, copy, combiner and load pulses reach the launch decision.
+  assign port_free = !reading;
+  assign weight_active = weight_start || weight_busy;
   assign weight_holds = weight_active && weight_user == first_user;
   assign weight_idle = !weight_active;
 
@@ -145,7 +147,7 @@ module fde_scheduler
       CHANNEL1:     finished = launched && xf_done;
       SPECTRUM,
       CHANNEL_COPY: finished = launched && copy_done;
-      UPDATE:       finished = launched && (taps_over || taps_done || taps_abandon) && (combine_over || combine_done);
+      UPDATE:       finished = launched && taps_over && (combine_over || combine_done);
       COMBINE:      finished = launched && (combine_over || combine_done) && port_free;
       default:      finished = 1'b0;
     endcase
@@ -161,7 +163,7 @@ module fde_scheduler
       ANTENNA0:     next_step = ANTENNA1;
       ANTENNA1:     next_step = SPECTRUM;
       SPECTRUM:     next_step = (hdr_waiting && weight_idle) ? UPDATE : user_step;
-      UPDATE:       next_step = update_combined ? INVERSE : ((taps_good || taps_done) ? CHANNEL0 : user_step);
+      UPDATE:       next_step = update_combined ? INVERSE : (taps_good ? CHANNEL0 : user_step);
       COMBINE:      next_step = INVERSE;
       INVERSE:      next_step = channel_due ? CHANNEL0 : user_step;
       CHANNEL0:     next_step = CHANNEL1;
@@ -172,17 +174,18 @@ module fde_scheduler
   end
 
   // launch as soon as the step's resources are free
+  function automatic logic ready(input step_t candidate);
+    unique case (candidate)
+      IDLE:    ready = 1'b0;
+      LOAD:    ready = 1'b1;
+      COMBINE: ready = port_free && !weight_holds;
+      default: ready = port_free;
+    endcase
+  endfunction
+
   always_comb begin
     target = finished ? next_step : step;
-    launch = 1'b0;
-    if (finished || !launched) begin
-      unique case (target)
-        IDLE:    launch = 1'b0;
-        LOAD:    launch = 1'b1;
-        COMBINE: launch = port_free && !weight_holds;
-        default: launch = port_free;
-      endcase
-    end
+    launch = finished ? ready(next_step) : (!launched && ready(step));
   end
 
   assign block_over = finished && step != IDLE && next_step == IDLE;
@@ -250,7 +253,7 @@ module fde_scheduler
         taps_good <= taps_done;
       end
       if (step == UPDATE && finished) begin
-        channel_due <= update_combined && (taps_good || taps_done);
+        channel_due <= update_combined && taps_good;
       end
       if (step == INVERSE && finished) begin
         channel_due <= 1'b0;
@@ -373,9 +376,9 @@ module fde_scheduler
       xf_end <= 1'b0;
       xf_cycles <= '0;
     end else begin
-      if (launch && target == LOAD) begin
+      if (step == IDLE) begin
         block_count <= 16'd1;
-      end else if (step != IDLE && block_count != '1) begin
+      end else if (block_count != '1) begin
         block_count <= block_count + 16'd1;
       end
       block_end <= block_over;
