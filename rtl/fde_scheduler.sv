@@ -71,13 +71,16 @@ module fde_scheduler
 
   localparam logic [7:0] USER_MASK = 8'((1 << USERS) - 1);
 
-  step_t       step;
-  step_t       next_step;
-  step_t       target;
-  logic        launched;
-  logic        finished;
-  logic        launch;
-  logic        block_over;
+  localparam int STEPS = 11;
+
+  step_t            step;
+  step_t            next_step;
+  logic             launched;
+  logic             finished;
+  logic [STEPS-1:0] launch_next;
+  logic [STEPS-1:0] launch_wait;
+  logic [STEPS-1:0] launch_at;
+  logic             block_over;
 
   logic [7:0]  todo;
   logic [2:0]  first_user;
@@ -173,7 +176,8 @@ module fde_scheduler
     endcase
   end
 
-  // launch as soon as the step's resources are free
+  // Launch as soon as the step's resources are free. Both choices are ready
+  // before the completion pulses arrive, which then only select one.
   function automatic logic ready(input step_t candidate);
     unique case (candidate)
       IDLE:    ready = 1'b0;
@@ -184,12 +188,15 @@ module fde_scheduler
   endfunction
 
   always_comb begin
-    target = finished ? next_step : step;
-    launch = finished ? ready(next_step) : (!launched && ready(step));
+    for (int s = 0; s < STEPS; s++) begin
+      launch_next[s] = next_step == step_t'(s) && ready(step_t'(s));
+      launch_wait[s] = step == step_t'(s) && !launched && ready(step_t'(s));
+    end
+    launch_at = finished ? launch_next : launch_wait;
   end
 
   assign block_over = finished && step != IDLE && next_step == IDLE;
-  assign output_launch = hand_valid && ((launch && target == COMBINE) || block_over);
+  assign output_launch = hand_valid && (launch_at[COMBINE] || block_over);
 
   // sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -239,10 +246,8 @@ module fde_scheduler
 
       if (finished) begin
         step <= next_step;
-        launched <= launch;
-      end else if (launch) begin
-        launched <= 1'b1;
       end
+      launched <= (launched && !finished) || launch_at != '0;
 
       // step results
       if (combine_done) begin
@@ -269,75 +274,72 @@ module fde_scheduler
         block_seq <= blk_seq;
       end
 
-      if (launch) begin
-        unique case (target)
-          LOAD: begin
-            load_start <= 1'b1;
-            todo <= user_en & weights_valid & USER_MASK;
-            channel_due <= 1'b0;
-          end
-          ANTENNA0, ANTENNA1: begin
-            xf_start <= 1'b1;
-            xf_region <= (target == ANTENNA0) ? 2'd0 : 2'd1;
-            xf_inverse <= 1'b0;
-            xf_shifts <= SHIFTS_ANTENNA;
-          end
-          CHANNEL0, CHANNEL1: begin
-            xf_start <= 1'b1;
-            xf_region <= (target == CHANNEL0) ? 2'd0 : 2'd1;
-            xf_inverse <= 1'b0;
-            xf_shifts <= SHIFTS_CHANNEL;
-          end
-          INVERSE: begin
-            xf_start <= 1'b1;
-            xf_region <= current_region;
-            xf_inverse <= 1'b1;
-            xf_shifts <= SHIFTS_INVERSE;
-          end
-          SPECTRUM, CHANNEL_COPY: begin
-            copy_start <= 1'b1;
-            copy_channel <= target == CHANNEL_COPY;
-            copy_user <= update_user;
-          end
-          UPDATE: begin
-            update_start <= 1'b1;
-            update_user <= hdr_user;
-            taps_over <= 1'b0;
-            taps_good <= 1'b0;
-            update_combined <= todo[hdr_user];
-            combine_over <= !todo[hdr_user];
-            if (todo[hdr_user]) begin
-              combine_start <= 1'b1;
-              combine_user <= hdr_user;
-              combine_region <= free_region;
-              current_user <= hdr_user;
-              current_region <= free_region;
-              todo[hdr_user] <= 1'b0;
-            end
-          end
-          COMBINE: begin
-            combine_start <= 1'b1;
-            combine_user <= first_user;
-            combine_region <= free_region;
-            combine_over <= 1'b0;
-            current_user <= first_user;
-            current_region <= free_region;
-            todo[first_user] <= 1'b0;
-          end
-          default: begin
-          end
-        endcase
+      // step starts
+      if (launch_at[LOAD]) begin
+        load_start <= 1'b1;
+        todo <= user_en & weights_valid & USER_MASK;
+        channel_due <= 1'b0;
+      end
+      if (launch_at[ANTENNA0] || launch_at[ANTENNA1]) begin
+        xf_start <= 1'b1;
+        xf_region <= launch_at[ANTENNA0] ? 2'd0 : 2'd1;
+        xf_inverse <= 1'b0;
+        xf_shifts <= SHIFTS_ANTENNA;
+      end
+      if (launch_at[CHANNEL0] || launch_at[CHANNEL1]) begin
+        xf_start <= 1'b1;
+        xf_region <= launch_at[CHANNEL0] ? 2'd0 : 2'd1;
+        xf_inverse <= 1'b0;
+        xf_shifts <= SHIFTS_CHANNEL;
+      end
+      if (launch_at[INVERSE]) begin
+        xf_start <= 1'b1;
+        xf_region <= current_region;
+        xf_inverse <= 1'b1;
+        xf_shifts <= SHIFTS_INVERSE;
+      end
+      if (launch_at[SPECTRUM] || launch_at[CHANNEL_COPY]) begin
+        copy_start <= 1'b1;
+        copy_channel <= launch_at[CHANNEL_COPY];
+        copy_user <= update_user;
+      end
+      if (launch_at[UPDATE]) begin
+        update_start <= 1'b1;
+        update_user <= hdr_user;
+        taps_over <= 1'b0;
+        taps_good <= 1'b0;
+        update_combined <= todo[hdr_user];
+        combine_over <= !todo[hdr_user];
+        if (todo[hdr_user]) begin
+          combine_start <= 1'b1;
+          combine_user <= hdr_user;
+          combine_region <= free_region;
+          current_user <= hdr_user;
+          current_region <= free_region;
+          todo[hdr_user] <= 1'b0;
+        end
+      end
+      if (launch_at[COMBINE]) begin
+        combine_start <= 1'b1;
+        combine_user <= first_user;
+        combine_region <= free_region;
+        combine_over <= 1'b0;
+        current_user <= first_user;
+        current_region <= free_region;
+        todo[first_user] <= 1'b0;
       end
 
       // pending output, started with the next combine or at the end of the block
       if (out_read_done) begin
         reading <= 1'b0;
       end
-      if (output_launch) begin
-        out_start <= 1'b1;
+      if (hand_valid) begin
         out_user <= hand_user;
         out_region <= hand_region;
         out_seq <= block_seq;
+      end
+      if (output_launch) begin
+        out_start <= 1'b1;
         pending_valid <= 1'b0;
         reading <= 1'b1;
       end
