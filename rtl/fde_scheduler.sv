@@ -108,6 +108,7 @@ module fde_scheduler
   logic        weight_active;
   logic        weight_holds;
   logic        weight_idle;
+  logic [7:0]  weight_pending;
   logic [1:0]  free_region;
 
   logic [15:0] block_count;
@@ -130,6 +131,11 @@ module fde_scheduler
   assign weight_active = weight_start || weight_busy;
   assign weight_holds = weight_active && weight_user == first_user;
   assign weight_idle = !weight_active;
+
+  // A user whose update is still in the weight unit joins the block and its
+  // combine waits for the unit, so the new weights count from the block after
+  // the update whatever the unit's stalls were.
+  assign weight_pending = weight_active ? 8'(1 << weight_user) : 8'd0;
 
   // the user just transformed, whether or not its inverse ends this cycle
   assign hand_valid = (step == INVERSE && finished) || pending_valid;
@@ -277,7 +283,7 @@ module fde_scheduler
       // step starts
       if (launch_at[LOAD]) begin
         load_start <= 1'b1;
-        todo <= user_en & weights_valid & USER_MASK;
+        todo <= user_en & (weights_valid | weight_pending) & USER_MASK;
         channel_due <= 1'b0;
       end
       if (launch_at[ANTENNA0] || launch_at[ANTENNA1]) begin
