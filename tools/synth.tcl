@@ -1,17 +1,12 @@
-set_thread_count $::env(THREADS)
-
-set platform $::env(PLATFORM_DIR)
-set sram $::env(SRAM_DIR)
-set macros $::env(MACROS)
+set_thread_count $::env(NUM_CORES)
 
 # libraries
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros {
-    read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
 }
-read_lef $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-    read_lef $sram/lef/$macro.lef
+read_lef $::env(TECH_LEF) $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
 }
 
 # cells the platform bars
@@ -24,16 +19,28 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+# the unit build keeps every module, so that each cell's name tells its unit for the floorplan's band sizes
+set units [expr {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS)}]
+if {$units} {
+    set_keep_hierarchy -all
+}
+
+read_rtl -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-set stages $::env(SYNTH_DIR)/stages
-file delete -force $stages
-synthesize -stages $stages
+if {$units} {
+    synthesize
+    report_cell_usage > $::env(SYNTH_DIR)/units.rpt
+    write_netlist -flat -paths $::env(SYNTH_DIR)/units.v
+} else {
+    set stages $::env(SYNTH_DIR)/stages
+    file delete -force $stages
+    synthesize -stages $stages
 
-report_results
-report_cell_usage -flat > $::env(SYNTH_DIR)/cells.rpt
-report_design_area > $::env(SYNTH_DIR)/area.rpt
-report_checks -path_count 20 > $::env(SYNTH_DIR)/paths.rpt
-write_register_record $::env(SYNTH_DIR)/registers.tsv
-write_netlist $::env(SYNTH_DIR)/$::env(TOP).v
+    report_results
+    report_cell_usage -flat > $::env(SYNTH_DIR)/cells.rpt
+    report_design_area > $::env(SYNTH_DIR)/area.rpt
+    report_checks -path_count 20 > $::env(SYNTH_DIR)/paths.rpt
+    write_register_record $::env(SYNTH_DIR)/registers.tsv
+    write_netlist $::env(SYNTH_DIR)/$::env(DESIGN_NAME).v
+}
