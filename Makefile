@@ -1,0 +1,98 @@
+DESIGN_NAME := fde
+THREADS ?= 4
+BUILD := build/flow
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+    RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+export DESIGN_NAME
+export NUM_CORES := $(THREADS)
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+export LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export SDC_FILE := constraints/fde_func.sdc
+export RTL_FILES
+export SYNTH_DIR := $(BUILD)/synth
+export SYNTH_NETLIST_FILES := $(SYNTH_DIR)/$(DESIGN_NAME).v
+export SYNTH_UNITS_NETLIST := $(SYNTH_DIR)/units.v
+export RESULTS_DIR := $(BUILD)
+export REPORTS_DIR := $(BUILD)/reports
+export LOG_DIR := $(BUILD)/logs
+export MIN_ROUTING_LAYER := Metal2
+export MAX_ROUTING_LAYER := Metal5
+export ROUTING_LAYER_ADJUSTMENT := 0.3
+export PLACE_DENSITY := 0.65
+
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+
+include tools/tools.mk
+
+.PHONY: synth outline floorplan pdn place grt check-floorplan images eqcheck versions cts route fill gds clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(SYNTH_NETLIST_FILES)
+outline: $(BUILD)/outline.tcl
+floorplan: $(BUILD)/1_floorplan.odb
+pdn: $(BUILD)/2_pdn.odb
+place: $(BUILD)/3_place.odb
+grt: $(BUILD)/5_1_grt.odb
+
+# stamps
+# a stage runs again when the content of its inputs or settings changes, not their dates
+STAMPS := $(BUILD)/stamps
+define stamp
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) $(3); echo '$(4)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SETUP := flow/setup.tcl
+
+$(eval $(call stamp,synth,,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(LIB_FILES) $(ADDITIONAL_LEFS)))
+$(SYNTH_NETLIST_FILES): $(STAMPS)/synth.sha256
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json has no list yet"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	$(synth_command) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# unit build, for the band heights of the outline
+$(SYNTH_UNITS_NETLIST): $(STAMPS)/synth.sha256
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_UNITS=1 $(synth_command) > $(SYNTH_DIR)/units.log 2>&1 || { tail -20 $(SYNTH_DIR)/units.log; exit 1; }
+
+# layout stages: name, script, database read, file written
+define stage
+$(eval $(call stamp,$(1),$(3),flow/$(1).tcl $(SETUP) $(5),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(PLACE_DENSITY) $(LIB_FILES)))
+$(4): $(STAMPS)/$(1).sha256
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	$$(call stage_command,$(1)) > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,outline,,$(SYNTH_NETLIST_FILES) $(SYNTH_UNITS_NETLIST),$(BUILD)/outline.tcl,))
+$(eval $(call stage,1_floorplan,,$(BUILD)/outline.tcl $(SYNTH_NETLIST_FILES),$(BUILD)/1_floorplan.odb,$(SDC_FILE)))
+$(eval $(call stage,2_pdn,,$(BUILD)/1_floorplan.odb,$(BUILD)/2_pdn.odb,))
+$(eval $(call stage,3_1_scan_swap,,$(BUILD)/2_pdn.odb,$(BUILD)/3_1_scan_swap.odb,))
+$(eval $(call stage,3_2_global_place,,$(BUILD)/3_1_scan_swap.odb,$(BUILD)/3_2_global_place.odb,$(SDC_FILE)))
+$(eval $(call stage,3_3_scan_stitch,,$(BUILD)/3_2_global_place.odb,$(BUILD)/3_3_scan_stitch.odb,))
+$(eval $(call stage,3_4_detail_place,,$(BUILD)/3_3_scan_stitch.odb,$(BUILD)/3_place.odb,$(SDC_FILE)))
+$(eval $(call stage,5_1_global_route,,$(BUILD)/3_place.odb,$(BUILD)/5_1_grt.odb,$(SDC_FILE)))
+
+check-floorplan: $(BUILD)/3_place.odb
+	$(check_command) > $(LOG_DIR)/check_floorplan.log 2>&1 || { cat $(LOG_DIR)/check_floorplan.log; exit 1; }
+	@tail -3 $(LOG_DIR)/check_floorplan.log
+
+versions:
+	@$(tool_versions)
+
+cts route fill gds:
+	@echo "$@ is not part of the flow yet"; exit 1
+
+clean:
+	rm -rf $(BUILD)

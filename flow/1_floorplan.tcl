@@ -1,0 +1,78 @@
+source [file dirname [info script]]/setup.tcl
+source $::env(RESULTS_DIR)/outline.tcl
+
+read_verilog $::env(SYNTH_NETLIST_FILES)
+link_design $::env(DESIGN_NAME)
+read_constraints
+check_constraints $::env(REPORTS_DIR)/1_constraints.rpt
+
+# outline
+lassign $core_margin margin_bottom margin_top margin_left margin_right
+set core_x0 $margin_left
+set core_y0 $margin_bottom
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
+
+# tracks
+# the cells sit on a 0.48 x 0.42 grid, which the platform's default tracks miss
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# macros
+set block [ord::get_db_block]
+set macro_kinds {
+    table *1P_512x64*
+    bank *2P_256x32*
+    ring *2P_512x32*
+    store *1P_256x48*
+}
+set found {}
+set macro_count 0
+dict for {kind pattern} $macro_kinds {
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [[$inst getMaster] getName]]} {
+            lappend names [$inst getName]
+            incr macro_count
+        }
+    }
+    set index 0
+    foreach name [lsort -dictionary $names] {
+        dict set found [expr {$kind in {ring store} ? $kind : "$kind$index"}] $name
+        incr index
+    }
+}
+foreach {place orient x y width height} $macro_places {
+    if {![dict exists $found $place]} {
+        error "no macro instance for $place"
+    }
+    set name [dict get $found $place]
+    place_macro -macro_name $name -location [list [expr {$core_x0 + $x}] [expr {$core_y0 + $y}]] -orientation $orient -exact
+    [$block findInst $name] setPlacementStatus FIRM
+}
+if {$macro_count != [dict size $found]} {
+    error "[expr {$macro_count - [dict size $found]}] macros have no place in the floorplan"
+}
+check_macros
+
+# keep-outs
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# pins
+proc edge_span {band {clearance 0.0}} {
+    lassign [dict get $::band_span $band] lower upper
+    format %.2f-%.2f [expr {$::core_y0 + $lower + $clearance}] [expr {$::core_y0 + $upper}]
+}
+place_pin -pin_name core_clk -layer Metal3 -location [list 0 [expr {$core_y0 + 2.1}]] -force_to_die_boundary
+set_io_pin_constraint -pin_names {core_rst_n smp_valid smp_data[*]} -region left:[edge_span Z 4.0]
+set_io_pin_constraint -pin_names {tap_valid tap_data[*] tap_ready} -region left:[edge_span X]
+set_io_pin_constraint -pin_names {chip_valid chip_data[*] chip_ready} -region right:[edge_span X]
+set_io_pin_constraint -pin_names {fab_clk fab_rst_n ahb_* scan_*} \
+    -region top:[format %.2f-%.2f [expr {$core_x0 + $east_x0}] [expr {$die_width - 20.0}]]
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+
+write_stage 1_floorplan

@@ -1,0 +1,330 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "$::env(RESULTS_DIR)/outline.tcl"}]
+set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "$::env(RESULTS_DIR)/3_place.odb"}]
+set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$::env(RESULTS_DIR)/scan_chains.txt"}]
+source $settings
+if {[file extension $design] eq ".def"} {
+    read_def $design
+} else {
+    read_db $design
+}
+
+set failures 0
+proc verdict {ok text} {
+    puts "[expr {$ok ? "pass" : "FAIL"}]  $text"
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+proc um {dbu} { ord::dbu_to_microns $dbu }
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set die [$block getDieArea]
+
+# utilization
+# the plan's figure: the synthesized cells with every flop as its scan twin, over the rows left free by
+# macros and halos
+set utilization_target 50.0
+set utilization_tolerance 1.0
+set scan_twin {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_area 0.0
+set netlist [open $::env(SYNTH_NETLIST_FILES)]
+while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*(sg13g2_\w+)\s+\S+\s*\($} $line -> cell]} {
+        if {[dict exists $scan_twin $cell]} {
+            set cell [dict get $scan_twin $cell]
+        }
+        set master [$db findMaster $cell]
+        set scan_area [expr {$scan_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+close $netlist
+set free_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set free_area [expr {$free_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
+    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set base [expr {100.0 * $scan_area / $free_area}]
+verdict [expr {abs($base - $utilization_target) <= $utilization_tolerance}] \
+    [format "utilization of the scan netlist %.2f %% (target %.0f +/- %.1f), %.2f %% as placed" $base $utilization_target $utilization_tolerance [expr {100.0 * $placed_area / $free_area}]]
+set width [um [$die dx]]
+set height [um [$die dy]]
+verdict [expr {abs($width / $height - 1.5) < 0.01}] [format "outline %.2f x %.2f um, %.3f wide to 1 high" $width $height [expr {$width / $height}]]
+
+# macros
+set expected {}
+foreach {place orient x y w h} $macro_places {
+    dict set expected $place [list $orient [expr {$core_x0 + $x}] [expr {$core_y0 + $y}]]
+}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set kinds {table *1P_512x64* bank *2P_256x32* ring *2P_512x32* store *1P_256x48*}
+set named {}
+dict for {kind pattern} $kinds {
+    set names [lsort -dictionary [lmap inst $macros {expr {[string match $pattern [[$inst getMaster] getName]] ? [$inst getName] : [continue]}}]]
+    set index 0
+    foreach name $names {
+        dict set named [expr {$kind in {ring store} ? $kind : "$kind$index"}] [$block findInst $name]
+        incr index
+    }
+}
+verdict [expr {[dict size $named] == 10 && [llength $macros] == 10}] "ten macros found by master: [dict keys $named]"
+foreach place [dict keys $named] {
+    set inst [dict get $named $place]
+    lassign [dict get $expected $place] orient x y
+    set box [$inst getBBox]
+    verdict [expr {[$inst getOrient] eq $orient && [$inst getOrient] in {R0 MX}}] "$place ([$inst getName]) is in [$inst getOrient], wanted $orient"
+    verdict [expr {abs([um [$box xMin]] - $x) < 0.01 && abs([um [$box yMin]] - $y) < 0.01}] \
+        [format "%s lies at (%.2f, %.2f), wanted (%.2f, %.2f)" $place [um [$box xMin]] [um [$box yMin]] $x $y]
+}
+
+# rows of macros, north to south, and the channel between their two columns
+set row_order {{table0 table1} {table2 table3} {bank0 bank1} {bank2 bank3} {ring store}}
+set previous_bottom 1e9
+set channel_west 0.0
+set channel_east 1e9
+foreach pair $row_order {
+    lassign $pair west east
+    set west_box [[dict get $named $west] getBBox]
+    set east_box [[dict get $named $east] getBBox]
+    set top [um [tcl::mathfunc::max [$west_box yMax] [$east_box yMax]]]
+    verdict [expr {$top <= $previous_bottom + 0.01}] "row $west, $east lies below the row before it"
+    set previous_bottom [um [tcl::mathfunc::min [$west_box yMin] [$east_box yMin]]]
+    set channel_west [expr {max($channel_west, [um [$west_box xMax]])}]
+    set channel_east [expr {min($channel_east, [um [$east_box xMin]])}]
+}
+verdict [expr {$channel_east - $channel_west >= 80.0}] [format "central channel %.2f um wide through all rows (at least 80)" [expr {$channel_east - $channel_west}]]
+set east_column [expr {[um [$core xMax]] - $core_x0 - $east_x0}]
+verdict [expr {$east_column >= 250.0 && $east_column <= 500.0}] [format "east column %.2f um wide (250 to 500)" $east_column]
+
+# keep-outs
+set intruders 0
+set rows_inside 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - [ord::microns_to_dbu $halo_x]}]
+    set y0 [expr {[$box yMin] - [ord::microns_to_dbu $halo_y]}]
+    set x1 [expr {[$box xMax] + [ord::microns_to_dbu $halo_x]}]
+    set y1 [expr {[$box yMax] + [ord::microns_to_dbu $halo_y]}]
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock]} continue
+        set cell [$other getBBox]
+        if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
+            incr intruders
+        }
+    }
+    foreach row [$block getRows] {
+        set cell [$row getBBox]
+        if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
+            incr rows_inside
+        }
+    }
+}
+verdict [expr {$intruders == 0 && $rows_inside == 0}] "halos of $halo_x um (sides) and $halo_y um (edges): $intruders cells and $rows_inside rows inside"
+
+# pins
+proc pin_place {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set layer ""
+    foreach shape [[lindex [$bterm getBPins] 0] getBoxes] {
+        set layer [[$shape getTechLayer] getName]
+    }
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] $layer
+}
+proc edge_of {x y} {
+    set die [[ord::get_db_block] getDieArea]
+    set distances [list left [expr {$x - [um [$die xMin]]}] right [expr {[um [$die xMax]] - $x}] \
+        bottom [expr {$y - [um [$die yMin]]}] top [expr {[um [$die yMax]] - $y}]]
+    lindex [lsort -real -stride 2 -index 1 $distances] 0
+}
+set pin_rules {
+    {core_rst_n smp_*} left Z
+    {tap_*} left X
+    {chip_*} right X
+    {fab_clk fab_rst_n ahb_* scan_*} top east
+}
+set pin_faults {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lassign [pin_place $name] x y layer
+    set edge [edge_of $x $y]
+    set want_layer [expr {$edge eq "top" ? "Metal4" : "Metal3"}]
+    if {$layer ne $want_layer} {
+        lappend pin_faults "$name on $layer"
+    }
+    if {$name eq "core_clk"} {
+        if {$edge ne "left"} {
+            lappend pin_faults "core_clk on the $edge edge"
+        }
+        continue
+    }
+    set matched 0
+    foreach {patterns side band} $pin_rules {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set matched 1
+                if {$edge ne $side} {
+                    lappend pin_faults "$name on the $edge edge, wanted $side"
+                } elseif {$band eq "east"} {
+                    if {$x < $core_x0 + $east_x0} {
+                        lappend pin_faults "$name over the macros, west of the east column"
+                    }
+                } else {
+                    lassign [dict get $band_span $band] lower upper
+                    if {$y < $core_y0 + $lower - 0.01 || $y > $core_y0 + $upper + 0.01} {
+                        lappend pin_faults [format "%s at y %.2f, outside band %s" $name $y $band]
+                    }
+                }
+                break
+            }
+        }
+        if {$matched} break
+    }
+    if {!$matched} {
+        lappend pin_faults "$name has no side"
+    }
+}
+lassign [pin_place core_clk] clock_x clock_y
+set lowest 1
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq "core_clk"} continue
+    lassign [pin_place [$bterm getName]] x y
+    if {[edge_of $x $y] eq "left" && $y <= $clock_y} {
+        set lowest 0
+    }
+}
+verdict $lowest [format "core_clk is the lowest pin of the west edge (y %.2f)" $clock_y]
+verdict [expr {[llength $pin_faults] == 0}] "pin sides, bands and layers: [expr {[llength $pin_faults] ? [join [lrange $pin_faults 0 9] {, }] : "all as planned"}]"
+
+# routing layers
+set top_level [[[$db getTech] findLayer Metal5] getRoutingLevel]
+verdict [expr {[[[$db getTech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel] <= $top_level}] "signal layers end at $::env(MAX_ROUTING_LAYER)"
+set high 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            set layer [$shape getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+                incr high
+            }
+        }
+    }
+}
+verdict [expr {$high == 0}] "no signal wire above Metal5 ($high found)"
+
+# scan chains
+set chains {}
+set chain_faults {}
+set channel [open $chain_file]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^chain (\d+) clock (\S+) in (\S+) out (\S+) length (\d+)} $line -> index clock in out length]} {
+        dict set chains $index [list $clock $in $out $length {}]
+    } elseif {[regexp {^\s+(\S+)} $line -> name]} {
+        set entry [dict get $chains $index]
+        dict set chains $index [lreplace $entry 4 4 [concat [lindex $entry 4] [list $name]]]
+    }
+}
+close $channel
+set clocks [lmap {index entry} $chains {lindex $entry 0}]
+verdict [expr {[dict size $chains] == 8 && [llength [lsearch -all $clocks core_clk]] == 7 && [llength [lsearch -all $clocks fab_clk]] == 1}] \
+    "eight chains, seven on core_clk and one on fab_clk: $clocks"
+proc driver_through_buffers {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+dict for {index entry} $chains {
+    lassign $entry clock in out length members
+    if {[llength $members] != $length} {
+        lappend chain_faults "chain $index lists [llength $members] of $length flops"
+    }
+    set driver [driver_through_buffers [[$block findBTerm $out] getNet]]
+    if {$driver eq "" || [[$driver getInst] getName] ne [lindex $members end] || [[$driver getMTerm] getName] ni {Q Q_N}} {
+        lappend chain_faults "$out is not driven by the end of chain $index"
+    }
+    set previous [lindex $members 0]
+    foreach name [lrange $members 1 end] {
+        set inst [$block findInst $name]
+        set source [driver_through_buffers [[$inst findITerm SCD] getNet]]
+        if {$source eq "" || [[$source getInst] getName] ne $previous} {
+            lappend chain_faults "$name does not follow $previous in chain $index"
+            break
+        }
+        set previous $name
+    }
+}
+proc from_port {net} {
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            set ::scan_enable_depth [expr {max($::scan_enable_depth, $depth)}]
+            set ::scan_enable_fanout [expr {max($::scan_enable_fanout, [llength [$net getITerms]])}]
+            return [$bterm getName]
+        }
+        set ::scan_enable_fanout [expr {max($::scan_enable_fanout, [llength [$net getITerms]] - 1)}]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+set loose 0
+set scan_enable_depth 0
+set scan_enable_fanout 0
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SCE]
+    if {$enable eq "NULL" || [$inst findITerm SCD] eq "NULL"} continue
+    if {[from_port [$enable getNet]] ne "scan_en"} {
+        incr loose
+    }
+}
+verdict [expr {[llength $chain_faults] == 0}] "chains stitched as listed: [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] {, }] : "all eight"}]"
+verdict [expr {$loose == 0}] "every scan enable comes from scan_en ($loose do not)"
+verdict [expr {$scan_enable_fanout <= 64}] "scan_en is buffered: at most $scan_enable_fanout loads a net, $scan_enable_depth buffers deep"
+
+puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures checks failed"
+if {$failures} {
+    exit 1
+}
