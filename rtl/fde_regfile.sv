@@ -1,0 +1,175 @@
+module fde_regfile
+  import fde_pkg::*;
+#(
+  parameter int USERS = 8,
+  parameter logic [7:0] REVISION = 8'd1
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+
+  input  logic        core_up,
+  output logic        ctrl_req,
+  output control_t    ctrl_data,
+  input  logic        ctrl_ack,
+  input  logic        status_req,
+  input  status_t     status_data,
+  output logic        status_ack
+);
+
+  localparam logic [3:0] ID = 4'd0;
+  localparam logic [3:0] CTRL = 4'd1;
+  localparam logic [3:0] USER_EN = 4'd2;
+  localparam logic [3:0] TAP_LIMIT = 4'd3;
+  localparam logic [3:0] STATUS = 4'd4;
+  localparam logic [3:0] CLEAR = 4'd5;
+  localparam logic [3:0] OVERRUNS = 4'd6;
+  localparam logic [3:0] TAP_ERRORS = 4'd7;
+  localparam logic [3:0] BLOCKS = 4'd8;
+  localparam logic [3:0] CYCLES = 4'd9;
+  localparam logic [3:0] UNMAPPED = 4'd15;
+
+  logic [3:0] index;
+  logic       core_side;
+  logic       accept;
+  logic       hold;
+  logic       held_next;
+
+  logic [3:0] index_q;
+  logic       bank_write_q;
+  logic       held_q;
+
+  logic             bank_clk;
+  logic             bank_enable;
+  logic             enable_q;
+  logic [USERS-1:0] user_en_q;
+  logic [7:0]       tap_limit_q;
+  logic [2:0]       clear_q;
+
+  control_t control;
+  logic     load;
+  logic     idle;
+  status_t  status;
+
+  // address phase
+  assign accept = ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign index = (ahb_haddr[11:6] == '0) ? ahb_haddr[5:2] : UNMAPPED;
+  assign core_side = (index == CTRL) || (index == USER_EN) || (index == TAP_LIMIT) || (index == CLEAR);
+  assign hold = accept && ahb_hwrite && (ahb_hsize == 3'b010) && core_side && core_up;
+
+  // A held write waits for its own set to be acknowledged and dropped again. While the core is in
+  // reset every write completes at once and its set goes out when the core is back.
+  assign held_next = (bank_write_q && !ahb_hreadyout && core_up) || (held_q && core_up && !idle);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_q <= UNMAPPED;
+      bank_write_q <= 1'b0;
+      held_q <= 1'b0;
+      ahb_hreadyout <= 1'b0;
+    end else begin
+      if (accept) begin
+        index_q <= index;
+      end
+      bank_write_q <= accept && ahb_hwrite && (ahb_hsize == 3'b010) && core_side;
+      held_q <= held_next;
+      ahb_hreadyout <= !hold && !held_next;
+    end
+  end
+
+  assign ahb_hresp = 1'b0;
+
+  // The bank clock also runs during reset, so the bank takes its reset values even where a simulator
+  // starts in reset without an edge on rst_n.
+  assign bank_enable = bank_write_q || (load && (clear_q != '0)) || !rst_n;
+
+  fde_clock_gate u_bank_gate (
+    .clk     (clk),
+    .enable  (bank_enable),
+    .scan_en (scan_en),
+    .gclk    (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      user_en_q <= '0;
+      tap_limit_q <= TAP_LIMIT_RESET;
+      clear_q <= '0;
+    end else begin
+      if (bank_write_q && index_q == CTRL) begin
+        enable_q <= ahb_hwdata[0];
+      end
+      if (bank_write_q && index_q == USER_EN) begin
+        user_en_q <= ahb_hwdata[USERS-1:0];
+      end
+      if (bank_write_q && index_q == TAP_LIMIT) begin
+        tap_limit_q <= ahb_hwdata[7:0];
+      end
+      // clear bits go out with the next set only
+      if (bank_write_q && index_q == CLEAR) begin
+        clear_q <= (load ? 3'b000 : clear_q) | ahb_hwdata[3:1];
+      end else if (load) begin
+        clear_q <= '0;
+      end
+    end
+  end
+
+  // crossings
+  assign control.clear = clear_q;
+  assign control.tap_limit = tap_limit_q;
+  assign control.user_en = 8'(user_en_q);
+  assign control.enable = enable_q;
+
+  fde_ctrl_tx u_ctrl_tx (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .send    (bank_write_q),
+    .control (control),
+    .core_up (core_up),
+    .ack     (ctrl_ack),
+    .req     (ctrl_req),
+    .data    (ctrl_data),
+    .load    (load),
+    .idle    (idle)
+  );
+
+  fde_status_rx u_status_rx (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .req     (status_req),
+    .data    (status_data),
+    .core_up (core_up),
+    .ack     (status_ack),
+    .status  (status)
+  );
+
+  // read data
+  always_comb begin
+    case (index_q)
+      ID:         ahb_hrdata = {16'h0FDE, REVISION, 4'h0, 4'(USERS)};
+      CTRL:       ahb_hrdata = 32'(enable_q);
+      USER_EN:    ahb_hrdata = 32'(user_en_q);
+      TAP_LIMIT:  ahb_hrdata = 32'(tap_limit_q);
+      STATUS:     ahb_hrdata = {16'h0000, status.weights_valid, 4'h0, status.running, status.tap_error,
+                                status.overrun, !core_up};
+      OVERRUNS:   ahb_hrdata = 32'(status.overruns);
+      TAP_ERRORS: ahb_hrdata = 32'(status.tap_errors);
+      BLOCKS:     ahb_hrdata = 32'(status.blocks);
+      CYCLES:     ahb_hrdata = {status.xf_cycles_max, status.block_cycles_max};
+      default:    ahb_hrdata = '0;
+    endcase
+  end
+
+endmodule
