@@ -56,6 +56,7 @@ tap_data[54:48]    reserved in every beat, sent as 0
 tap_data[47:16]    of a header beat: reserved, sent as 0 (read in tap beats)
 ahb_haddr[1:0]     registers are word aligned
 ahb_htrans[0]      sequential and non-sequential transfers are treated alike
+ahb_hwdata[31:8]   no writable register field lies above bit 7
 scan_in[7:0]       read by the scan chains, which are stitched in the layout
 ================== ==========================================================
 
@@ -167,7 +168,8 @@ addresses. Every transfer gets an OKAY response. Writes whose ahb_hsize is
 not 2 (word) are ignored, reads return the whole word. Unmapped addresses
 read as 0 and ignore writes. A read has no wait states. A write to a
 core-side register (CTRL, USER_EN, TAP_LIMIT, CLEAR) holds ahb_hreadyout low
-until the core has acknowledged the new control set, about 60 ns. A write to
+until the core has acknowledged the new control set, 12 to 13 fab_clk
+cycles (about 130 ns). A write to
 any other address completes without wait states.
 
 ========= =========== ====== ==================================================

@@ -379,9 +379,17 @@ Control crossing
 A write to a core-side register updates the register file's copy, then sends
 the whole control set (enable, user enables, tap limit and the one-shot clear
 bits) to the core by a four-phase request and acknowledge. ahb_hreadyout
-stays low until the acknowledge has returned and fallen again, about 60 ns,
-so back-to-back writes are never lost or mixed. The clear bits are sent only
-with the write that sets them.
+stays low until the acknowledge has returned and fallen again. Each of the
+four phases crosses a two-stage synchronizer, so a held write takes 12 to 13
+fab_clk cycles (about 130 ns), and back-to-back writes are never lost or
+mixed. The clear bits are sent only with the write that sets them, and clear
+bits written during a core reset go with the set sent when the core returns.
+
+The word being sent is loaded from the register copies when a send starts
+and has no reset of its own, so a fabric reset cannot change it while the
+core is still capturing it. A request is not withdrawn when the other side
+enters reset. It completes when that side returns, and the whole set is then
+sent again.
 
 Status crossing
 ~~~~~~~~~~~~~~~
