@@ -29,7 +29,8 @@ export MAX_ROUTING_LAYER := Metal5
 export ROUTING_LAYER_ADJUSTMENT := 0.3
 export PLACE_DENSITY := 0.65
 
-EQUIVALENCE_DIR := $(BUILD)/equivalence
+# the checker refuses paths through the build link, so its folder is named by its real path
+EQUIVALENCE_DIR = $(realpath build)/flow/equivalence
 
 include tools/tools.mk
 
@@ -87,6 +88,18 @@ $(eval $(call stage,5_1_global_route,,$(BUILD)/3_place.odb,$(BUILD)/5_1_grt.odb,
 check-floorplan: $(BUILD)/3_place.odb
 	$(check_command) > $(LOG_DIR)/check_floorplan.log 2>&1 || { cat $(LOG_DIR)/check_floorplan.log; exit 1; }
 	@tail -3 $(LOG_DIR)/check_floorplan.log
+
+# equivalence of the placed netlist, scan held off, against the RTL
+eqcheck: $(BUILD)/3_place.odb $(SYNTH_NETLIST_FILES)
+	@mkdir -p $(EQUIVALENCE_DIR)/work
+	$(call stage_command,write_netlist) > $(LOG_DIR)/write_netlist.log 2>&1 || { tail -5 $(LOG_DIR)/write_netlist.log; exit 1; }
+	$(reference_command) > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -5 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+	$(call equivalence_job,$(BUILD)/3_place.v)
+	$(equivalence_command)
+
+images: $(BUILD)/5_1_grt.odb
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/images.tcl > $(LOG_DIR)/images.log 2>&1 || { tail -5 $(LOG_DIR)/images.log; exit 1; }
+	python3 scripts/congestion_map.py $(BUILD)/5_1_grt.def $(REPORTS_DIR)/5_congestion.rpt $(REPORTS_DIR)/congestion.png $(ADDITIONAL_LEFS)
 
 versions:
 	@$(tool_versions)
