@@ -43,12 +43,14 @@ set_output_delay {*}$fabric_edge -max 12.0 $fabric_outputs
 set_output_delay {*}$fabric_edge -min 0.0 $fabric_outputs
 
 # clock crossings
-# a pattern captures in one domain at a time and the functional handshake still separates the two trees,
-# so paths between them keep the functional bound
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# the bounds start at the registers only, because scan_en is driven against core_clk and reaches the
+# fab_clk flops as an ordinary tester input that the 40 ns shift cycle times
+# a pattern captures in one domain at a time and the functional handshake still separates the two
+# trees, so register paths between them keep the functional bound
+set_max_delay -ignore_clock_latency 8.0 -from [all_registers -clock fab_clk] -to [get_clocks core_clk]
 # words from the register file are taken only after their synchronized request
-set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [all_registers -clock fab_clk] -to [get_clocks core_clk]
 # status and acknowledge back to the register file follow the same handshake
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay -ignore_clock_latency 8.0 -from [all_registers -clock core_clk] -to [get_clocks fab_clk]
 # held status words are read only after their acknowledge has crossed
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks fab_clk]
