@@ -55,9 +55,10 @@ module fde_combiner
     end
   end
 
-  // pipeline valids: read data, antenna products, write
+  // pipeline valids: read data, operands, antenna products, write
   logic       read_sent;
   logic       data_valid;
+  logic       operand_valid;
   logic       product_valid;
   logic       write_valid;
   logic [7:0] point;
@@ -66,6 +67,7 @@ module fde_combiner
     if (!rst_n) begin
       read_sent     <= 1'b0;
       data_valid    <= 1'b0;
+      operand_valid <= 1'b0;
       product_valid <= 1'b0;
       write_valid   <= 1'b0;
       point         <= '0;
@@ -73,7 +75,8 @@ module fde_combiner
     end else begin
       read_sent     <= reading;
       data_valid    <= read_sent;
-      product_valid <= data_valid;
+      operand_valid <= data_valid;
+      product_valid <= operand_valid;
       write_valid   <= product_valid;
       if (start) begin
         point <= '0;
@@ -90,14 +93,28 @@ module fde_combiner
 
   assign done = write_valid && point == 8'd255;
 
-  // complex product per antenna
+  // operands
+  // The table choice and the wires from bands Y and Z cost about 2.5 ns after
+  // placement, so the chosen words are registered before the products.
   logic signed [11:0] r0_i, r0_q, r1_i, r1_q;
   logic signed [15:0] w0_i, w0_q, w1_i, w1_q;
   logic [63:0]        weight_word;
+  logic [47:0]        spectrum_word;
 
-  assign weight_word = table_rdata[user_q[1:0]];
-  assign {r1_q, r1_i, r0_q, r0_i} = store_rdata;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_word   <= '0;
+      spectrum_word <= '0;
+    end else if (data_valid) begin
+      weight_word   <= table_rdata[user_q[1:0]];
+      spectrum_word <= store_rdata;
+    end
+  end
+
+  assign {r1_q, r1_i, r0_q, r0_i} = spectrum_word;
   assign {w1_q, w1_i, w0_q, w0_i} = weight_word;
+
+  // complex product per antenna
 
   logic signed [27:0] m0_ii, m0_qq, m0_iq, m0_qi;
   logic signed [27:0] m1_ii, m1_qq, m1_iq, m1_qi;
