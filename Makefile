@@ -10,11 +10,13 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export DESIGN_NAME
 export NUM_CORES := $(THREADS)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-export ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
-export LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+# the platform's views of the kit, which sign-off reads too; memories that the platform lacks come from the kit
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)) $(KIT)/$(2))
+export ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(call view,lef/$(macro).lef,sg13g2_sram/lef/$(macro).lef))
+export LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(MACROS),$(call view,lib/$(macro)_slow_1p08V_125C.lib,sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib))
 export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export SDC_FILE := constraints/fde_func.sdc
 export RTL_FILES

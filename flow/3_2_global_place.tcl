@@ -7,6 +7,6 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # buffers from synthesis are placed blind, so placement starts without them and repair builds new ones
 remove_buffers
 
-global_placement -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -routability_driven -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 
 write_stage 3_2_global_place

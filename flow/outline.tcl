@@ -9,7 +9,7 @@ set band_density 0.65
 set halo_x 40.0
 set halo_y 40.0
 set back_gap 10.08
-set channel_min 80.0
+set channel_min 120.0
 set east_min 250.0
 set east_max 500.0
 set band_min 37.8
