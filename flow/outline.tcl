@@ -13,7 +13,7 @@ set channel_min 120.0
 set east_min 250.0
 set east_max 500.0
 set band_min 37.8
-set core_margin {7.56 7.56 7.68 7.68}
+set core_margin {7.56 7.56 20.16 7.68}
 set site_width 0.48
 set row_height 3.78
 
