@@ -72,6 +72,7 @@
    "+test=backpressure",
    "+test=overrun",
    "+test=tap_errors",
+   "+test=tap_order",
    "+test=ahb",
    "+test=core_reset",
    "+test=fab_reset",

@@ -300,9 +300,12 @@ was combined before its rows were overwritten, every block uses one complete
 set of weights for every user, and new weights are effective from the next
 block.
 
-A user's weights become valid when its first update after reset, or after it
-was last enabled, has completed. Disabling a user clears its valid flag, and
-a user's chips are sent only while its flag is set.
+A user's weights become valid when an update of that user completes while
+the user is enabled. Disabling a user clears its valid flag, and a user's
+chips are sent only while its flag is set. An update that was running when
+the user was disabled and enabled again therefore makes the user valid when
+it completes. A user whose update is still in the weight unit at a block
+start joins that block, and its combine waits for the unit.
 
 Tap framing
 ~~~~~~~~~~~

@@ -23,7 +23,7 @@ module fde_bank_mux
   end
 
   // one owner per port
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       for (int b = 0; b < 4; b++) begin
         port_a_owner: assert ($onehot0({engine_a[b].men, copy_a[b].men, taps_a[b].men, output_a[b].men}));

@@ -43,7 +43,7 @@ module fde_table_mux
   end
 
   // one owner per table
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       for (int t = 0; t < 4; t++) begin
         table_owner: assert ($onehot0({copy_req.men && copy_req.sel == 2'(t),
