@@ -1,0 +1,199 @@
+module fde_output
+  import fde_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             start,
+  input  logic [2:0]       user,
+  input  logic [1:0]       region,
+  input  logic [3:0]       seq,
+  output logic             busy,
+  output logic             read_done,
+  output bank_req_t [3:0]  a_req,
+  input  logic [3:0][23:0] a_rdata,
+  output logic             chip_valid,
+  output logic [31:0]      chip_data,
+  input  logic             chip_ready
+);
+
+  localparam logic [7:0] LAST_CHIP = 8'd223;
+
+  // The credits cover the whole loop from a bank read to the chip leaving, so
+  // a stage added before the fifo needs one more entry to keep a chip a cycle.
+  localparam int DEPTH = 6;
+  localparam int CREDITS = DEPTH + 1;
+
+  typedef struct packed {
+    logic       valid;
+    logic       last;
+    logic       first;
+    logic [1:0] bank;
+    logic [2:0] user;
+    logic [3:0] seq;
+  } fetch_t;
+
+  logic        reading_q;
+  logic [7:0]  chip_q;
+  logic [2:0]  user_q;
+  logic [1:0]  region_q;
+  logic [3:0]  seq_q;
+  logic [3:0]  owed_q;
+
+  logic        issue;
+  logic        sent;
+  logic [7:0]  point;
+  logic [1:0]  bank;
+
+  fetch_t      fetch_q;
+  fetch_t      arrive_q;
+  logic        select_valid_q;
+  logic [31:0] select_q;
+  logic        turn_valid_q;
+  logic [31:0] turn_q;
+
+  logic [31:0] fifo_q [DEPTH];
+  logic [2:0]  write_q;
+  logic [2:0]  read_q;
+  logic [2:0]  count_q;
+  logic        push;
+  logic        pop;
+  logic [31:0] head;
+
+  logic        chip_valid_q;
+  logic [31:0] chip_data_q;
+
+  // bank reads in chip order
+  assign issue = reading_q && owed_q < 4'(CREDITS);
+  assign sent = chip_valid_q && chip_ready;
+  assign point = digit_reverse(chip_q);
+  assign bank = bank_of(region_q, point);
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      a_req[index] = '0;
+      if (issue && bank == 2'(index)) begin
+        a_req[index].men = 1'b1;
+        a_req[index].addr = addr_of(region_q, point);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading_q <= 1'b0;
+      chip_q <= '0;
+      user_q <= '0;
+      region_q <= '0;
+      seq_q <= '0;
+      owed_q <= '0;
+    end else begin
+      if (start) begin
+        reading_q <= 1'b1;
+        chip_q <= '0;
+        user_q <= user;
+        region_q <= region;
+        seq_q <= seq;
+      end else if (issue) begin
+        reading_q <= chip_q != LAST_CHIP;
+        chip_q <= chip_q + 8'd1;
+      end
+      owed_q <= owed_q + 4'(issue) - 4'(sent);
+    end
+  end
+
+  assign busy = reading_q || owed_q != '0;
+
+  // read data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_q <= '0;
+      arrive_q <= '0;
+      select_valid_q <= 1'b0;
+      select_q <= '0;
+    end else begin
+      fetch_q.valid <= issue;
+      fetch_q.last <= issue && chip_q == LAST_CHIP;
+      fetch_q.first <= chip_q == '0;
+      fetch_q.bank <= bank;
+      fetch_q.user <= user_q;
+      fetch_q.seq <= seq_q;
+      arrive_q <= fetch_q;
+      select_valid_q <= arrive_q.valid;
+      if (arrive_q.valid) begin
+        select_q <= {arrive_q.seq, arrive_q.first, arrive_q.user, a_rdata[arrive_q.bank]};
+      end
+    end
+  end
+
+  assign read_done = arrive_q.last;
+
+  // derotation stage, a plain register in the base revision
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_valid_q <= 1'b0;
+      turn_q <= '0;
+    end else begin
+      turn_valid_q <= select_valid_q;
+      if (select_valid_q) begin
+        turn_q <= select_q;
+      end
+    end
+  end
+
+  // fifo
+  assign push = turn_valid_q;
+  assign pop = count_q != '0 && (!chip_valid_q || chip_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        fifo_q[entry] <= '0;
+      end
+      write_q <= '0;
+      read_q <= '0;
+      count_q <= '0;
+    end else begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (push && write_q == 3'(entry)) begin
+          fifo_q[entry] <= turn_q;
+        end
+      end
+      if (push) begin
+        write_q <= (write_q == 3'(DEPTH - 1)) ? '0 : write_q + 3'd1;
+      end
+      if (pop) begin
+        read_q <= (read_q == 3'(DEPTH - 1)) ? '0 : read_q + 3'd1;
+      end
+      count_q <= count_q + 3'(push) - 3'(pop);
+      no_overflow: assert (!(push && !pop && count_q == 3'(DEPTH)));
+    end
+  end
+
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_q == 3'(entry)) begin
+        head = fifo_q[entry];
+      end
+    end
+  end
+
+  // chip port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_valid_q <= 1'b0;
+      chip_data_q <= '0;
+    end else begin
+      if (pop) begin
+        chip_valid_q <= 1'b1;
+        chip_data_q <= head;
+      end else if (sent) begin
+        chip_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  assign chip_valid = chip_valid_q;
+  assign chip_data = chip_data_q;
+
+endmodule
