@@ -330,15 +330,19 @@ beat carries its type, the user number and, for taps, the tap index.
 Capture and overrun
 ~~~~~~~~~~~~~~~~~~~
 
-The ring holds 512 chips at address ``c mod 512`` for chip ``c``. Block ``b``
-is ready once chip 224b + 255 has been written. It is intact while at most
-511 chips have been written since chip 224b, so no chip of it is overwritten
-before the load reads it. Because at most one sample arrives in a cycle, a
-block that is intact when its load starts stays intact through the load.
+The ring holds 512 chips at address ``c mod 512`` for chip ``c``. The
+capture counts the fill, the number of chips written since chip 224b of the
+next block ``b``. The block is ready while the fill is 256 to 510. The load
+reads chip 224b in the cycle it starts and one chip a cycle after that, and
+at most one sample arrives in a cycle, so a block whose fill is at most 511
+when its load starts is never overwritten before it is read. The ready limit
+is one chip lower because the scheduler starts the load one cycle after it
+sees the block ready.
 
-When the next block to load is no longer intact, the capture drops it and
-each later block until it reaches one that is intact, adds the number dropped
-to the overrun counter and sets the sticky overrun flag. The block sequence
+A block whose fill reaches 511 without a load starting is dropped. The
+capture then drops each later block until it reaches one whose fill is
+below 511, adds one to the overrun counter for each dropped block and sets
+the sticky overrun flag. The block sequence
 number, which counts blocks modulo 16, skips the dropped blocks.
 
 A block's 256 chips are loaded within 256 cycles of the scheduler starting
