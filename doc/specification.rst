@@ -239,14 +239,27 @@ and a transform 288. Port A of every bank reads and port B writes.
 edge step
 ==== ================================================================
 0    read address and enables sampled by the four banks (port A)
-1    read data registered at the bank pins
-2    read crossbar, bank order to leg order; twiddle lookup starts
-3    butterfly additions and scaling
-4    twiddle products, partial
-5    twiddle products, final sum, rounding and saturation
+1    read data registered at the bank pins, crossbar selects registered
+2    read crossbar, bank order to leg order, and the first layer of
+     butterfly additions (a0 + a2, a0 - a2, a1 + a3, a1 - a3);
+     twiddle exponents registered
+3    second layer of additions, scaling rnd(y, sh) and t_I + t_Q;
+     twiddle table lookup
+4    twiddle products, three multiplies a leg
+5    final sums, rounding and saturation
 6    write crossbar into the write registers
 7    write sampled by the four banks (port B)
 ==== ================================================================
+
+Each twiddle product takes three multiplies, (t_I + t_Q) C, t_Q (C + S) and
+t_I (S - C), and the table supplies C, C + S and S - C. The table holds one
+eighth of the circle and is mirrored for the rest, which is exact because no
+value of 4096 cos(2 pi e / 256) lies near a rounding tie. The inverse
+transform exchanges legs 1 and 3 in the read crossbar, which equals the swap
+of y1 and y3, and takes the conjugate twiddles.
+
+Butterfly ``b`` of stage ``s`` is read in step ``b`` of the stage, where ``b``
+is formed by the three digits other than digit 3 - s, highest first.
 
 Stage s + 1 starts reading one cycle after stage s has written its last
 butterfly, so no read meets a write to the same address.
