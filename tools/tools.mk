@@ -5,7 +5,7 @@ EQUIVALENCE_TOOL ?= eqcheck
 synth_command = $(SYNTH_TOOL) tools/synth.tcl
 stage_command = $(PNR_TOOL) -exit flow/$(1).tcl
 reference_command = $(SYNTH_TOOL) ref --top $(DESIGN_NAME) --remove-port scan_out $(addprefix --lib ,$(LIB_FILES)) \
-    --findings $(EQUIVALENCE_DIR)/work/findings.txt -o $(EQUIVALENCE_DIR)/work/reference.v $(RTL_FILES)
+    --findings $(EQUIVALENCE_DIR)/work/findings.txt -o $(EQUIVALENCE_DIR)/work/reference.v $(SOURCE_FILES)
 equivalence_job = python3 tools/eqcheck_job.py $(EQUIVALENCE_DIR) $(EQUIVALENCE_DIR)/work/reference.v $(1) \
     $(SYNTH_DIR)/stages $(DESIGN_NAME) $(LIB_FILES)
 equivalence_command = cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_TOOL) --config job.yaml
