@@ -23,6 +23,9 @@ export RTL_FILES
 export SYNTH_DIR := $(BUILD)/synth
 export SYNTH_NETLIST_FILES := $(SYNTH_DIR)/$(DESIGN_NAME).v
 export SYNTH_UNITS_NETLIST := $(SYNTH_DIR)/units.v
+# synthesis and the equivalence reference read one copy of the RTL, taken when synthesis starts
+SOURCE_DIR := $(SYNTH_DIR)/source
+SOURCE_FILES := $(addprefix $(SOURCE_DIR)/,$(RTL_FILES))
 export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(BUILD)/reports
 export LOG_DIR := $(BUILD)/logs
@@ -61,14 +64,13 @@ SETUP := flow/setup.tcl
 $(eval $(call stamp,synth,,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(LIB_FILES) $(ADDITIONAL_LEFS)))
 $(SYNTH_NETLIST_FILES): $(STAMPS)/synth.sha256
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json has no list yet"; exit 1; }
-	@mkdir -p $(SYNTH_DIR)
-	$(synth_command) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@rm -rf $(SOURCE_DIR) && mkdir -p $(SOURCE_DIR) && cp --parents $(RTL_FILES) $(SOURCE_DIR)/
+	RTL_FILES="$(SOURCE_FILES)" $(synth_command) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
 # unit build, for the band heights of the outline
-$(SYNTH_UNITS_NETLIST): $(STAMPS)/synth.sha256
-	@mkdir -p $(SYNTH_DIR)
-	SYNTH_UNITS=1 $(synth_command) > $(SYNTH_DIR)/units.log 2>&1 || { tail -20 $(SYNTH_DIR)/units.log; exit 1; }
+$(SYNTH_UNITS_NETLIST): $(SYNTH_NETLIST_FILES)
+	SYNTH_UNITS=1 RTL_FILES="$(SOURCE_FILES)" $(synth_command) > $(SYNTH_DIR)/units.log 2>&1 || { tail -20 $(SYNTH_DIR)/units.log; exit 1; }
 
 # layout stages: name, script, database read, file written
 define stage
