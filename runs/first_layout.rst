@@ -7,7 +7,7 @@ constraints, with the scan flops, the five clock gates, 5% derates and the clock
 and with ideal clocks (no tree yet). Only electrical repair (slew, capacitance, fan-out, tie cells
 and port buffers) ran; no timing repair ran.
 
-.. image:: first_layout.png
+The layout picture of the latest run is ``layout.png``.
 
 Steps
 -----

@@ -7,6 +7,8 @@ Run                  Stage         WNS (ns)  TNS (ns)    Hold      Overflow    D
 first_synthesis      synthesis     +0.24 *   0.0 *       n/a       n/a         n/a    441,905 um2
 first_layout         placement     -2.965    -273.8      not run   n/a         n/a    529,775 um2
 first_layout         global route  -1.977    -90.5       not run   1,208       n/a    529,775 um2
+second_layout        placement     -1.362    -22.2       not run   n/a         n/a    502,031 um2
+second_layout        global route  -0.243    -1.11       not run   261         n/a    502,031 um2
 ===================  ============  ========  ==========  ========  ==========  =====  ==============
 
 Figures marked * are the synthesis estimate. Timing is at the slow corner with ideal clocks.
@@ -14,4 +16,6 @@ Figures marked * are the synthesis estimate. Timing is at the slow corner with i
 - ``first_synthesis.rst``: cells and area of the first synthesis.
 - ``outline.rst``: the outline and band heights, and the shortfall of height.
 - ``first_layout.rst``: placement, global route, congestion and the worst paths.
+- ``second_layout.rst``: sign-off's views, timing-driven placement, a 120 um channel and a wider west
+  margin, with the combiner's new stage; the early sign-off run.
 - ``floorplan_check.rst``: the floorplan check, its failure on an altered layout, and the flow's stops.

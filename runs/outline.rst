@@ -56,6 +56,10 @@ the placer spreads the rest into the channel ends and the east column. This was 
 lead for a decision (smaller halos at the pin edges, part of the engine moved to the east column,
 or a larger outline).
 
+The second layout widened the channel to 120 um and the die's west margin to 20.16 um, which with
+the RTL of that run gave a core of 1,990.56 x 1,326.78 um, 26.8 um short of height
+(``second_layout.rst``).
+
 The run's own figures::
 
     band X height at 65%     215.46 um, given   158.41 um, density there  86.0 %
