@@ -1,0 +1,312 @@
+FDE verification
+================
+
+The block is verified by one self-checking testbench, ``tb/fde_tb.sv``, with
+top ``fde_tb``. It drives ``fde`` only at its ports, with core_clk at
+8.695 ns and fab_clk at 10 ns, and compares every chip it receives with the
+chips that the reference model computed for the same stimulus. It makes no
+reference into the design, uses no DPI and writes no files. Each run is one
+entry of the bench's plusargs in ``design.json`` and passes when its last
+line is ``BENCH PASS``. The runs are repeated by the sign-off command::
+
+    signoff run signoff/fde.toml --only lock,design,bench
+
+The samples are sent at the chip rate, one every 29.95 core cycles on
+average. A burst's header is offered once the last chip of its block (chip
+224b + 255) has been sent, and the taps follow back to back. The register
+port is driven by a pipelined AHB-Lite master, and a core-side write must
+take between 4 and 40 wait states. Chips are checked in one of two ways.
+In order, every chip must equal the next word of the case's expected chips.
+Keyed, a chip is compared with the model's chip of the same block, user and
+position, which is used where a run removes chips (overrun, spoiled bursts,
+disabled users). In every cycle the bench also checks that a chip offered
+and not taken stays unchanged, that tap_ready and chip_valid are low while
+core_rst_n is low, that ahb_hreadyout is low while fab_rst_n is low and
+that ahb_hresp is 0. A watchdog ends a run that hangs.
+
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 56 20
+
+   * - run
+     - case
+     - what it checks
+     - review finding
+   * - ``test=workload``
+     - workload
+     - Eight users with an update in every block. All 24,192 chips are
+       compared in order with the consumer always ready. STATUS is polled
+       while the stream runs, and the counters, flags and the clearing of
+       the cycle figures are checked at the end. Prints the figures.
+     - r7, r8
+   * - ``test=delay31``
+     - delay31
+     - A single path at delay 31 (user 0) and at delay 0 (user 1). All
+       chips in order.
+     - R1
+   * - ``test=backpressure``
+     - workload
+     - The consumer at its contract, alternating every 4,096 cycles between
+       one low cycle in 8 and random stalls of 1 to 12 cycles, never more
+       than 32 low cycles in any 256. All chips in order, and the block must
+       stay within 6,708 cycles.
+     - R2
+   * - ``test=overrun``
+     - short
+     - The consumer holds chip_ready low for 22,000 cycles. Blocks are
+       dropped whole, the sequence number skips them, and OVERRUNS, the
+       sticky flag and BLOCKS agree with the blocks missing from the chips.
+       Clear of the overrun flag and counter.
+     - R2
+   * - ``test=tap_errors``
+     - short
+     - A core reset after 11 beats of a burst (no error counted), a burst
+       cut after 20 taps and a burst stalled for 280 cycles at tap 20 with
+       TAP_LIMIT 8. Each spoiled burst counts one error and leaves the
+       user's weights as they were. Clear of the tap error flag and counter.
+     - R3
+   * - ``test=tap_order``
+     - short
+     - Three tap beats before any header, a burst with tap 10 missing and a
+       burst whose user changes from tap 6 on. Each spoiled burst is
+       followed by a good one in the next block.
+     - R3
+   * - ``test=ahb``
+     - short
+     - Reset values, implemented bits, read-only and unmapped addresses,
+       byte and halfword writes, back-to-back core-side writes, and a
+       stalled burst that passes under TAP_LIMIT 255 and fails under 8.
+       Status reads without wait states under traffic.
+     - R4
+   * - ``test=core_reset``
+     - short
+     - Two core resets in mid-stream, the second with a CTRL write while the
+       core is in reset. The core must resume with the control values last
+       written. Then three reset pulses in scan mode at the scheduler's
+       update pulse. After every reset STATUS shows no tap error or overrun,
+       and every chip after the last restart is compared in order.
+     - R5, mutant 93
+   * - ``test=fab_reset``
+     - short
+     - Twelve fabric resets asserted as a block starts, each followed by 40
+       STATUS reads. Then five fabric resets under traffic, with a write
+       that starts 0 to 3 fab_clk cycles after the release. The core runs
+       on through the reset, then stops at a block end with its users'
+       weights invalid.
+     - R5, R6, mutant 105
+   * - ``test=user_toggle``
+     - short
+     - A user is disabled for one block and enabled again. Its chips stop,
+       its weights-valid bit clears, and its chips return only from the
+       block after its next update.
+     - r4
+
+Every run takes below 1.2 s of simulation, about 5.5 s for all ten.
+
+
+Expected chips
+--------------
+
+The reference model, ``model/fde_model.py``, is bit-exact with the RTL and
+implements the arithmetic of the specification. ``model/make_cases.py``
+draws the stimulus from fixed seeds, runs the model and writes each case to
+``tests/cases/`` (``samples.hex``, ``bursts.hex``, ``bursts.txt``,
+``chips.hex`` and ``case.txt``). A rerun gives the same files. The model's
+own tests are in ``model/test_model.py``.
+
+======== ============ ======= ====== ====== ==========================================
+case     users        bursts  blocks chips  purpose
+======== ============ ======= ====== ====== ==========================================
+workload 0 to 7       16      18     24,192 full load, an update in every block
+delay31  0, 1         2       5      1,568  single paths at delays 31 and 0
+short    2, 5         2       6      2,016  reset, error and register runs
+======== ============ ======= ====== ====== ==========================================
+
+The model assumes that the block named in ``bursts.txt`` takes the update,
+that the updated user is combined with its old weights in that block and
+with the new ones from the next block, and that a user is sent only from
+the block after its first update. These rules are part of the schedule in
+the specification, so a chip that differs is a fault of the RTL or of the
+model.
+
+
+Figures
+-------
+
+The bench prints these lines. The values are from the last run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - line
+     - runs
+     - last value
+   * - ``FIGURE block_cycles``
+     - workload
+     - 6,343
+   * - ``FIGURE transform_cycles``
+     - workload
+     - 288
+   * - ``N chips compared, block cycles B, transform cycles T``
+     - workload, delay31, backpressure
+     - 6,343 and 288 (workload), 2,744 and 288 (delay31)
+   * - ``consumer low in L of C cycles, a chip waiting in W``
+     - workload, delay31, backpressure
+     - 14,077 of 129,660, waiting 2,950 (backpressure)
+   * - ``core-side writes took A to B wait states``
+     - all
+     - 11 to 12
+   * - ``blocks F to L seen, N dropped``
+     - overrun
+     - 1 to 5, 1 dropped
+   * - ``phase P: N chips before the core stopped``
+     - fab_reset
+     - 672 in every phase
+   * - ``tap 0 taken N cycles after the last chip of its block``
+     - core_reset
+     - 1,101
+
+``block_cycles`` becomes the sign-off figure ``bench_block_cycles``. The
+backpressure run fails if a block takes more than the block period of 6,708
+cycles.
+
+
+Coverage
+--------
+
+Coverage was measured by::
+
+    signoff run signoff/fde.toml --only coverage,mutants -j 6 --out build/tb2/cov
+
+=========== ================ ================ ======
+measure     earlier run      this run         bar
+=========== ================ ================ ======
+lines       99.1%            99.1% (1,163 of  90%
+                             1,173)
+branches    97.3%            97.5% (516 of    90%
+                             529)
+=========== ================ ================ ======
+
+The gain in branches is the scan-mode arm of the reset synchronizer, which
+the core reset pulses in scan mode now reach. These points stay unreached:
+
+============================================ ==============================================
+place                                        reason
+============================================ ==============================================
+``fde_status.sv:36``, ``:44``                a clear and a new overrun or tap error in the
+                                             same cycle, and the counters' limit of 65,535
+``fde_scheduler.sv:389``, ``:404``           the block and transform cycle counters stopping
+                                             at 65,535
+``fde_weight_unit.sv:243``, ``:253``,        the weights' negative clamp and 16-bit
+``:255``                                     saturation, which need a channel much weaker
+                                             than unit gain with sigma2 near 0
+``fde_scheduler.sv:161``, ``:181``,          default arms of case statements that no state,
+``fde_butterfly.sv:30``,                     shift or exponent reaches
+``fde_twiddle_rom.sv:74``
+============================================ ==============================================
+
+
+Mutants
+-------
+
+The same command drew 30 mutants over all modules and 20 more in control
+logic. 28 of 30 were caught (93.3%, bar 85%) and 17 of 20 (85%, bar 70%).
+Mutants 2 and 19 were set aside by rule and redrawn, and 30, 95 and 102 were
+proved equivalent. Before the runs were extended, 15 of the 20 control
+mutants were caught.
+
+Each survivor was read against the RTL. Where the bench could show it, a
+stimulus was added and the mutation was applied by hand to a copy of the
+RTL under ``build/tb2/`` to see the run fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - no.
+     - mutation
+     - verdict
+   * - 11
+     - ``fde_capture.sv:209``, store_q stuck at 1 in the antenna 1
+       condition, in the copy of the loop for bank 3
+     - No test can catch it. store_q is high for exactly 256 consecutive
+       cycles of a load, while point_q counts from 0 to 255 and wraps to 0,
+       and a reset clears both. With store_q low, point_q is therefore 0
+       and antenna 1 is in bank 1, never in bank 3.
+   * - 21
+     - ``fde_sram_bank.sv:16``, a_req.men stuck at 1 in bank 3
+     - No test can catch it. Port A of bank 3 then reads address 0 in every
+       idle cycle. The engine, the copy and the output take a bank's read
+       data only two cycles after their own read, and the kit model has no
+       read and write collision, so only unused reads change.
+   * - 93
+     - ``fde_scheduler.sv:208``, update_start never reset
+     - Caught by ``test=core_reset``. The flop still loads its next state,
+       which is 0 while the scheduler is in reset, so a reset through the
+       synchronizer, which always spans two clock edges, clears it. In scan
+       mode the reset pin acts directly, and a pulse between two edges in
+       the cycle of the update pulse leaves the pulse standing. The tap
+       input then starts a taps step for user 0 that counts a tap error.
+       The run places the pulse from the delay between a block's last chip
+       and its tap 0 (1,101 cycles) minus two cycles, and at one cycle
+       either side. By hand, the middle pulse fails with STATUS 00000004
+       and TAP_ERRORS 1. The same pulses with scan_mode at 0 pass.
+   * - 97
+     - ``fde_tap_input.sv:123``, stepping_q stuck at 1 in fill_write
+     - No test can catch it. The zero fill then also runs without a taps
+       step, after a reset and after an abandoned burst. It writes only R0
+       and R1 on port A and ends within 256 cycles of the reset or of the
+       update pulse (224 fill writes and at most 31 tap writes). R0 and R1
+       are next read after a full load, which writes each point after the
+       fill has passed it, and the first port A read after an abandon comes
+       after a 256-cycle combine or load. By hand, a burst spoiled at tap 31
+       for a user that is combined gives the same chips.
+   * - 98
+     - ``fde.sv:345``, out_busy stuck at 1 in the output clock gate's
+       enable
+     - No test can catch it. The output's clock then always runs. While the
+       unit is not busy it reads nothing and owes no chip, and its
+       registers reload their own values except fetch fields that are used
+       only with their valid bit. The enable only saves power.
+   * - 105
+     - ``fde.sv:66``, fab_alive stuck at 1
+     - Caught by ``test=fab_reset``. The control receiver's use of fab_up is
+       redundant, because the control request can only be high while
+       fab_alive is and both cross equal synchronizers. The status sender,
+       however, starts a new handshake during a fabric reset that lands
+       after the acknowledge of the previous one, and the set it takes is
+       read after the release. The run starts a block with no users in the
+       second core cycle after the reset is asserted and checks that no
+       later STATUS read shows it running. The delay moves through 12 core
+       cycles, and by hand the mutant fails in 4 of them. Unmutated, all 48
+       delays that were tried pass.
+   * - 107
+     - ``fde_table_mux.sv:22``, the copy's busy term dropped from the
+       weight unit's grant
+     - No test can catch it. The copy marks a table busy only during a
+       channel copy. A channel copy runs only in a block that took an
+       update, which needs the weight unit idle at the end of the spectrum
+       copy, and the weight unit starts after the channel copy is done. The
+       weight unit therefore never asks for a table that the copy holds.
+
+
+Not covered
+-----------
+
+* A header with user >= USERS cannot be sent while USERS = 8, because the
+  user field has 3 bits. Its rejection and error count are not simulated.
+* USERS = 6 and 7 are not simulated, because the bench may not override
+  parameters.
+* A clear and a new event in the same cycle, and the saturation of the
+  counters, are not reached (see Coverage).
+* The final revision, with the derotation of the output, is not simulated.
+  Every run uses the base revision.
+* Scan shift (scan_en = 1) is not simulated. The chains are stitched in the
+  layout.
+* Only one phase relation of the two clocks is simulated, because both
+  periods are fixed and both clocks start at fixed times.
