@@ -102,7 +102,7 @@ dict for {root members} $flops {
 }
 
 # order by place
-# flops are taken in strips a chain high, each strip from east to west and back, so that chains stay local
+# flops are taken in horizontal strips, east to west and back, so that each chain stays local
 proc serpentine {insts strips} {
     set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
     set low [tcl::mathfunc::min {*}$ys]

@@ -7,8 +7,8 @@ check_constraints $::env(REPORTS_DIR)/3_constraints.rpt
 repair_tie_fanout -separation 2.0
 
 # electrical repair
-# scan_en and the resets fan out to every flop; -case_ports lets them get a tree although the functional
-# constraints hold scan_en
+# scan_en and the resets fan out to every flop. -case_ports lets scan_en get a tree although the
+# functional constraints hold it at 0.
 estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
