@@ -452,6 +452,8 @@ module fde
   // combiner
   table_req_t       combine_table_req;
   logic [3:0]       combine_table_busy;
+  logic [1:0]       combine_table_sel;
+  logic [63:0]      combine_table_rdata;
   logic [3:0][63:0] table_rdata;
 
   fde_combiner u_combiner (
@@ -465,14 +467,17 @@ module fde
     .store_req   (combine_store_req),
     .store_rdata (store_rdata),
     .table_req   (combine_table_req),
-    .table_rdata (table_rdata),
+    .table_sel   (combine_table_sel),
+    .table_rdata (combine_table_rdata),
     .table_busy  (combine_table_busy),
     .b_req       (combine_b_req)
   );
 
   // weight unit
-  table_req_t weight_table_req;
-  logic       weight_grant;
+  table_req_t  weight_table_req;
+  logic        weight_grant;
+  logic [1:0]  weight_table_sel;
+  logic [63:0] weight_table_rdata;
 
   fde_weight_unit u_weight_unit (
     .clk         (weight_clk),
@@ -484,7 +489,8 @@ module fde
     .done        (weight_done),
     .table_req   (weight_table_req),
     .grant       (weight_grant),
-    .table_rdata (table_rdata)
+    .table_sel   (weight_table_sel),
+    .table_rdata (weight_table_rdata)
   );
 
   // tables
@@ -505,7 +511,12 @@ module fde
     .table_men    (table_men),
     .table_wen    (table_wen),
     .table_addr   (table_addr),
-    .table_wdata  (table_wdata)
+    .table_wdata   (table_wdata),
+    .table_rdata   (table_rdata),
+    .combine_sel   (combine_table_sel),
+    .weight_sel    (weight_table_sel),
+    .combine_rdata (combine_table_rdata),
+    .weight_rdata  (weight_table_rdata)
   );
 
   fde_sram_table u_table0 (

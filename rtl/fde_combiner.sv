@@ -11,7 +11,8 @@ module fde_combiner
   output store_req_t       store_req,
   input  logic [47:0]      store_rdata,
   output table_req_t       table_req,
-  input  logic [3:0][63:0] table_rdata,
+  output logic [1:0]       table_sel,
+  input  logic [63:0]      table_rdata,
   output logic [3:0]       table_busy,
   output bank_req_t [3:0]  b_req
 );
@@ -23,6 +24,7 @@ module fde_combiner
 
   // bin reads
   assign reading = table_busy != 4'd0;
+  assign table_sel = user_q[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -106,7 +108,7 @@ module fde_combiner
       weight_word   <= '0;
       spectrum_word <= '0;
     end else if (data_valid) begin
-      weight_word   <= table_rdata[user_q[1:0]];
+      weight_word   <= table_rdata;
       spectrum_word <= store_rdata;
     end
   end

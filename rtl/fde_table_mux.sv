@@ -12,7 +12,12 @@ module fde_table_mux
   output logic [3:0]       table_men,
   output logic [3:0]       table_wen,
   output logic [3:0][8:0]  table_addr,
-  output logic [3:0][63:0] table_wdata
+  output logic [3:0][63:0] table_wdata,
+  input  logic [3:0][63:0] table_rdata,
+  input  logic [1:0]       combine_sel,
+  input  logic [1:0]       weight_sel,
+  output logic [63:0]      combine_rdata,
+  output logic [63:0]      weight_rdata
 );
 
   table_req_t weight_granted;
@@ -41,6 +46,12 @@ module fde_table_mux
       table_wdata[t] = routed[t].wdata;
     end
   end
+
+  // read words
+  // Each reader keeps one table for a whole pass, so its word is chosen here,
+  // in band Y, and only two words instead of four cross to the east column.
+  assign combine_rdata = table_rdata[combine_sel];
+  assign weight_rdata = table_rdata[weight_sel];
 
   // one owner per table
   always @(posedge clk) begin

@@ -10,7 +10,8 @@ module fde_weight_unit
   output logic             done,
   output table_req_t       table_req,
   input  logic             grant,
-  input  logic [3:0][63:0] table_rdata
+  output logic [1:0]       table_sel,
+  input  logic [63:0]      table_rdata
 );
 
   // Each bin passes three 16-slot frames. Frame f reads bin f and sums its
@@ -97,7 +98,8 @@ module fde_weight_unit
   logic [47:0] channel;
   logic [47:0] channel_back;
 
-  assign read_word = table_rdata[user_q[1:0]];
+  assign read_word = table_rdata;
+  assign table_sel = user_q[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
