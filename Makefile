@@ -39,7 +39,16 @@ EQUIVALENCE_DIR = $(realpath build)/flow/equivalence
 
 include tools/tools.mk
 
-.PHONY: synth outline floorplan pdn place grt check-floorplan images eqcheck versions cts route fill gds clean FORCE
+# continuous integration: the model's checks, the bench, coverage and mutants on the RTL, the flow
+# through placement with its floorplan check, equivalence of the placed netlist, and the constraints
+# judged on the placed design in every mode and corner
+ci:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
+	$(MAKE) place check-floorplan eqcheck
+	signoff run signoff/fde.toml --early $(BUILD)/3_place.def -j $(THREADS) --out build/signoff/ci-early
+
+.PHONY: ci synth outline floorplan pdn place grt check-floorplan images eqcheck versions cts route fill gds clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST_FILES)

@@ -62,6 +62,52 @@ check_macros
 # keep-outs
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
+# The tables keep a wider halo on their pin edges. Band Y carries the tables' read and write
+# words east, and with 25 um halos its horizontal layers overflowed by 2,977 tracks.
+proc cut_strip {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_x0 [$box xMin]
+        set row_x1 [$box xMax]
+        set row_y [$box yMin]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($x0 - $row_x0) / $site_width}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $west_sites $site_width
+        }
+        set east_start [expr {$row_x0 + (($x1 - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+        set east_sites [expr {($row_x1 - $east_start) / $site_width}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_start $row_y $orient HORIZONTAL $east_sites $site_width
+        }
+    }
+}
+# The channel between the two macro columns is kept for the clock trunk and the buses between the
+# bands, so its middle strip gets no rows beside any macro row.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    cut_strip [ord::microns_to_dbu [expr {$core_x0 + [lindex $channel 0]}]] [$box yMin] \
+        [ord::microns_to_dbu [expr {$core_x0 + [lindex $channel 1]}]] [$box yMax]
+}
+foreach inst [$block getInsts] {
+    if {![string match *1P_512x64* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - [ord::microns_to_dbu $halo_x]}]
+    set x1 [expr {[$box xMax] + [ord::microns_to_dbu $halo_x]}]
+    if {[$inst getOrient] eq "R0"} {
+        cut_strip $x0 [expr {[$box yMin] - [ord::microns_to_dbu $halo_table]}] $x1 [$box yMin]
+    } else {
+        cut_strip $x0 [$box yMax] $x1 [expr {[$box yMax] + [ord::microns_to_dbu $halo_table]}]
+    }
+}
+
 # pins
 proc edge_span {band {clearance 0.0}} {
     lassign [dict get $::band_span $band] lower upper

@@ -12,7 +12,12 @@ repair_tie_fanout -separation 2.0
 estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
+detailed_placement
 
+# setup repair
+# sizing and rebuffering only, so the pipeline stays as the RTL has it
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_legal $::env(REPORTS_DIR)/3_placement.rpt
 check_macros
@@ -23,3 +28,4 @@ estimate_parasitics -placement
 report_timing $::env(REPORTS_DIR)/3_timing
 
 write_stage 3_place
+write_def $::env(RESULTS_DIR)/3_place.def

@@ -7,7 +7,9 @@ load_stage 3_place
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_congestion.rpt -allow_congestion -verbose
+# the router ends early once two rounds gain little, which left 32 to 39 tracks of overflow in band X
+# while each round still removed some; a fixed limit of rounds lets it finish
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_congestion.rpt -allow_congestion -verbose -congestion_iterations 100
 write_guides $::env(RESULTS_DIR)/route.guide
 
 estimate_parasitics -global_routing

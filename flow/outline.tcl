@@ -7,7 +7,8 @@ set utilization 0.50
 set aspect 1.5
 set band_density 0.65
 set halo_x 40.0
-set halo_y 40.0
+set halo_y 25.0
+set halo_table 40.0
 set back_gap 10.08
 set channel_min 120.0
 set east_min 250.0
@@ -106,7 +107,7 @@ foreach band {Y X Z} {
     set needed [expr {[dict get $unit_area $band] / $band_density / $block_width_min}]
     dict set band_height $band [snap_up [expr {max($needed, $band_min)}] $row_height]
 }
-set stack_height [expr {2 * $table_height + 2 * $bank_height + $ring_height + 2 * $back_gap + 5 * $halo_y
+set stack_height [expr {2 * $table_height + 2 * $bank_height + $ring_height + 2 * $back_gap + 3 * $halo_y + 2 * $halo_table
     + [dict get $band_height Y] + [dict get $band_height X] + [dict get $band_height Z]}]
 
 proc blocked_area {boxes core_width core_height} {
@@ -138,7 +139,7 @@ proc blocked_area {boxes core_width core_height} {
 
 proc floorplan {core_width core_height} {
     global table_width table_height bank_width bank_height ring_width ring_height store_width store_height
-    global left_width right_width channel_min halo_x halo_y back_gap band_height site_width row_height
+    global left_width right_width channel_min halo_x halo_y halo_table back_gap band_height site_width row_height
     set spare [expr {$core_height - $::stack_height}]
     set heights $band_height
     set total [expr {[dict get $band_height Y] + [dict get $band_height X] + [dict get $band_height Z]}]
@@ -154,7 +155,7 @@ proc floorplan {core_width core_height} {
     set top [snap_down $core_height $row_height]
     for {set pass 0} {$pass < 2} {incr pass} {
         set row1 [snap_down [expr {$top - $table_height}] $row_height]
-        set row2 [snap_down [expr {$row1 - 2 * $halo_y - [dict get $heights Y] - $table_height}] $row_height]
+        set row2 [snap_down [expr {$row1 - 2 * $halo_table - [dict get $heights Y] - $table_height}] $row_height]
         set row3 [snap_down [expr {$row2 - $back_gap - $bank_height}] $row_height]
         set row4 [snap_down [expr {$row3 - 2 * $halo_y - [dict get $heights X] - $bank_height}] $row_height]
         set row5 [snap_down [expr {$row4 - $back_gap - $ring_height}] $row_height]
@@ -176,12 +177,18 @@ proc floorplan {core_width core_height} {
         store R0 $channel_x1 $store_y $store_width $store_height]
     set boxes {}
     foreach {name orient x y w h} $macros {
-        lappend boxes [list [snap_down [expr {$x - $halo_x}] $site_width] [snap_down [expr {$y - $halo_y}] $row_height] \
-            [snap_up [expr {$x + $w + $halo_x}] $site_width] [snap_up [expr {$y + $h + $halo_y}] $row_height]]
+        set edge [expr {[string match table* $name] ? $halo_table : $halo_y}]
+        lappend boxes [list [snap_down [expr {$x - $halo_x}] $site_width] [snap_down [expr {$y - $edge}] $row_height] \
+            [snap_up [expr {$x + $w + $halo_x}] $site_width] [snap_up [expr {$y + $h + $edge}] $row_height]]
+    }
+    foreach {name orient x y w h} $macros {
+        if {[string match *0 $name] || $name eq "ring"} {
+            lappend boxes [list $channel_x0 $y $channel_x1 [expr {$y + $h}]]
+        }
     }
     set east_x0 [expr {$channel_x1 + $right_width + $halo_x}]
     set spans [list \
-        Y [list [format %.3f [expr {$row2 + $table_height + $halo_y}]] [format %.3f [expr {$row1 - $halo_y}]]] \
+        Y [list [format %.3f [expr {$row2 + $table_height + $halo_table}]] [format %.3f [expr {$row1 - $halo_table}]]] \
         X [list [format %.3f [expr {$row4 + $bank_height + $halo_y}]] [format %.3f [expr {$row3 - $halo_y}]]] \
         Z [list 0.000 [format %.3f [expr {$row5 - $halo_y}]]]]
     return [list macros $macros boxes $boxes heights $heights spans $spans east_x0 $east_x0 east_width [expr {$core_width - $east_x0}] \
@@ -211,6 +218,7 @@ puts $out "set die_width [format %.3f [expr {$core_width + $margin_left + $margi
 puts $out "set die_height [format %.3f [expr {$core_height + $margin_bottom + $margin_top}]]"
 puts $out "set halo_x $halo_x"
 puts $out "set halo_y $halo_y"
+puts $out "set halo_table $halo_table"
 puts $out "set channel {[dict get $plan channel]}"
 puts $out "set east_x0 [dict get $plan east_x0]"
 puts $out "set band_height {[dict map {band height} [dict get $plan heights] {format %.3f $height}]}"
