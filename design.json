@@ -91,8 +91,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/fde_func.sdc",
-   "constraints/fde_shift.sdc"
+   "constraints/fde_func.sdc"
   ]
  },
  "goal": {

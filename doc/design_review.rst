@@ -26,7 +26,7 @@ Serious findings
      - Positions 0 to 223 are kept and the last 32 dropped. The model states
        the residual leakage of the two-sided 1/D part.
      - bench run ``test=delay31``; model report
-     - see below
+     - passes, chips equal to the model; model: -38.3 dB error, -5.4 dB with the old window
    * - R2
      - chip_ready low for more than about 32 cycles of an output window
        stalls the engine; a consumer ready half the time overruns the ring.
@@ -36,22 +36,22 @@ Serious findings
        absorbed by the ring (about 247 chips). An overrun drops whole blocks,
        skips the sequence number and sets a sticky flag and counter.
      - bench runs ``test=backpressure`` and ``test=overrun``
-     - see below
+     - both pass; block_cycles 6,343 under back-pressure
    * - R3
      - An unframed tap stream is misframed for good by a core reset in
        mid-burst, a short or stalled burst or a user number out of range.
      - Every beat carries type, user and tap index. Beats are discarded until
        a header after reset. A bad user, a tap out of order or a burst past
        the tap limit abandons the update and counts an error.
-     - bench run ``test=tap_errors``
-     - see below
+     - bench runs ``test=tap_errors`` and ``test=tap_order``
+     - both pass
    * - R4
      - A single held register and toggle loses or mixes back-to-back AHB
        writes, and the status path fails alike.
      - Four-phase request and acknowledge for control and status.
        ahb_hreadyout stays low until the acknowledge has returned.
      - bench run ``test=ahb``
-     - see below
+     - passes
    * - R5
      - With toggle crossings the outcome of a reset of one domain depends on
        whether an even or odd number of writes came before it.
@@ -59,34 +59,34 @@ Serious findings
        crossing is idle meanwhile, and the whole control set is sent again
        after either reset.
      - bench runs ``test=core_reset`` and ``test=fab_reset``
-     - see below
+     - both pass
    * - R6
      - A write whose address phase is sampled while the register file's
        reset is being released completes with OKAY and is lost.
      - ahb_hreadyout is low while the synchronized fabric reset is active, so
        the transfer waits and then completes.
      - bench run ``test=fab_reset``
-     - see below
+     - passes
    * - R7
      - scan_en held constant in both modes leaves its tree, the clock gates'
        test enables and the capture paths untimed.
      - In shift only scan_mode is held. scan_en is a timed input with the
        12 ns budget.
      - ``signoff run --early`` in both modes; shift-mode slack at sign-off
-     - see below
+     - early run passes in both modes; slack open until sign-off
    * - R8
      - A single 40 um channel cannot carry the traffic between bands X and Y.
      - A central channel of at least 80 um through all rows. The combiner and
        the weight unit sit in the east column.
      - global route of the first full layout, congestion map in runs/
-     - see below
+     - channel clear; 32 tracks of overflow left in band X (third layout)
    * - R9
      - The three bands had 344 um of height for about 396 um of logic at 65%
        density.
      - Band Y holds only the tables' read registers, band heights follow the
        units' area at 65% or less.
      - placement density and per-band utilization, first placement record
-     - see below
+     - bands at 51%, 64% and 31% (third layout)
 
 Minor findings
 --------------
@@ -122,7 +122,7 @@ Minor findings
      - Weights-valid is cleared on disable, enables are sampled at block
        start.
      - bench run ``test=user_toggle``
-     - see below
+     - passes
    * - r5
      - In the final revision a frequency word lands whenever software writes
        it.
@@ -138,15 +138,41 @@ Minor findings
      - The weight unit's deadline is about 4,900 cycles, not 5,300.
      - Figure corrected.
      - bench run ``test=workload`` (updates in consecutive blocks)
-     - see below
+     - passes
    * - r8
      - The spectrum copy's last store writes meet the first combiner reads on
        the single-port store.
      - Hand-over cycles counted, combine starts after the copy's last write.
      - ``block_cycles`` figure of ``test=workload``
-     - see below
+     - 6,343 cycles against 6,708
    * - r9
      - The SRAM read times were quoted at the fastest clock slew.
      - Quoted at 0.19 ns slew and 34 fF.
      - none needed
      - closed
+
+Floorplan change before RTL freeze
+----------------------------------
+
+The first synthesis gave a smaller netlist than the plan's estimate, so the 50% outline came out
+smaller too. This change went through the same kind of check, by arithmetic on the measured areas.
+No separate review of it has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 22 14
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - outcome
+   * - F1
+     - With 40 um halos on every macro edge the five rows and three bands need 1,353.6 um of height,
+       and the 50% outline of the measured scan netlist gives a 1,326.8 um core, so band X would sit
+       at 78% density. With 25 um halos everywhere band Y's routing overflowed by 2,977 tracks.
+     - Halos of 25 um on the pin edges of the banks, ring and store, 40 um on the tables' pin edges
+       and the macro sides; no rows in the central channel beside the macro rows. The east column
+       beside the tables is 244 um, below the plan's 250 um, and wider beside the lower rows.
+     - floorplan check; third layout record
+     - rows and bands fit (1,308.6 of 1,315.4 um)

@@ -482,6 +482,44 @@ scheduler, the output stage, the register file and the crossings, with the
 register file in the northeast under the register port pins. Macros are
 placed in R0 or MX only, so their Metal4 supply pins stay upright.
 
+Outline
+~~~~~~~
+
+The outline follows from the first synthesis with all units in. The netlist holds 31,447 cells
+with the ten macros and 3,130 flip-flops. Its scan area, with every flip-flop counted as its scan
+twin, is 463,675 um2, against 1,206,976 um2 of macros. The core is the smallest 1.5:1 rectangle in
+which the scan netlist fills 50% of the rows left free by the macros, their halos and the central
+channel. That is 1,973.28 x 1,315.44 um, in a die of 2,001.12 x 1,330.56 um (the core sits 7.56 um
+inside the die at the top and bottom, 20.16 um at the west edge and 7.68 um at the east edge).
+
+============================ ============================================================
+item                         size
+============================ ============================================================
+halo, macro sides            40 um
+halo, pin edges              40 um at the tables, 25 um at the banks, ring and store
+back-to-back rows            10.08 um apart
+central channel              120.3 um, no rows beside any macro row
+band Y                       38.8 um: the tables' wrappers and the table multiplexer,
+                             34,501 um2, 51% local density
+band X                       178.7 um: the engine, the banks' wrappers, the bank
+                             multiplexer, the tap input and the copy, 198,149 um2, 64%
+band Z                       38.8 um: capture and the ring and store wrappers, 20,604 um2
+east column                  244 um beside the tables, 326 um beside the banks and 432 um
+                             beside the ring and store; 210,421 um2 of units
+============================ ============================================================
+
+Each band's height is its units' scan area at 65% density over the width of the macro columns
+and the channel (1,689.8 um), with ten rows at least. The rows, bands and halos take 1,308.6 um of
+the core's 1,315.4 um. The tables keep 40 um halos on their pin edges because band Y carries their
+read and write words to the east column. With 25 um there, its horizontal layers overflowed.
+
+The plan's east column of 250 to 500 um assumed 0.5 to 0.6 mm2 of cells. The smaller netlist gives
+a smaller outline, and the column beside the tables is 244 um. It widens beside the narrower rows
+below, where most of the east column's logic sits.
+
+Pins
+~~~~
+
 Pins on the west and east edges are on Metal3, on the north edge on Metal4.
 core_clk sits at the southwest corner. The samples enter at band Z, the taps
 at band X, the chips leave at band X on the east edge, and the register and

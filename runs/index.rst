@@ -9,6 +9,8 @@ first_layout         placement     -2.965    -273.8      not run   n/a         n
 first_layout         global route  -1.977    -90.5       not run   1,208       n/a    529,775 um2
 second_layout        placement     -1.362    -22.2       not run   n/a         n/a    502,031 um2
 second_layout        global route  -0.243    -1.11       not run   261         n/a    502,031 um2
+third_layout         placement     +0.039    0.0         not run   n/a         n/a    502,014 um2
+third_layout         global route  +0.096    0.0         not run   32          n/a    502,014 um2
 ===================  ============  ========  ==========  ========  ==========  =====  ==============
 
 Figures marked * are the synthesis estimate. Timing is at the slow corner with ideal clocks.
@@ -18,4 +20,6 @@ Figures marked * are the synthesis estimate. Timing is at the slow corner with i
 - ``first_layout.rst``: placement, global route, congestion and the worst paths.
 - ``second_layout.rst``: sign-off's views, timing-driven placement, a 120 um channel and a wider west
   margin, with the combiner's new stage; the early sign-off run.
+- ``third_layout.rst``: per-band halos, the channel closed to cells beside the macro rows, setup
+  repair after placement; the outline now fits.
 - ``floorplan_check.rst``: the floorplan check, its failure on an altered layout, and the flow's stops.

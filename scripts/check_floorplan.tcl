@@ -114,7 +114,7 @@ foreach pair $row_order {
 verdict [expr {$channel_east - $channel_west >= 80.0}] [format "central channel %.2f um wide through all rows (at least 80)" [expr {$channel_east - $channel_west}]]
 set east_column [expr {[um [$core xMax]] - $core_x0 - $east_x0}]
 # The plan's 250 um assumed 0.5 to 0.6 mm2 of cells. The 50% outline of the smaller netlist leaves
-# 244 um beside the tables, and the column widens by 164 um beside the banks and by 287 um beside
+# 244 um beside the tables, and the column widens by 82 um beside the banks and by 188 um beside
 # the ring and the store, so 240 um is the floor here.
 verdict [expr {$east_column >= 240.0 && $east_column <= 500.0}] [format "east column %.2f um wide beside the tables (240 to 500)" $east_column]
 
