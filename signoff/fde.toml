@@ -1,4 +1,4 @@
-include = "signoff/fde.limits.toml"
+include = ["signoff/fde.limits.toml", "signoff/fde_power.toml"]
 name = "fde-base"
 design = "design.json"
 
@@ -6,6 +6,10 @@ design = "design.json"
 synth = "build/flow/synth/fde.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+
+[power]
+mode = "func"
+workload = "test=workload"
 
 [[mode]]
 name = "func"
