@@ -17,6 +17,8 @@ view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)) $(KIT)/$(2))
 export ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(call view,lef/$(macro).lef,sg13g2_sram/lef/$(macro).lef))
 export LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,$(MACROS),$(call view,lib/$(macro)_slow_1p08V_125C.lib,sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib))
+export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach macro,$(MACROS),$(call view,lib/$(macro)_fast_1p32V_m55C.lib,sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib))
 export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export SDC_FILE := constraints/fde_func.sdc
 export RTL_FILES
@@ -48,7 +50,7 @@ ci:
 	$(MAKE) place check-floorplan eqcheck
 	signoff run signoff/fde.toml --early $(BUILD)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
-.PHONY: ci synth outline floorplan pdn place grt check-floorplan images eqcheck versions cts route fill gds clean FORCE
+.PHONY: ci synth outline floorplan pdn place cts grt route fill final gds signoff check-floorplan images eqcheck versions clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST_FILES)
@@ -56,7 +58,12 @@ outline: $(BUILD)/outline.tcl
 floorplan: $(BUILD)/1_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_2_cts_repair.odb
 grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+fill: $(BUILD)/6_1_fill.odb
+final: $(BUILD)/final.def
+gds: $(BUILD)/final.gds
 
 # stamps
 # a stage runs again when the content of its inputs or settings changes, not their dates
@@ -83,7 +90,7 @@ $(SYNTH_UNITS_NETLIST): $(SYNTH_NETLIST_FILES)
 
 # layout stages: name, script, database read, file written
 define stage
-$(eval $(call stamp,$(1),$(3),flow/$(1).tcl $(SETUP) $(5),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(PLACE_DENSITY) $(LIB_FILES)))
+$(eval $(call stamp,$(1),$(3),flow/$(1).tcl $(SETUP) $(5),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(PLACE_DENSITY) $(LIB_FILES) $(FAST_LIB_FILES)))
 $(4): $(STAMPS)/$(1).sha256
 	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
 	$$(call stage_command,$(1)) > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
@@ -96,7 +103,12 @@ $(eval $(call stage,3_1_scan_swap,,$(BUILD)/2_pdn.odb,$(BUILD)/3_1_scan_swap.odb
 $(eval $(call stage,3_2_global_place,,$(BUILD)/3_1_scan_swap.odb,$(BUILD)/3_2_global_place.odb,$(SDC_FILE)))
 $(eval $(call stage,3_3_scan_stitch,,$(BUILD)/3_2_global_place.odb,$(BUILD)/3_3_scan_stitch.odb,))
 $(eval $(call stage,3_4_detail_place,,$(BUILD)/3_3_scan_stitch.odb,$(BUILD)/3_place.odb,$(SDC_FILE)))
-$(eval $(call stage,5_1_global_route,,$(BUILD)/3_place.odb,$(BUILD)/5_1_grt.odb,$(SDC_FILE)))
+$(eval $(call stage,4_1_cts,,$(BUILD)/3_place.odb,$(BUILD)/4_1_cts.odb,$(SDC_FILE)))
+$(eval $(call stage,4_2_cts_repair,,$(BUILD)/4_1_cts.odb,$(BUILD)/4_2_cts_repair.odb,$(SDC_FILE)))
+$(eval $(call stage,5_1_global_route,,$(BUILD)/4_2_cts_repair.odb,$(BUILD)/5_1_grt.odb,$(SDC_FILE)))
+$(eval $(call stage,5_2_detail_route,,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb,$(SDC_FILE)))
+$(eval $(call stage,6_1_fill,,$(BUILD)/5_2_route.odb,$(BUILD)/6_1_fill.odb,))
+$(eval $(call stage,6_2_final,,$(BUILD)/6_1_fill.odb,$(BUILD)/final.def,$(SDC_FILE)))
 
 check-floorplan: $(BUILD)/3_place.odb
 	$(check_command) > $(LOG_DIR)/check_floorplan.log 2>&1 || { cat $(LOG_DIR)/check_floorplan.log; exit 1; }
@@ -116,9 +128,6 @@ images: $(BUILD)/5_1_grt.odb
 
 versions:
 	@$(tool_versions)
-
-cts route fill gds:
-	@echo "$@ is not part of the flow yet"; exit 1
 
 clean:
 	rm -rf $(BUILD)

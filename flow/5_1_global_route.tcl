@@ -1,19 +1,36 @@
+set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
-load_stage 3_place
+set ::clock_tree_built 1
+load_stage 4_2_cts_repair
 
 # layers
 # capacity is cut by the same share on every signal layer, which at this size routes faster than the
 # platform's 0.05 and still leaves room for the detailed router
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+# the overflow left is horizontal, where band X meets the channel, and the vertical layers have room
+# there, so the horizontal layers keep more of their tracks
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 
 # the router ends early once two rounds gain little, which left 32 to 39 tracks of overflow in band X
 # while each round still removed some; a fixed limit of rounds lets it finish
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_congestion.rpt -allow_congestion -verbose -congestion_iterations 100
+
+# repair on the routes
+# the table write paths lose the memories' clock lead and miss by up to 0.37 ns on estimated routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_congestion.rpt
+check_legal $::env(REPORTS_DIR)/5_placement.rpt
 write_guides $::env(RESULTS_DIR)/route.guide
 
 estimate_parasitics -global_routing
 report_timing $::env(REPORTS_DIR)/5_timing
+report_hold $::env(REPORTS_DIR)/5_timing
 
 write_stage 5_1_grt
 write_def $::env(RESULTS_DIR)/5_1_grt.def

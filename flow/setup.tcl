@@ -5,8 +5,19 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# a stage that sets corners first times the fast corner too
+if {[info exists corners]} {
+    define_corners {*}$corners
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 proc load_stage {name} {
@@ -133,4 +144,68 @@ proc report_timing {prefix} {
     close $out
     report_wns
     report_tns
+}
+
+# hold timing, at the fast corner where there is one
+proc report_hold {prefix} {
+    report_checks -path_delay min -group_path_count 20 -digits 3 > $prefix.hold_paths.rpt
+    set out [open $prefix.summary.rpt a]
+    puts $out "hold wns [format %.3f [sta::worst_slack -min]]"
+    puts $out "hold tns [format %.3f [sta::total_negative_slack -min]]"
+    close $out
+    report_worst_slack -min
+}
+
+# clock arrivals
+proc clock_arrival {corner pin} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {[regexp {\((core_clk|fab_clk) \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock late]} {
+        return $late
+    }
+    return ""
+}
+
+# insertion and skew over every sink of each clock, macro clock pins included, and the lead of each
+# memory over the registers that read and write it
+proc report_clock_tree {report} {
+    set out [open $report w]
+    foreach corner [lmap scene [sta::scenes] {$scene name}] {
+        foreach clock {core_clk fab_clk} {
+            set times {}
+            foreach pin [all_registers -clock $clock -clock_pins] {
+                set time [clock_arrival $corner $pin]
+                if {$time ne ""} {
+                    lappend times $time
+                }
+            }
+            set times [lsort -real $times]
+            puts $out [format "%-5s %-9s sinks %5d  arrival %.3f to %.3f ns  skew %.3f ns" $corner $clock \
+                [llength $times] [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+        }
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set cell [get_cells [$inst getName]]
+            set registers [concat \
+                [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -only_cells] \
+                [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -only_cells]]
+            set times {}
+            foreach register $registers {
+                set pin [get_pins -quiet [get_full_name $register]/CLK]
+                if {$pin ne "" && [set time [clock_arrival $corner $pin]] ne ""} {
+                    lappend times $time
+                }
+            }
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set earliest [tcl::mathfunc::min {*}$times]
+            foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+                set time [clock_arrival $corner $pin]
+                if {$time eq ""} continue
+                puts $out [format "%-5s %-22s arrival %.3f ns  registers %.3f ns (earliest %.3f)  lead %.3f ns" $corner \
+                    [get_full_name $pin] $time $mean $earliest [expr {$mean - $time}]]
+            }
+        }
+    }
+    close $out
+    puts [read [set channel [open $report]]]
+    close $channel
 }
