@@ -131,3 +131,37 @@ versions:
 
 clean:
 	rm -rf $(BUILD)
+
+# own checks
+# The scan shift and the reset run take the placed netlist until the final one exists, and the
+# clock tree check the latest database after the tree. A check passes only on exit 0 with a PASS line.
+OWN := build/own
+NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/3_place.v)
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+export CLOCK_TREE_DESIGN ?= $(firstword $(wildcard $(BUILD)/final.def $(BUILD)/4_2_cts_repair.odb) $(BUILD)/4_1_cts.odb)
+SIM_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
+    $(addprefix $(KIT)/sg13g2_sram/verilog/,$(addsuffix .v,$(MACROS)) \
+    RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+
+define own_check
+	@mkdir -p $(OWN)/logs
+	@{ $(2); } > $(OWN)/logs/$(1).log 2>&1; status=$$?; \
+	grep -E '^(note|pass|FAIL|PASS)' $(OWN)/logs/$(1).log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS' $(OWN)/logs/$(1).log; then \
+	    grep -q '^FAIL' $(OWN)/logs/$(1).log || { tail -20 $(OWN)/logs/$(1).log; echo "FAIL: $(1) stopped, see $(OWN)/logs/$(1).log"; }; \
+	    exit 1; \
+	fi
+endef
+
+.PHONY: scan-shift reset-x clock-tree
+
+scan-shift:
+	@test -f $(NETLIST) -a -f $(SCAN_CHAINS) || { echo "FAIL: $(NETLIST) or $(SCAN_CHAINS) is missing"; exit 1; }
+	@test ! $(SCAN_CHAINS) -nt $(NETLIST) || { echo "FAIL: $(NETLIST) is older than $(SCAN_CHAINS)"; exit 1; }
+	$(call own_check,scan_shift,$(call netlist_sim_command,scan_shift_tb,scripts/scan_shift_tb.sv $(NETLIST) $(SIM_MODELS) +chains=$(SCAN_CHAINS)))
+
+reset-x:
+	$(call own_check,reset_x,$(call netlist_sim_command,reset_x_tb,scripts/reset_x_tb.sv $(NETLIST) $(SIM_MODELS)))
+
+clock-tree:
+	$(call own_check,clock_tree,$(clock_tree_command))
