@@ -23,3 +23,5 @@ Figures marked * are the synthesis estimate. Timing is at the slow corner with i
 - ``third_layout.rst``: per-band halos, the channel closed to cells beside the macro rows, setup
   repair after placement; the outline now fits.
 - ``floorplan_check.rst``: the floorplan check, its failure on an altered layout, and the flow's stops.
+- ``own_checks.rst``: the scan shift, reset-from-X and clock tree checks, their results on the current
+  layout and their failures on bad inputs.
