@@ -110,6 +110,21 @@ $(eval $(call stage,5_2_detail_route,,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.od
 $(eval $(call stage,6_1_fill,,$(BUILD)/5_2_route.odb,$(BUILD)/6_1_fill.odb,))
 $(eval $(call stage,6_2_final,,$(BUILD)/6_1_fill.odb,$(BUILD)/final.def,$(SDC_FILE)))
 
+# the final layout streamed with the kit's cell and memory layouts
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+    $(foreach macro,$(MACROS),$(call view,gds/$(macro).gds,sg13g2_sram/gds/$(macro).gds))
+PYTHON ?= python3
+$(BUILD)/final.gds: $(BUILD)/final.def flow/def_to_gds.py
+	$(PYTHON) flow/def_to_gds.py $(BUILD)/final.def $@ $(PLATFORM_DIR)/sg13g2.map $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    -- $(CELL_GDS) > $(LOG_DIR)/gds.log 2>&1 || { tail -5 $(LOG_DIR)/gds.log; exit 1; }
+	@tail -1 $(LOG_DIR)/gds.log
+
+# sign-off of the whole layout from synthesis on; OWN_CHECKS holds the project's own check commands
+OWN_CHECKS ?=
+signoff: $(BUILD)/final.gds
+	signoff run signoff/fde.toml -j $(THREADS)
+	$(OWN_CHECKS)
+
 check-floorplan: $(BUILD)/3_place.odb
 	$(check_command) > $(LOG_DIR)/check_floorplan.log 2>&1 || { cat $(LOG_DIR)/check_floorplan.log; exit 1; }
 	@tail -3 $(LOG_DIR)/check_floorplan.log
@@ -122,7 +137,7 @@ eqcheck: $(BUILD)/3_place.odb $(SYNTH_NETLIST_FILES)
 	$(call equivalence_job,$(BUILD)/3_place.v)
 	$(equivalence_command)
 
-images: $(BUILD)/5_1_grt.odb
+images: $(BUILD)/final.def $(BUILD)/5_1_grt.odb
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/images.tcl > $(LOG_DIR)/images.log 2>&1 || { tail -5 $(LOG_DIR)/images.log; exit 1; }
 	python3 scripts/congestion_map.py $(BUILD)/5_1_grt.def $(REPORTS_DIR)/5_congestion.rpt $(REPORTS_DIR)/congestion.png $(ADDITIONAL_LEFS)
 

@@ -19,9 +19,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # east-west straps
 # a grid of their own, because straps that run along the rails make pdngen look for rail vias it cannot place
-# each strap lies over a rail of its own net, so the rail vias of the other net pass beside it
+# Each strap lies midway between two rails and clears the Metal5 pads of their stacked vias. Over a
+# rail of its own net its vias to TopMetal1 broke the TopVia1 cut spacing beside the rail's stack
+# 3,156 times.
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 2.2 -pitch 37.8 -offset 14.02
+add_pdn_stripe -grid straps -layer Metal5 -width 1.8 -pitch 37.8 -offset 13.23
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # memory grid

@@ -39,21 +39,24 @@ detailed_placement
 # The channel has no rows beside the macro rows, so the north leg is one run of 530 um from the
 # corner buffer, on the wide Metal4 and Metal5 wires.
 set trunk_places {{280 27} {570 27} {865 27} {865 554}}
-create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
-set net $core_clock
-set trunk_nets {}
+# each buffer goes in right after the net's driver, so the loads stay on the last net
+set trunk_end [$core_clock getName]
 set trunk_buffers {}
 set index 0
 foreach place $trunk_places {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    lappend trunk_nets [$net getName]
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -location $place \
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net $trunk_end -location $place \
         -buffer_name clock_trunk_$index -net_name clock_trunk_$index]
     lappend trunk_buffers [$buffer getName]
-    set net [[$buffer findITerm X] getNet]
+    set trunk_end [[[$buffer findITerm X] getNet] getName]
     incr index
 }
-set trunk_end [$net getName]
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+set trunk_nets {}
+foreach name $trunk_buffers {
+    set net [[[$block findInst $name] findITerm A] getNet]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    lappend trunk_nets [$net getName]
+}
 set_dont_touch [get_cells $trunk_buffers]
 detailed_placement
 
@@ -76,9 +79,9 @@ estimate_parasitics -placement
 # Each memory's clock pins hang on a buffer of their own, fed from the tree net whose arrival puts
 # them the lead ahead of the registers that read and write the memory, because the tree builder
 # ignores latencies set on pins. The lead covers the memories' input hold time at the fast corner.
-set macro_lead 0.35
+set macro_lead 0.30
 
-set tree_drivers {}
+set tree_drivers [dict create $trunk_end [lindex $trunk_buffers end]/X]
 set queue [list [$block findNet $trunk_end]]
 while {[llength $queue]} {
     set queue [lassign $queue net]
@@ -90,8 +93,9 @@ while {[llength $queue]} {
         lappend queue $out
     }
 }
-foreach net $trunk_nets {
-    dict unset tree_drivers $net
+# the trunk's own legs are taps too, as the earliest points of the tree
+foreach net [lrange $trunk_nets 1 end] name [lrange $trunk_buffers 0 end-1] {
+    dict set tree_drivers $net $name/X
 }
 puts "macro taps: [dict size $tree_drivers] tree nets to choose from"
 
@@ -108,7 +112,7 @@ proc distance {net_x net_y x y} {
     expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}
 }
 
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set taps {}
 foreach {inst pin} $macro_clock_pins {
     dict lappend macro_pins [$inst getName] $pin
@@ -142,21 +146,34 @@ dict for {name pins} $macro_pins {
 }
 
 # The tap buffer stands by the tree net's driver and carries the long wire, so the tree keeps its
-# timing. The latest net that reaches the pins before the target is taken, then buffers ahead of
-# the tap make up the rest.
-set tap_guess 0.25
-set pad_delay 0.08
+# timing. Of the nets that reach the pins before the target, by a guess of the tap's delay over the
+# way there, the latest is taken, and buffers ahead of the tap make up the rest.
+set pad_delay 0.11
+proc tap_guess {way} {
+    expr {0.25 + 0.0005 * $way}
+}
 set drivers [tree_arrivals]
 dict for {name tap} $taps {
     lassign $tap buffer target x y pin
     set best ""
     set best_time -1.0
+    set earliest ""
+    set earliest_time 1e9
     dict for {net entry} $drivers {
         lassign $entry time net_x net_y
-        if {[distance $net_x $net_y $x $y] > 600.0} continue
-        if {$time + $tap_guess > $target || $time < $best_time} continue
+        set way [distance $net_x $net_y $x $y]
+        if {$way > 900.0 || [llength [[$block findNet $net] getITerms]] > 8} continue
+        set reached [expr {$time + [tap_guess $way]}]
+        if {$reached < $earliest_time} {
+            set earliest $net
+            set earliest_time $reached
+        }
+        if {$reached > $target || $reached < $best_time} continue
         set best $net
-        set best_time $time
+        set best_time $reached
+    }
+    if {$best eq ""} {
+        set best $earliest
     }
     set driver [$block findInst [lindex [split [dict get $tree_drivers $best] /] 0]]
     [$buffer findITerm A] connect [$block findNet $best]
@@ -167,13 +184,13 @@ dict for {name tap} $taps {
 detailed_placement
 estimate_parasitics -placement
 
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
     set added 0
     dict for {name tap} $taps {
         lassign $tap buffer target x y pin net
         set reached [clock_arrival slow [get_pins $name/$pin]]
         puts [format "macro tap round %d %-16s target %.3f reached %.3f from %s" $round $name $target $reached $net]
-        set pads [expr {int(floor(($target - $reached) / $pad_delay + 0.3))}]
+        set pads [expr {int(floor(($target - $reached) / $pad_delay))}]
         for {set pad 0} {$pad < $pads} {incr pad} {
             insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [$buffer getName]/A] \
                 -location [lmap value [$buffer getLocation] {ord::dbu_to_microns $value}] \

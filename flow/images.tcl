@@ -3,5 +3,5 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/5_1_grt.def
+read_def $::env(RESULTS_DIR)/final.def
 save_image -width 800 $::env(REPORTS_DIR)/layout.png
