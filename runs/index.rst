@@ -11,9 +11,14 @@ second_layout        placement     -1.362    -22.2       not run   n/a         n
 second_layout        global route  -0.243    -1.11       not run   261         n/a    502,031 um2
 third_layout         placement     +0.039    0.0         not run   n/a         n/a    502,014 um2
 third_layout         global route  +0.096    0.0         not run   32          n/a    502,014 um2
+fourth_layout        clock tree    +0.503    0.0         +0.100    n/a         n/a    532,029 um2
+fourth_layout        global route  +0.180    0.0         +0.100    0           n/a    532,029 um2
+fourth_layout        routed        +0.441    0.0         +0.094    0           0      532,029 um2
 ===================  ============  ========  ==========  ========  ==========  =====  ==============
 
-Figures marked * are the synthesis estimate. Timing is at the slow corner with ideal clocks.
+Figures marked * are the synthesis estimate. Timing is at the slow corner with ideal clocks up to
+the third layout, and from the fourth on the worst over both corners with the built tree. From
+the fourth layout, the cell area is that of the standard cells alone.
 
 - ``first_synthesis.rst``: cells and area of the first synthesis.
 - ``outline.rst``: the outline and band heights, and the shortfall of height.
@@ -22,6 +27,8 @@ Figures marked * are the synthesis estimate. Timing is at the slow corner with i
   margin, with the combiner's new stage; the early sign-off run.
 - ``third_layout.rst``: per-band halos, the channel closed to cells beside the macro rows, setup
   repair after placement; the outline now fits.
+- ``fourth_layout.rst``: the clock tree with its trunk and memory taps, repair at both corners,
+  the power straps moved off the rails, detailed routing and the final views.
 - ``floorplan_check.rst``: the floorplan check, its failure on an altered layout, and the flow's stops.
 - ``own_checks.rst``: the scan shift, reset-from-X and clock tree checks, their results on the current
   layout and their failures on bad inputs.
