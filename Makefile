@@ -120,7 +120,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/def_to_gds.py
 	@tail -1 $(LOG_DIR)/gds.log
 
 # sign-off of the whole layout from synthesis on; OWN_CHECKS holds the project's own check commands
-OWN_CHECKS ?=
+OWN_CHECKS ?= $(MAKE) check-floorplan scan-shift reset-x clock-tree
 signoff: $(BUILD)/final.gds
 	signoff run signoff/fde.toml -j $(THREADS)
 	$(OWN_CHECKS)
