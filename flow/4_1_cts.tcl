@@ -136,7 +136,9 @@ dict for {name pins} $macro_pins {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_tap]
-    set tap_net [odb::dbNet_create $block ${name}_clock_tap]
+    # the net takes a name of its own, because a parasitics file reads a net named like an instance
+    # as that instance's pins
+    set tap_net [odb::dbNet_create $block ${name}_clock_lead]
     $tap_net setSigType CLOCK
     [$buffer findITerm X] connect $tap_net
     foreach pin $pins {

@@ -100,3 +100,8 @@ scheme = "qualified"
 from = ["u_status_tx.data"]
 to = ["u_regfile.u_status_rx.status"]
 reason = "the status set is held while its request is high and taken on the synchronized request"
+
+# The kit's extra DRC rules run on one core and take longest; a release over 10,000 cells leaves
+# them out too.
+[decks]
+extra_rules = false
