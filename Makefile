@@ -50,7 +50,7 @@ ci:
 	$(MAKE) place check-floorplan eqcheck
 	signoff run signoff/fde.toml --early $(BUILD)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
-.PHONY: ci synth outline floorplan pdn place cts grt route fill final gds signoff check-floorplan images eqcheck versions clean FORCE
+.PHONY: handoff ci synth outline floorplan pdn place cts grt route fill final gds signoff check-floorplan images eqcheck versions clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST_FILES)
@@ -118,6 +118,17 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/def_to_gds.py
 	$(PYTHON) flow/def_to_gds.py $(BUILD)/final.def $@ $(PLATFORM_DIR)/sg13g2.map $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	    -- $(CELL_GDS) > $(LOG_DIR)/gds.log 2>&1 || { tail -5 $(LOG_DIR)/gds.log; exit 1; }
 	@tail -1 $(LOG_DIR)/gds.log
+
+# hand-off views: LEF abstract, Liberty at the slow and fast corners, netlist, SPEF, SDC and GDS,
+# each timing view from a session with that corner's libraries alone
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF) $(LOG_DIR)
+	HANDOFF_CORNER=slow $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_slow.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_slow.log; exit 1; }
+	HANDOFF_CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_fast.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_fast.log; exit 1; }
+	cp $(BUILD)/final.gds $(HANDOFF)/fde.gds
+	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(HANDOFF)/
+	@ls $(HANDOFF)
 
 # sign-off of the whole layout from synthesis on; OWN_CHECKS holds the project's own check commands
 OWN_CHECKS ?= $(MAKE) check-floorplan scan-shift reset-x clock-tree

@@ -1,0 +1,31 @@
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+set corner $::env(HANDOFF_CORNER)
+set out $::env(RESULTS_DIR)/handoff
+file mkdir $out
+
+# constraints without the driving cells
+# they name a cell of the library that this session has loaded, and a timing view made with them
+# counts the chip's port driver into every arc
+set sdc [open $::env(SDC_FILE)]
+set kept [open $out/fde_view_$corner.sdc w]
+foreach line [split [read $sdc] \n] {
+    if {![string match set_driving_cell* $line]} {
+        puts $kept $line
+    }
+}
+close $sdc
+close $kept
+read_sdc $out/fde_view_$corner.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# views
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_timing_model -library_name fde_$corner $out/fde_$corner.lib
+if {$corner eq "slow"} {
+    write_spef $out/fde.spef
+    write_abstract_lef -bloat_occupied_layers $out/fde.lef
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/fde.v
+}
