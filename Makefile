@@ -50,7 +50,7 @@ ci:
 	$(MAKE) place check-floorplan eqcheck
 	signoff run signoff/fde.toml --early $(BUILD)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
-.PHONY: handoff ci synth outline floorplan pdn place cts grt route fill final gds signoff check-floorplan images eqcheck versions clean FORCE
+.PHONY: handoff ci synth outline floorplan pdn place cts grt route clock-eco fill final gds signoff check-floorplan images eqcheck versions clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST_FILES)
@@ -61,6 +61,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_2_cts_repair.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+clock-eco: $(BUILD)/5_3_clock_eco.odb
 fill: $(BUILD)/6_1_fill.odb
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
@@ -107,7 +108,8 @@ $(eval $(call stage,4_1_cts,,$(BUILD)/3_place.odb,$(BUILD)/4_1_cts.odb,$(SDC_FIL
 $(eval $(call stage,4_2_cts_repair,,$(BUILD)/4_1_cts.odb,$(BUILD)/4_2_cts_repair.odb,$(SDC_FILE)))
 $(eval $(call stage,5_1_global_route,,$(BUILD)/4_2_cts_repair.odb,$(BUILD)/5_1_grt.odb,$(SDC_FILE)))
 $(eval $(call stage,5_2_detail_route,,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb,$(SDC_FILE)))
-$(eval $(call stage,6_1_fill,,$(BUILD)/5_2_route.odb,$(BUILD)/6_1_fill.odb,))
+$(eval $(call stage,5_3_clock_eco,,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_clock_eco.odb,$(SDC_FILE)))
+$(eval $(call stage,6_1_fill,,$(BUILD)/5_3_clock_eco.odb,$(BUILD)/6_1_fill.odb,))
 $(eval $(call stage,6_2_final,,$(BUILD)/6_1_fill.odb,$(BUILD)/final.def,$(SDC_FILE)))
 
 # the final layout streamed with the kit's cell and memory layouts

@@ -14,6 +14,7 @@ third_layout         global route  +0.096    0.0         not run   32          n
 fourth_layout        clock tree    +0.503    0.0         +0.100    n/a         n/a    532,029 um2
 fourth_layout        global route  +0.180    0.0         +0.100    0           n/a    532,029 um2
 fourth_layout        routed        +0.441    0.0         +0.094    0           0      532,029 um2
+clock_eco            routed        +0.446    0.0         +0.099    0           0      532,109 um2
 ===================  ============  ========  ==========  ========  ==========  =====  ==============
 
 Figures marked * are the synthesis estimate. Timing is at the slow corner with ideal clocks up to
@@ -32,3 +33,5 @@ the fourth layout, the cell area is that of the standard cells alone.
 - ``floorplan_check.rst``: the floorplan check, its failure on an altered layout, and the flow's stops.
 - ``own_checks.rst``: the scan shift, reset-from-X and clock tree checks, their results on the current
   layout and their failures on bad inputs.
+- ``clock_eco.rst``: the memory clock leads re-aimed on extracted wires after the detailed route,
+  and the clock tree check passing.
