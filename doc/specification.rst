@@ -451,6 +451,16 @@ enabled in the cycle that starts it and for as long as it reports itself
 busy.
 
 
+RTL freeze
+----------
+
+The RTL was frozen after the first full layout and sign-off run of the base
+revision. The frozen outline is a die of 2,001.12 x 1,330.56 um with a core of
+1,973.28 x 1,315.44 um, set for 50% utilization of the base scan netlist of
+31,447 cells (with the ten macros) and USERS = 8. From then on an RTL change
+needs a reason from a report, a review or a failing test.
+
+
 Floorplan
 ---------
 
@@ -539,11 +549,20 @@ buffer after each clock gate. The budget is 2.8 ns of insertion at the slow
 corner against the 3.0 ns limit.
 
 Skew is counted over every core_clk sink, macro clock pins included, and must
-stay within 0.6 ns. Every macro clock pin leads the registers around it by a
+stay within 0.6 ns at the slow corner. Every macro clock pin leads the registers around it by a
 fixed 0.3 to 0.4 ns and is never later than its read register: the lead
 covers the macros' input hold times at the fast corner (0.31 to 0.48 ns) and
 keeps the read margin of about 1.0 ns. The registers' own spread must then
 stay within about 0.25 ns. fab_clk is a small tree in the northeast.
+
+The lead is a slow-corner figure. The tree's cells are about twice as fast at
+the fast corner, so there the lead is 0.1 to 0.25 ns, below the macros' input
+hold times. Hold into the macros at the fast corner is then met by hold
+repair on their inputs, not by the lead alone.
+
+Each macro has a tap buffer of its own next to a tree net chosen by its
+arrival, with delay buffers in front of it. The tap is aimed at the mean
+register arrival less 0.35 ns.
 
 
 Power grid
