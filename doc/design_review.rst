@@ -73,13 +73,13 @@ Serious findings
      - In shift only scan_mode is held. scan_en is a timed input with the
        12 ns budget.
      - ``signoff run --early`` in both modes; shift-mode slack at sign-off
-     - early run passes in both modes; slack open until sign-off
+     - early run and sign-off's slack pass in both modes
    * - R8
      - A single 40 um channel cannot carry the traffic between bands X and Y.
      - A central channel of at least 80 um through all rows. The combiner and
        the weight unit sit in the east column.
      - global route of the first full layout, congestion map in runs/
-     - channel clear; 32 tracks of overflow left in band X (third layout)
+     - no overflow after the fourth layout's global route
    * - R9
      - The three bands had 344 um of height for about 396 um of logic at 65%
        density.
@@ -105,18 +105,18 @@ Minor findings
        lose it.
      - Every macro clock pin leads its read register.
      - slow-corner setup at sign-off; own skew script
-     - open until the clock tree
+     - setup met at sign-off; leads 0.33 to 0.38 ns (clock ECO)
    * - r2
      - Hold into the macros at the fast corner fails by 0.25 to 0.32 ns on
        about 700 pins.
      - Macro clock pins lead the registers by a fixed 0.3 to 0.4 ns.
      - fast-corner hold at sign-off; own skew script
-     - open until the clock tree
+     - hold met at sign-off; the fast-corner lead is 0.12 to 0.19 ns, so hold repair covers the rest
    * - r3
      - Four fanout-8 levels cannot reach about 5,000 registers.
      - Five levels, a buffer after each gate, 2.8 ns budget.
      - own insertion and skew script after the clock tree
-     - open until the clock tree
+     - 1.91 ns insertion, 0.51 ns skew at the slow corner
    * - r4
      - A user disabled and enabled again kept its old weights.
      - Weights-valid is cleared on disable, enables are sampled at block
@@ -133,7 +133,7 @@ Minor findings
      - Scan capture across the two domains races at a shared tester edge.
      - One domain captures per pattern, stated in the integration notes.
      - scan shift simulation; integration notes
-     - open until the first full pass
+     - eight chains shift; integration notes say one clock per capture
    * - r7
      - The weight unit's deadline is about 4,900 cycles, not 5,300.
      - Figure corrected.
