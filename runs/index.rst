@@ -15,6 +15,7 @@ fourth_layout        clock tree    +0.503    0.0         +0.100    n/a         n
 fourth_layout        global route  +0.180    0.0         +0.100    0           n/a    532,029 um2
 fourth_layout        routed        +0.441    0.0         +0.094    0           0      532,029 um2
 clock_eco            routed        +0.446    0.0         +0.099    0           0      532,109 um2
+first_signoff        sign-off      +0.281    0.0         +0.071    0           0      532,109 um2
 ===================  ============  ========  ==========  ========  ==========  =====  ==============
 
 Figures marked * are the synthesis estimate. Timing is at the slow corner with ideal clocks up to
@@ -30,6 +31,7 @@ the fourth layout, the cell area is that of the standard cells alone.
   repair after placement; the outline now fits.
 - ``fourth_layout.rst``: the clock tree with its trunk and memory taps, repair at both corners,
   the power straps moved off the rails, detailed routing and the final views.
+- ``first_signoff.rst``: the whole sign-off run of the base revision: SIGNOFF PASS.
 - ``floorplan_check.rst``: the floorplan check, its failure on an altered layout, and the flow's stops.
 - ``own_checks.rst``: the scan shift, reset-from-X and clock tree checks, their results on the current
   layout and their failures on bad inputs.

@@ -4,44 +4,55 @@
 card. Two antennas arrive at one sample per chip. Blocks of 256 chips with a 32-chip overlap are
 transformed by one radix-4 engine on four SRAM banks, multiplied per bin by each user's MMSE weights,
 combined over the antennas and transformed back, and each user's equalized chips leave with a user
-tag. The block is built in IHP SG13G2 for a 115 MHz core clock, with about 31,000 cells and ten SRAM
+tag. The block is built in IHP SG13G2 for a 115 MHz core clock, with 31,437 cells and ten SRAM
 macros, and is signed off with the machine's `signoff` command.
 
-![layout after global route](runs/layout.png)
+![routed layout](runs/layout.png)
 
-The design is not signed off. It has been synthesized, placed on its floorplan and globally routed;
-the clock tree, detailed routing, GDS and the full sign-off run are the next work.
+The base revision (`fde-base`) is routed, streamed to GDS and signed off: the whole sign-off run
+gives SIGNOFF PASS, and the project's own checks pass. The RTL is frozen (see the specification). The final revision with per-user carrier derotation is not
+built yet.
 
 ## Targets and results
 
+Figures come from the sign-off run `make signoff` on commit 7aa519c, whose verdict is SIGNOFF PASS
+(runs/first_signoff.rst), and from the own checks that it runs after, unless another run is named.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns | setup WNS +0.096 ns after global route, ideal clocks | runs/third_layout.rst |
-| fabric clock | 10 ns | met after placement | runs/first_layout.rst |
+| core clock, setup at the slow corner | 8.695 ns | +0.281 ns slack, func | sign-off |
+| hold, all corners and modes | 0 | +0.071 ns slack (shift, fast) | sign-off |
+| fabric clock | 10 ns | met | sign-off |
+| scan shift clocks | 40 ns | +6.70 ns setup slack | sign-off |
 | block cycles, eight users and an update | 6,708 | 6,343 | bench `test=workload` |
 | transform cycles | 288 | 288 | bench `test=workload` |
-| cells | about 32,000 (USERS 8) | 31,447 with the macros | runs/third_layout.rst |
-| utilization of the scan netlist | 50% | 49.99% (54.12% as placed) | runs/third_layout.rst |
-| outline | 1.5:1 | core 1,973.28 x 1,315.44 um | runs/third_layout.rst |
-| global route overflow | none | 32 tracks on 30 gcells (open) | runs/third_layout.rst |
-| coverage, lines and branches | 90% | 99.1%, 97.5% | doc/verification.rst |
-| mutants, all and control | 85%, 70% | 93.3%, 85% | doc/verification.rst |
-| equivalence, placed netlist to RTL | proved | proved (scan_en at 0) | `make eqcheck` |
-| constraints in both modes | clean | early sign-off passes | `make ci` |
-| insertion delay, skew | 3.0 ns, 0.6 ns | not built yet | |
-| static IR drop | 3% | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| core_clk insertion, slow corner | 3.0 ns | 1.91 ns | `make clock-tree` |
+| core_clk skew, every sink | 0.6 ns | 0.51 ns | `make clock-tree` |
+| macro clock lead, slow corner | 0.3 to 0.4 ns | 0.33 to 0.38 ns | `make clock-tree` |
+| static IR drop | 3% | 0.06% (0.73 mV) | sign-off |
+| power, eight-user workload | | 34.2 mW | sign-off |
+| cells | about 32,000 | 31,437 (USERS 8) | sign-off |
+| utilization of the scan netlist | 50% | 49.99% | `make check-floorplan` |
+| outline | 1.5:1 | die 2,001.12 x 1,330.56 um | sign-off |
+| signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off, `make check-floorplan` |
+| DRC, LVS, antennas | clean | clean | sign-off |
+| coverage, lines and branches | 90% | 99.1%, 97.5% | sign-off |
+| mutants, all and control | 85%, 70% | 93.3%, 85% | sign-off |
+| scan chains | 8, one clock each | 8 shift through | `make scan-shift` |
+| control outputs known after reset | | known | `make reset-x` |
 
-Block and transform cycles come from the bench's workload run on the RTL. Timing figures are at the
-slow corner (1.08 V, 125 C) with 5% derates and the clock uncertainties, before the clock tree.
+Timing is at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners with extracted
+parasitics, 5% derates and the clock uncertainties, in both modes. The design is one level, so no
+flat timing across a hierarchy is needed. The DRC deck runs without the kit's extra rules
+(`[decks] extra_rules = false`), as a release of this size does.
 
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): function, arithmetic, memories, schedule, clocks,
-  resets, scan, floorplan, clock tree and power grid
+  resets, scan, floorplan, clock tree and power grid, and the RTL freeze
 - [doc/interface.rst](doc/interface.rst): ports, stream formats, register map and the outcome of
   requests that meet
-- [doc/integration.rst](doc/integration.rst): notes for the chip's integration
+- [doc/integration.rst](doc/integration.rst): notes for the chip's integration and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the runs that cover them
 - [doc/verification.rst](doc/verification.rst): the testbench, the model's cases, coverage and mutants
 - [runs/index.rst](runs/index.rst): the table of runs and their records
@@ -56,15 +67,15 @@ slow corner (1.08 V, 125 C) with 5% derates and the clock uncertainties, before 
 | tests/cases/ | generated stimulus and expected chips (see its README) |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | the layout stages, in OpenROAD's commands |
-| scripts/ | the floorplan check and the congestion map |
+| scripts/ | the project's own checks and small generators |
 | tools/ | synthesis, the tools' command lines and versions (see tools/README.rst) |
-| signoff/ | the sign-off configuration and the locked limits |
+| signoff/ | the sign-off configuration, the locked limits and the pending list |
 
 ## Tools
 
-The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Verilator, Python 3 with pytest, and the
-installed `signoff` command, which is the project's sign-off. Synthesis, placement and routing,
-simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst).
+The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD and KLayout, Verilator, Python 3 with
+pytest, and the installed `signoff` command, which is the project's sign-off. Synthesis, placement
+and routing, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst).
 
 ## Test
 
@@ -75,13 +86,15 @@ make ci
 runs the model's tests, `signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL,
 and `signoff run --early` on the placed design. `.ci/run` installs what these use and calls it.
-Other targets: `make synth`, `make place`, `make grt`, `make check-floorplan`, `make eqcheck`,
-`make images`. `THREADS` (default 4) sets the thread count of every stage.
+
+`make signoff` builds the layout from synthesis to GDS and runs the whole sign-off, then the own
+checks (floorplan, scan shift, reset from X, clock tree). `make handoff` writes the hand-off views
+(LEF, slow and fast Liberty, netlist, SPEF, SDC, GDS) to build/flow/handoff. `THREADS` (default 4)
+sets the thread count of every stage.
 
 ## Open items
 
-- Global route leaves 32 tracks of overflow in band X.
-- The east column beside the tables is 244 um, below the plan's 250 um (review finding F1).
 - The locked limits give a planned size of 64,000 cells, while the requirements plan about 32,000;
   listed in signoff/pending.
-- Clock tree, hold repair, detailed routing, fill, GDS and the full sign-off run are not done.
+- The east column beside the tables is 244 um, below the plan's 250 um (review finding F1).
+- The final revision (carrier derotation) is not started.
