@@ -10,8 +10,8 @@ macros, and is signed off with the machine's `signoff` command.
 ![routed layout](runs/layout.png)
 
 The base revision (`fde-base`) is routed, streamed to GDS and signed off: the whole sign-off run
-gives SIGNOFF PASS, and the project's own checks pass. The RTL is frozen (see the specification). The final revision with per-user carrier derotation is not
-built yet.
+gives SIGNOFF PASS, and the project's own checks pass. The RTL is frozen (see the specification).
+The final revision with per-user carrier derotation is not built yet.
 
 ## Targets and results
 
