@@ -133,7 +133,7 @@ handoff: $(BUILD)/final.gds
 	@ls $(HANDOFF)
 
 # sign-off of the whole layout from synthesis on; OWN_CHECKS holds the project's own check commands
-OWN_CHECKS ?= $(MAKE) check-floorplan scan-shift reset-x clock-tree
+OWN_CHECKS ?= $(MAKE) check-floorplan && CHECK_DESIGN=$(BUILD)/final.def $(MAKE) check-floorplan && $(MAKE) scan-shift reset-x clock-tree
 signoff: $(BUILD)/final.gds
 	signoff run signoff/fde.toml -j $(THREADS)
 	$(OWN_CHECKS)

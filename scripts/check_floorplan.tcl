@@ -226,12 +226,13 @@ set high 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
-            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-                incr high
-            }
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            incr high
         }
     }
 }
@@ -253,8 +254,8 @@ close $channel
 set clocks [lmap {index entry} $chains {lindex $entry 0}]
 verdict [expr {[dict size $chains] == 8 && [llength [lsearch -all $clocks core_clk]] == 7 && [llength [lsearch -all $clocks fab_clk]] == 1}] \
     "eight chains, seven on core_clk and one on fab_clk: $clocks"
-# timing repair rebuffers with buffers or inverter pairs, so a path counts through both when the
-# inverters come in pairs
+# timing repair rebuffers with buffers or inverter pairs, and hold repair adds delay cells, so a path
+# counts through all three when the inverters come in pairs
 proc driver_through_buffers {net} {
     set inverted 0
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -271,7 +272,7 @@ proc driver_through_buffers {net} {
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_inv_* $master]} {
             set inverted [expr {!$inverted}]
-        } elseif {![string match sg13g2_buf_* $master]} {
+        } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
             return [expr {$inverted ? "" : $driver}]
         }
         set net [[$inst findITerm A] getNet]
