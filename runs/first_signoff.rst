@@ -1,9 +1,13 @@
 First sign-off of the base revision
 ===================================
 
-``make signoff THREADS=8`` on commit 7aa519c built the layout from synthesis to GDS (all stages
-were current, so only the sign-off ran) and ran the whole sign-off command in 17 minutes, then
-the own checks. The verdict is SIGNOFF PASS for ``fde-base``.
+``make signoff THREADS=8`` on commit 7aa519c ran the whole sign-off command in 17 minutes on the
+layout in the working tree, then the own checks. The verdict is SIGNOFF PASS for ``fde-base``.
+
+The same target in a fresh clone of commit d7e9cf6, with an empty build folder, rebuilt everything
+from synthesis to GDS and ran the sign-off and the own checks in 17 minutes 42 seconds of wall time
+with 8 threads. It gave SIGNOFF PASS with the same figures to the last digit (setup slack
+0.280602 ns, hold slack 0.070576 ns, cell area 532,109.088 um2), and every own check passed.
 
 .. image:: layout.png
 

@@ -15,8 +15,10 @@ The final revision with per-user carrier derotation is not built yet.
 
 ## Targets and results
 
-Figures come from the sign-off run `make signoff` on commit 7aa519c, whose verdict is SIGNOFF PASS
-(runs/first_signoff.rst), and from the own checks that it runs after, unless another run is named.
+Figures come from `make signoff` on commit 7aa519c, whose verdict is SIGNOFF PASS, and from the own
+checks that it runs after (runs/first_signoff.rst), unless another run is named. The same target in
+a fresh clone of commit d7e9cf6 rebuilt the layout from synthesis and gave the same verdict and
+figures in 18 minutes.
 
 | target | limit | measured | run |
 |---|---|---|---|
