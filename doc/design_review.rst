@@ -155,8 +155,9 @@ Floorplan change before RTL freeze
 ----------------------------------
 
 The first synthesis gave a smaller netlist than the plan's estimate, so the 50% outline came out
-smaller too. This change went through the same kind of check, by arithmetic on the measured areas.
-No separate review of it has been run.
+smaller too. The changed floorplan was then reviewed by a reviewer who had no part in it, with the
+requirements and the changed plan alone, who rebuilt the outline from the scripts and recomputed
+its figures. F2 to F6 are that review's findings.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +177,36 @@ No separate review of it has been run.
        beside the tables is 244 um, below the plan's 250 um, and wider beside the lower rows.
      - floorplan check; third layout record
      - rows and bands fit (1,308.6 of 1,315.4 um)
+   * - F2
+     - Snapped to the 3.78 um rows, the stack loses 10.6 um, so band X gets 47 rows (177.66 um)
+       against the 48 that 65% needs: 66.0% over the macro columns' width, 64.5% counted to the
+       tables' east halo.
+     - None in the frozen outline. The specification gives the placed rows and densities. The
+       placement density map stayed under the overflow that routing could take.
+     - fourth layout: no global-route overflow, no router markers
+     - open, 1 point over 65%
+   * - F3
+     - The band width was given as 1,689.8, 1,689.0 and 1,729.3 um in different places.
+     - The specification gives the macro columns and channel as 1,689.0 um throughout.
+     - reading
+     - closed
+   * - F4
+     - The outline script counts the channel as blocked only beside rows 1, 3 and 5, so its own
+       estimate reads 49.37%, while the rows as cut give 49.99%. The core it chose is right, by a
+       small margin.
+     - None before the outline was frozen. The floorplan check measures the cut rows (49.99%).
+     - floorplan check
+     - open in the script; outline right
+   * - F5
+     - The final revision's 8% of logic (about 37,100 um2) on the output path raises the east
+       region from 60.3% to 70.9% if it all goes east. Band X is full.
+     - To be placed with the final revision: the pocket south of the store (about 64,700 um2) or a
+       moved store, with the local densities shown in the plan.
+     - final revision layout
+     - open (serious for the final revision)
+   * - F6
+     - A lead of 0.4 ns and a register spread of 0.25 ns add up to 0.65 ns of skew against 0.6 ns.
+       The first routed tree read 0.62 ns.
+     - The clock lead ECO aims every lead at 0.35 ns.
+     - own clock tree check
+     - 0.51 ns skew, leads 0.33 to 0.38 ns

@@ -509,17 +509,20 @@ halo, macro sides            40 um
 halo, pin edges              40 um at the tables, 25 um at the banks, ring and store
 back-to-back rows            10.08 um apart
 central channel              120.3 um, no rows beside any macro row
-band Y                       38.8 um: the tables' wrappers and the table multiplexer,
-                             34,501 um2, 51% local density
-band X                       178.7 um: the engine, the banks' wrappers, the bank
-                             multiplexer, the tap input and the copy, 198,149 um2, 64%
-band Z                       38.8 um: capture and the ring and store wrappers, 20,604 um2
+band Y                       37.8 um (10 rows): the tables' wrappers and the table
+                             multiplexer, 34,501 um2, 54% local density
+band X                       177.66 um (47 rows): the engine, the banks' wrappers, the
+                             bank multiplexer, the tap input and the copy, 198,149 um2,
+                             66% local density (64.5% counted to the tables' east halo)
+band Z                       37.8 um (10 rows): capture and the ring and store wrappers,
+                             20,604 um2, 32% local density
 east column                  244 um beside the tables, 326 um beside the banks and 432 um
                              beside the ring and store; 210,421 um2 of units
 ============================ ============================================================
 
 Each band's height is its units' scan area at 65% density over the width of the macro columns
-and the channel (1,689.8 um), with ten rows at least. The rows, bands and halos take 1,308.6 um of
+and the channel (1,689.0 um), with ten rows at least. Snapped to the rows, the stack loses 10.6 um,
+which band X gives up, so it sits one point over 65%. The rows, bands and halos take 1,308.6 um of
 the core's 1,315.4 um. The tables keep 40 um halos on their pin edges because band Y carries their
 read and write words to the east column. With 25 um there, its horizontal layers overflowed.
 
@@ -553,7 +556,8 @@ stay within 0.6 ns at the slow corner. Every macro clock pin leads the registers
 fixed 0.3 to 0.4 ns and is never later than its read register: the lead
 covers the macros' input hold times at the fast corner (0.31 to 0.48 ns) and
 keeps the read margin of about 1.0 ns. The registers' own spread must then
-stay within about 0.25 ns. fab_clk is a small tree in the northeast.
+stay within about 0.25 ns, and the lead is aimed at 0.35 ns so that lead and
+spread together stay within the 0.6 ns. fab_clk is a small tree in the northeast.
 
 The lead is a slow-corner figure. The tree's cells are about twice as fast at
 the fast corner, so there the lead is 0.1 to 0.25 ns, below the macros' input
