@@ -98,5 +98,9 @@ sets the thread count of every stage.
 
 - The locked limits give a planned size of 64,000 cells, while the requirements plan about 32,000;
   listed in signoff/pending.
-- The east column beside the tables is 244 um, below the plan's 250 um (review finding F1).
-- The final revision (carrier derotation) is not started.
+- The east column beside the tables is 244 um, below the plan's 250 um (review finding F1), and
+  band X sits at 66% local density, one point over the plan's 65% (F2).
+- The outline script undercounts the blocked channel beside two macro rows; the floorplan check
+  measures the cut rows (F4).
+- The final revision (carrier derotation) is not started. Its logic has no planned place at 65%
+  density yet (F5).
