@@ -101,7 +101,7 @@ bits     header beat                   tap beat
 11:0     (15:0) noise variance         antenna 0 I
 ======== ============================= ============================
 
-The header's noise variance is bits 15:0, unsigned, in units of |H(k)|^2 (a
+The header's noise variance is bits 15:0, unsigned, in units of ``|H(k)|^2`` (a
 tap of 1,024 is unit gain, see the specification).
 
 Outcome of each beat:
@@ -191,6 +191,11 @@ address   name        access function
 0x020     BLOCKS      R      15:0 blocks completed, modulo 65,536
 0x024     CYCLES      R      15:0 most core cycles of one block,
                              31:16 most core cycles of one transform
+0x040+4u  OFFSETu     RW     final revision only: 15:0 phase step per chip,
+                             signed, in 2^-24 turn, 31:16 reference chip
+                             modulo 65,536 (see the specification, Final
+                             revision); a core-side register, read as 0 and
+                             not written in the base revision
 ========= =========== ====== ==================================================
 
 The reset value of every register is 0 unless given. STATUS to CYCLES are

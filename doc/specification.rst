@@ -78,14 +78,14 @@ while ``scan_en`` is asserted and registers the read data at the macro pins.
 Nothing is computed in the read cycle, so a read issued in cycle ``c`` gives
 registered data in cycle ``c + 2``.
 
-======== ================================= ============== ============================
-instance macro                             size (um)      use
-======== ================================= ============== ============================
-ring     RM_IHPSG13_2P_512x32_c2_bm_bist   685.5 x 219.8  capture ring, one word a chip
-bank0..3 RM_IHPSG13_2P_256x32_c2_bm_bist   702.8 x 137.0  transform banks
-store    RM_IHPSG13_1P_256x48_c2_bm_bist   596.5 x 118.8  spectrum store, one bin a word
-table0..3 RM_IHPSG13_1P_512x64_c2_bm_bist  784.5 x 191.3  weight tables, one user and bin a word
-======== ================================= ============== ============================
+========= ================================= ============== ============================
+instance  macro                             size (um)      use
+========= ================================= ============== ============================
+ring      RM_IHPSG13_2P_512x32_c2_bm_bist   685.5 x 219.8  capture ring, one word a chip
+bank0..3  RM_IHPSG13_2P_256x32_c2_bm_bist   702.8 x 137.0  transform banks
+store     RM_IHPSG13_1P_256x48_c2_bm_bist   596.5 x 118.8  spectrum store, one bin a word
+table0..3 RM_IHPSG13_1P_512x64_c2_bm_bist   784.5 x 191.3  weight tables, one user and bin a word
+========= ================================= ============== ============================
 
 The slow-corner read clock-to-output at 0.19 ns clock slew and 34 fF is
 6.69 ns (ring), 5.40 ns (banks and store) and 6.55 ns (tables).
@@ -186,13 +186,13 @@ A user's 32 taps per antenna (12-bit I and Q) are written to points 0 to 31
 of R0 (antenna 0) and R1 (antenna 1), and points 32 to 255 are zero. After
 the channel transforms the copy writes H0(k), H1(k) into the user's table
 rows. A tap value of 1,024 stands for unit gain relative to the loaded
-samples, so a single path of 1,024 gives |H(k)| = 256.
+samples, so a single path of 1,024 gives ``|H(k)| = 256``.
 
 Weights
 ~~~~~~~
 
 For each bin the weight unit computes, from H0 = (a, b) and H1 = (c, d) and
-the user's noise variance sigma2 (16 bits, unsigned, in units of |H(k)|^2):
+the user's noise variance sigma2 (16 bits, unsigned, in units of ``|H(k)|^2``):
 
 1. D = a^2 + b^2 + c^2 + d^2 + sigma2, a 26-bit unsigned value.
 2. If D = 0, both weights are 0. Otherwise ``z`` is the number of leading
@@ -449,6 +449,55 @@ scan_en. The gated groups are the engine, the combiner, the weight unit, the
 output stage and the register file's write bank. Each gated unit's clock is
 enabled in the cycle that starts it and for as long as it reports itself
 busy.
+
+
+Final revision: carrier derotation
+----------------------------------
+
+The final revision removes each user's carrier frequency offset from its
+chips. It is specified here and not yet built. The rotation that a user's
+signal had reached at the reference chip of a channel estimate is already in
+that estimate's taps, and so in the weights made from them. The derotator
+therefore removes only the rotation since that reference chip, and an offset
+takes effect together with the weights made from the same estimate.
+
+Offset words
+~~~~~~~~~~~~
+
+The register file holds one offset word for each user (OFFSET0 to OFFSET7 in
+the interface description). Bits 15:0 are the phase step per chip, signed, in
+units of 2^-24 of a turn (0.229 Hz, up to 7.5 kHz either way). Bits 31:16 are
+the estimate's reference chip, as a chip number modulo 65,536. Chips are
+numbered from the core reset, as the capture numbers them.
+
+Effective time
+~~~~~~~~~~~~~~
+
+A written word is staged. It is paired with the next update of that user that
+a block takes on after the word has reached the core, and it takes effect
+only if that update completes. The new weights and the new step are then used
+from the same block start. An abandoned update leaves both the old weights and
+the old step in place, and the staged word waits for the next update. The
+estimator's software must therefore write a slot's offset word before that
+slot's taps are sent.
+
+Phase
+~~~~~
+
+For block ``b`` the first chip sent is ``c = 224b + 12``. The derotator starts
+that block at the phase ``step x (c - reference)``, with the chip difference
+taken modulo 65,536 and the phase modulo one turn, and adds the step for each
+following chip. Each chip is multiplied by the conjugate of the phasor read
+from a sine and cosine table. Because the phase is computed from the block's
+chip number and not carried from chip to chip, it also advances over blocks
+dropped on an overrun and over blocks in which the user was not sent. A step
+of zero leaves the chips equal to the base revision's, bit for bit, and every
+offset word is zero after reset. Reference chips more than 65,536 chips (about
+25 slots) before the block wrap around and give a wrong phase.
+
+A core reset clears the step in use. The register file sends the offset
+words again with the whole control set, so each user takes its word up again
+with its next update.
 
 
 RTL freeze

@@ -295,6 +295,47 @@ RTL under ``build/tb2/`` to see the run fail.
        weight unit therefore never asks for a table that the copy holds.
 
 
+Final revision plan
+-------------------
+
+The derotation of the final revision is not built yet. These runs are planned
+for it, each compared bit for bit with the model and, where stated, with a
+floating-point reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - run
+     - stimulus
+     - passes when
+   * - steady offset
+     - One user with a 300 Hz offset (72 degrees a slot). Its taps are
+       estimated again every slot and hold the rotation at that slot's
+       reference chip, and each slot's offset word is written before its
+       taps.
+     - The phase error of the equalized chips stays within 3 degrees over
+       every update. Changing only the step while the phase runs on would
+       show a 72 degree jump at each update.
+   * - late weights
+     - Eight users, updated one a block, so the last user's weights are
+       effective about eight blocks after its offset word was written.
+     - Each user's step changes in the block in which its new weights are
+       first used, never at the write.
+   * - dropped blocks
+     - A consumer stall drops blocks while one user has an offset.
+     - The phase of the first block after the gap is
+       ``step x (c - reference)``, as if no block had been dropped.
+   * - abandoned update
+     - An offset word, then a burst that is abandoned, then a good burst.
+     - The old step stays until the good burst's weights are used.
+   * - zero offset and reset
+     - Every run of the base revision with the offset words at zero, and a
+       core reset between two updates.
+     - Chips equal the base revision's. After the reset each user takes its
+       word up again with its next update.
+
+
 Not covered
 -----------
 
