@@ -10,6 +10,10 @@ OVERLAP = 32
 TAPS = 32
 USERS = 8
 
+# kept positions of the inverse transform, and the latest path they take exactly
+WINDOW_START = 12
+LAST_DELAY = OVERLAP - WINDOW_START
+
 SHIFTS_ANTENNA = (2, 1, 1, 1)
 SHIFTS_CHANNEL = (0, 1, 1, 0)
 SHIFTS_INVERSE = (1, 1, 1, 0)
@@ -136,7 +140,7 @@ def combine(user_weights, r0, r1):
 
 def user_chips(y):
     positions = transform(y, True, SHIFTS_INVERSE)
-    return [positions[digit_reverse(t)] for t in range(STEP)]
+    return [positions[digit_reverse(WINDOW_START + t)] for t in range(STEP)]
 
 
 def chip_word(block, first, user, chip):
@@ -305,7 +309,7 @@ def run_float(case):
         for user in users:
             w = user_weights[user]
             y = np.fft.ifft(w[0] * spectra[0] + w[1] * spectra[1])
-            outputs.append((block, user, y[:STEP]))
+            outputs.append((block, user, y[WINDOW_START:WINDOW_START + STEP]))
         if update is not None:
             user_weights[update.user] = float_weights(update.taps, update.sigma2)
     return outputs
@@ -340,9 +344,13 @@ def per_user(outputs, user, first_block=0):
     return blocks, np.concatenate(chips)
 
 
-def transmitted(chips, blocks):
+def block_chips(values, blocks):
     import numpy as np
-    return np.concatenate([8 * chips[b * STEP:b * STEP + STEP] for b in blocks])
+    return np.concatenate([values[b * STEP + WINDOW_START:b * STEP + WINDOW_START + STEP] for b in blocks])
+
+
+def transmitted(chips, blocks):
+    return 8 * block_chips(chips, blocks)
 
 
 # report
@@ -357,7 +365,7 @@ def single_user_chips(stimulus, fixed_point=True):
     floating = run_float(case)
     ideal = ideal_equalizer(received_signal(case), case.bursts[0].taps, case.bursts[0].sigma2)
     blocks, float_chips = per_user(floating, 0)
-    ideal_chips = np.concatenate([ideal[b * STEP:b * STEP + STEP] for b in blocks])
+    ideal_chips = block_chips(ideal, blocks)
     sent = transmitted(stimulus.chips[0], blocks)
     fixed_chips = per_user(run(case), 0)[1] if fixed_point else None
     return blocks, fixed_chips, float_chips, ideal_chips, sent
@@ -398,26 +406,35 @@ def report_channels(count=30):
     print("  %-44s %7.1f dB %5.1f dB" % ("error increase over ideal linear MMSE", np.median(loss), max(loss)))
 
 
+def ideal_error(stimulus):
+    import numpy as np
+    power = 64 * np.mean(abs(stimulus.chips[0]) ** 2)
+    _, _, float_chips, ideal_chips, _ = single_user_chips(stimulus, fixed_point=False)
+    return error_db(float_chips, ideal_chips, power)
+
+
 def report_delay31():
     import numpy as np
     import make_cases
     stimulus = make_cases.delay31_alone_stimulus()
-    case, chips = stimulus.case, stimulus.chips
-    power = 64 * np.mean(abs(chips[0]) ** 2)
-    fixed = run(case)
-    blocks, fixed_chips = per_user(fixed, 0)
-    sent = transmitted(chips[0], blocks)
-    late = []
-    for block in blocks:
-        antenna0, antenna1 = block_samples(case.samples, block)
-        h = [channel_spectrum(t) for t in case.bursts[0].taps]
-        y = combine(weights(h[0], h[1], case.bursts[0].sigma2), antenna_spectrum(antenna0), antenna_spectrum(antenna1))
-        positions = transform(y, True, SHIFTS_INVERSE)
-        late.append(to_complex([positions[digit_reverse(t)] for t in range(OVERLAP, POINTS)]))
-    late_sent = np.concatenate([8 * chips[0][b * STEP + OVERLAP:b * STEP + POINTS] for b in blocks])
+    power = 64 * np.mean(abs(stimulus.chips[0]) ** 2)
+    blocks, fixed_chips = per_user(run(stimulus.case), 0)
     print("delay31: one user, single path at delay 31, no noise, sigma2 0")
-    report_line("fixed point against transmitted chips", error_db(fixed_chips, sent, power))
-    report_line("same, positions 32 to 255 kept instead", error_db(np.concatenate(late), late_sent, power))
+    report_line("fixed point against transmitted chips", error_db(fixed_chips, transmitted(stimulus.chips[0], blocks), power))
+
+
+def report_window():
+    import numpy as np
+    import make_cases
+    print("window: positions %d to %d kept, float equalizer against ideal linear MMSE"
+          % (WINDOW_START, WINDOW_START + STEP - 1))
+    report_line("paths 1 and 0.5 at delays 0 and 8, SNR 30 dB", ideal_error(make_cases.two_path_stimulus(True)))
+    report_line("paths 0.5 and 1 at delays 0 and 8, SNR 30 dB", ideal_error(make_cases.two_path_stimulus(False)))
+    for delay in (LAST_DELAY, LAST_DELAY + 1, TAPS - 1):
+        report_line("single path at delay %d, SNR 30 dB" % delay, ideal_error(make_cases.single_path_stimulus(delay)))
+    errors = [ideal_error(make_cases.decaying_stimulus(seed)) for seed in make_cases.DECAYING_SEEDS]
+    print("  %-44s %7.1f dB %5.1f dB" % ("%d decaying channels, median and worst" % len(errors),
+                                          np.median(errors), max(errors)))
 
 
 def report_cases(root):
@@ -452,6 +469,7 @@ def main():
         report_multipath()
         report_channels()
         report_delay31()
+        report_window()
         report_cases(args.cases)
 
 
