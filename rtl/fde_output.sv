@@ -16,7 +16,9 @@ module fde_output
   input  logic             chip_ready
 );
 
-  localparam logic [7:0] LAST_CHIP = 8'd223;
+  // chip t of a block is position t + 12 of the inverse transform
+  localparam logic [7:0] FIRST_POSITION = 8'd12;
+  localparam logic [7:0] LAST_POSITION = 8'd235;
 
   // The credits cover the whole loop from a bank read to the chip leaving, so
   // a stage added before the fifo needs one more entry to keep a chip a cycle.
@@ -33,7 +35,7 @@ module fde_output
   } fetch_t;
 
   logic        reading_q;
-  logic [7:0]  chip_q;
+  logic [7:0]  position_q;
   logic [2:0]  user_q;
   logic [1:0]  region_q;
   logic [3:0]  seq_q;
@@ -65,7 +67,7 @@ module fde_output
   // bank reads in chip order
   assign issue = reading_q && owed_q < 4'(CREDITS);
   assign sent = chip_valid_q && chip_ready;
-  assign point = digit_reverse(chip_q);
+  assign point = digit_reverse(position_q);
   assign bank = bank_of(region_q, point);
 
   always_comb begin
@@ -81,7 +83,7 @@ module fde_output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading_q <= 1'b0;
-      chip_q <= '0;
+      position_q <= '0;
       user_q <= '0;
       region_q <= '0;
       seq_q <= '0;
@@ -89,13 +91,13 @@ module fde_output
     end else begin
       if (start) begin
         reading_q <= 1'b1;
-        chip_q <= '0;
+        position_q <= FIRST_POSITION;
         user_q <= user;
         region_q <= region;
         seq_q <= seq;
       end else if (issue) begin
-        reading_q <= chip_q != LAST_CHIP;
-        chip_q <= chip_q + 8'd1;
+        reading_q <= position_q != LAST_POSITION;
+        position_q <= position_q + 8'd1;
       end
       owed_q <= owed_q + 4'(issue) - 4'(sent);
     end
@@ -112,8 +114,8 @@ module fde_output
       select_q <= '0;
     end else begin
       fetch_q.valid <= issue;
-      fetch_q.last <= issue && chip_q == LAST_CHIP;
-      fetch_q.first <= chip_q == '0;
+      fetch_q.last <= issue && position_q == LAST_POSITION;
+      fetch_q.first <= position_q == FIRST_POSITION;
       fetch_q.bank <= bank;
       fetch_q.user <= user_q;
       fetch_q.seq <= seq_q;
