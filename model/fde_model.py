@@ -428,8 +428,8 @@ def report_window():
     import make_cases
     print("window: positions %d to %d kept, float equalizer against ideal linear MMSE"
           % (WINDOW_START, WINDOW_START + STEP - 1))
-    report_line("paths 1 and 0.5 at delays 0 and 8, SNR 30 dB", ideal_error(make_cases.two_path_stimulus(True)))
-    report_line("paths 0.5 and 1 at delays 0 and 8, SNR 30 dB", ideal_error(make_cases.two_path_stimulus(False)))
+    for gains in ((1.0, 0.5), (0.5, 1.0), (1.0, 0.9)):
+        report_line("paths %g and %g at delays 0 and 8, SNR 30 dB" % gains, ideal_error(make_cases.two_path_stimulus(gains)))
     for delay in (LAST_DELAY, LAST_DELAY + 1, TAPS - 1):
         report_line("single path at delay %d, SNR 30 dB" % delay, ideal_error(make_cases.single_path_stimulus(delay)))
     errors = [ideal_error(make_cases.decaying_stimulus(seed)) for seed in make_cases.DECAYING_SEEDS]

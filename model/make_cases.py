@@ -207,8 +207,7 @@ def channel_stimulus(taps, snr_db, seed, blocks=6, paths=0):
     return Stimulus(case, chips, paths, snr_db)
 
 
-def two_path_stimulus(strongest_first, spacing=8, snr_db=30.0):
-    gains = (1.0, 0.5) if strongest_first else (0.5, 1.0)
+def two_path_stimulus(gains, spacing=8, snr_db=30.0):
     return channel_stimulus(lambda rng: two_path_taps(gains, spacing), snr_db, 51, paths=2)
 
 

@@ -157,9 +157,9 @@ def test_delay31_window():
 
 # output window against an unblocked equalizer
 
-@pytest.mark.parametrize("strongest_first", [True, False])
-def test_window_two_paths(strongest_first):
-    assert fde.ideal_error(make_cases.two_path_stimulus(strongest_first)) < -20
+@pytest.mark.parametrize("gains", [(1.0, 0.5), (0.5, 1.0)])
+def test_window_two_paths(gains):
+    assert fde.ideal_error(make_cases.two_path_stimulus(gains)) < -20
 
 
 @pytest.mark.parametrize("delay", range(fde.LAST_DELAY + 1))
