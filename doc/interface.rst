@@ -104,6 +104,12 @@ bits     header beat                   tap beat
 The header's noise variance is bits 15:0, unsigned, in units of |H(k)|^2 (a
 tap of 1,024 is unit gain, see the specification).
 
+Tap ``n`` is the channel at a delay of ``n`` chips, where a sample that
+carries chip ``c`` through a path at delay ``n`` is sample ``c + n``. The
+estimator must place its window so that every path of the user lies in taps
+0 to 20. Paths in taps 21 to 31 are applied but not equalized exactly (see
+the specification, Block timing).
+
 Outcome of each beat:
 
 =================================================== =====================================
@@ -145,8 +151,11 @@ bits      field
 11:0      I
 ========= ================================================
 
-Each user sends 224 chips a block, chips 224b to 224b + 223 in order. The
-users of a block follow each other, in the order given in the specification.
+Each user sends 224 chips a block, chips 224b + 12 to 224b + 235 in order,
+where chip ``c`` is the one carried by sample ``c`` through a path at delay
+0. The first chip flag marks chip 224b + 12. Chips 0 to 11 of the stream are
+never sent. The users of a block follow each other, in the order given in
+the specification.
 
 The consumer must accept at least 224 chips in every 256 cycles of an output
 window. An output window is the 256-cycle combine of the next user during

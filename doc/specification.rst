@@ -27,13 +27,60 @@ Block timing
 At 115 MHz a block of 224 new chips takes 224 x 115 / 3.84 = 6,708 core
 cycles. A slot of 2,560 chips is 76,667 cycles or 11.4 blocks.
 
-Block ``b`` covers chips 224b to 224b + 255. Positions 0 to 223 of each
-inverse transform are kept and the last 32 are dropped (overlap-save), so
-every user gives chips 224b to 224b + 223 for block ``b``. The last positions
-are dropped because the equalizer conj(H)/D is mostly anti-causal: position
-``t`` needs chips ``t`` to ``t + 31``. The two-sided 1/D part still leaks a
-little at both ends. The reference model prints that residual error for a
-multipath case.
+Block ``b`` covers chips 224b to 224b + 255. Positions 12 to 235 of each
+inverse transform are kept, and the first 12 and the last 20 are dropped
+(overlap-save), so every user gives chips 224b + 12 to 224b + 235 for block
+``b``. Chips 0 to 11 of the sample stream are never sent.
+
+Output window
+~~~~~~~~~~~~~
+
+A kept position ``t`` is exact as long as the equalizer conj(H)/D, seen as
+a filter, reaches only positions inside the block. The window leaves a
+causal tail of 12 chips (positions ``t - 12`` to ``t``) and an anti-causal
+span of 20 chips (``t`` to ``t + 20``). A single path at delay ``d`` needs
+position ``t + d`` alone, so it is equalized exactly for ``d`` up to 20. A
+channel whose strongest path comes first has an inverse that reaches back
+to earlier chips, and one whose strongest path comes last reaches forward,
+so the window must leave room on both sides. With positions 0 to 223 kept,
+paths 1 and 0.5 at delays 0 and 8 wrap their causal tail to the end of the
+block and give -16.7 dB against the unblocked equalizer, while the reversed
+pair gives -35.1 dB. A start of 12 balances the two orders at -24.3 and
+-25.4 dB. These figures are printed by ``python3 model/fde_model.py
+--report``, the first two with WINDOW_START set to 0 in the model.
+
+The channel estimator must place its 32-tap window so that every path of a
+user lies in delays 0 to 20. Taps 21 to 31 are still applied, but a path
+there is not equalized exactly. A single path at delay 21 gives -19.4 dB
+and one at delay 31 gives -11.0 dB. Within delays 0 to 20, a later first
+path leaves more causal room and less anti-causal room, which helps a
+channel whose strongest path comes first and hurts one whose strongest path
+comes last.
+
+The error of the floating-point overlap-save output against an unblocked
+linear MMSE equalizer must stay within the limits below. The unblocked
+equalizer applies the same weights to the whole received record in one
+transform. The error is the mean squared difference relative to the chip
+power, and the SNR is the chip power over the noise power of an antenna.
+
+====== ================ ===================================================
+SNR    error limit      channel
+====== ================ ===================================================
+30 dB  -20 dB           paths 1 and 0.5 at delays 0 and 8 on antenna 0,
+                        antenna 1 silent
+30 dB  -20 dB           paths 0.5 and 1 at delays 0 and 8 on antenna 0,
+                        antenna 1 silent
+30 dB  -100 dB (exact)  single path at any delay 0 to 20, both antennas
+15 dB  median -35 dB,   20 channels of 2 to 4 paths at random delays 0 to
+       worst -23 dB     20, Rayleigh gains whose power falls 1 dB a chip
+                        of delay
+====== ================ ===================================================
+
+Paths of nearly equal strength give an inverse far longer than the overlap,
+and no window start avoids the wrap. Paths 1 and 0.9 at delays 0 and 8 on
+one antenna give -7.3 dB at 30 dB SNR, and -5.9 dB with WINDOW_START set to
+0. Two antennas rarely fade at the same bins, so random channels suffer less
+(see the verification description).
 
 
 Units
@@ -222,10 +269,11 @@ natural bin order, ready for the inverse transform.
 Output
 ~~~~~~
 
-Chip ``t`` (0 to 223) of a user is read from position digit-reverse(t) of its
-inverse transform and sent as it stands, since the inverse transform's last
-stage already gives 12 bits. With the scaling above, a unit-gain channel
-returns the transmitted chip at the scale of the loaded samples.
+Chip ``t`` (0 to 223) of a user is read from position digit-reverse(t + 12)
+of its inverse transform and sent as it stands, since the inverse
+transform's last stage already gives 12 bits. With the scaling above, a
+unit-gain channel returns the transmitted chip at the scale of the loaded
+samples.
 
 
 Engine pipeline

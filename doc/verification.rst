@@ -46,7 +46,8 @@ Runs
    * - ``test=delay31``
      - delay31
      - A single path at delay 31 (user 0) and at delay 0 (user 1). All
-       chips in order.
+       chips in order. Delay 31 lies outside the placement rule, so the
+       run shows the arithmetic at the last tap, not an accurate output.
      - R1
    * - ``test=backpressure``
      - workload
@@ -105,7 +106,7 @@ Runs
        block after its next update.
      - r4
 
-Every run takes below 1.2 s of simulation, about 5.5 s for all ten.
+Every run takes below 1.2 s of simulation, about 5.9 s for all ten.
 
 
 Expected chips
@@ -131,13 +132,64 @@ that the updated user is combined with its old weights in that block and
 with the new ones from the next block, and that a user is sent only from
 the block after its first update. These rules are part of the schedule in
 the specification, so a chip that differs is a fault of the RTL or of the
-model.
+model. The multipath channels of the cases keep their paths in delays 0 to
+20, as the placement rule asks.
+
+Model figures
+~~~~~~~~~~~~~
+
+``python3 model/fde_model.py --report`` prints the accuracy of the model.
+Every figure is an error relative to the chip power. These are the lines of
+the output window and of the cases:
+
+================== ===================================================
+value              line
+================== ===================================================
+-24.3 dB           paths 1 and 0.5 at delays 0 and 8, SNR 30 dB
+-25.4 dB           paths 0.5 and 1 at delays 0 and 8, SNR 30 dB
+-7.3 dB            paths 1 and 0.9 at delays 0 and 8, SNR 30 dB
+-307.5 dB          single path at delay 20, SNR 30 dB
+-19.4 dB           single path at delay 21, SNR 30 dB
+-11.0 dB           single path at delay 31, SNR 30 dB
+-38.7, -26.2 dB    20 decaying channels, median and worst
+-31.3, -16.6 dB    30 random channels without decay, float against
+                   ideal, median and worst
+-10.5 dB           delay31, fixed point against transmitted chips
+-37.3 dB           multipath (4 paths, 15 dB), fixed point against
+                   float
+-37.8 dB           same, chip 0 of a block
+-43.4 dB           case delay31, fixed point against float
+-41.0 dB           case short, fixed point against float
+-35.8 dB           case workload, fixed point against float
+================== ===================================================
+
+The window lines compare the floating-point overlap-save output with the
+unblocked linear MMSE equalizer, and ``model/test_model.py`` checks them
+against the limits in the specification. The pair 1 and 0.9 and the random
+channels without decay are not held to a limit, because paths of nearly
+equal strength have an inverse far longer than the overlap. The worst
+random channel (seed 1004) has three paths of similar strength at delays 8,
+12 and 20.
+
+``python3 -m pytest -q model/test_model.py`` gives 52 passed and 2 expected
+failures, in about 7 s. The two misses are kept as strict expected
+failures:
+
+* ``test_delay31_window`` asks for -35 dB against the transmitted chips
+  from a single path at delay 31, which lies outside the placement rule
+  (-10.5 dB).
+* ``test_cases_against_float[workload]`` asks for -36 dB between the fixed
+  point and the float model and gets -35.8 dB. The second channel of
+  user 1 fades on both antennas at the same bins, and its weights saturate
+  at 16 bits in blocks 10 to 16.
 
 
 Figures
 -------
 
-The bench prints these lines. The values are from the last run.
+The bench prints these lines. The values are from the run of
+``signoff run signoff/fde.toml --only design,bench`` on the cases of the
+current output window.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +209,7 @@ The bench prints these lines. The values are from the last run.
      - 6,343 and 288 (workload), 2,744 and 288 (delay31)
    * - ``consumer low in L of C cycles, a chip waiting in W``
      - workload, delay31, backpressure
-     - 14,077 of 129,660, waiting 2,950 (backpressure)
+     - 14,160 of 129,725, waiting 2,966 (backpressure)
    * - ``core-side writes took A to B wait states``
      - all
      - 11 to 12
@@ -310,3 +362,9 @@ Not covered
   layout.
 * Only one phase relation of the two clocks is simulated, because both
   periods are fixed and both clocks start at fixed times.
+* The coverage and mutant figures above were measured on the cases of the
+  earlier output window and have not been repeated. The workload case now
+  saturates user 1's weights, which may reach the saturation lines of
+  ``fde_weight_unit.sv`` listed as unreached.
+* Channels with paths beyond delay 20 are simulated only in the delay31
+  run, which checks the RTL against the model and not the accuracy.
