@@ -76,7 +76,9 @@
    "+test=ahb",
    "+test=core_reset",
    "+test=fab_reset",
-   "+test=user_toggle"
+   "+test=user_toggle",
+   "+test=tap_disabled",
+   "+test=reset_release"
   ]
  },
  "spec": "doc/specification.rst",
