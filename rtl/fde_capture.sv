@@ -38,13 +38,12 @@ module fde_capture
   logic [8:0]  block_q;
   logic [9:0]  fill_q;
   logic [3:0]  seq_q;
-  logic        stopped_q;
   logic        ready_q;
   logic        lost_q;
   logic        overrun_q;
 
   logic        write;
-  logic        restart;
+  logic        pass;
   logic        drop;
   logic        advance;
   logic [9:0]  fill_next;
@@ -71,7 +70,7 @@ module fde_capture
       sample_valid_q <= 1'b0;
       sample_data_q <= '0;
     end else begin
-      sample_valid_q <= smp_valid && enable && !stopped_q;
+      sample_valid_q <= smp_valid;
       if (smp_valid) begin
         sample_data_q <= smp_data;
       end
@@ -82,14 +81,15 @@ module fde_capture
   // The fill count is the number of chips written since the next block's
   // first chip. It stays below 1,024, so it needs no wrap, and the ring
   // addresses of the next chip and of the block's first chip wrap at 512.
-  // Disabling clears all three once no load is left to finish. A re-enable
-  // before that waits for the clear, so capture always resumes at chip 0.
-  assign restart = (!enable || stopped_q) && !load_start && !load_busy;
+  // Chips are numbered from the reset whatever the enable holds. While the
+  // core is disabled a block is passed over as soon as it is complete, so it
+  // never reaches the overrun limit.
   assign write = sample_valid_q;
-  assign drop = lost_q && !load_start && !restart;
-  assign advance = load_start || drop;
+  assign pass = ready_q && !enable && !load_start;
+  assign drop = lost_q && !load_start;
+  assign advance = load_start || pass || drop;
 
-  assign fill_next = restart ? '0 : fill_q + 10'(write) - (advance ? BLOCK_STEP : '0);
+  assign fill_next = fill_q + 10'(write) - (advance ? BLOCK_STEP : '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,26 +97,18 @@ module fde_capture
       block_q <= '0;
       fill_q <= '0;
       seq_q <= '0;
-      stopped_q <= 1'b0;
       ready_q <= 1'b0;
       lost_q <= 1'b0;
       overrun_q <= 1'b0;
     end else begin
       fill_q <= fill_next;
-      if (restart) begin
-        chip_q <= '0;
-        block_q <= '0;
-        seq_q <= '0;
-      end else begin
-        if (write) begin
-          chip_q <= chip_q + 9'd1;
-        end
-        if (advance) begin
-          block_q <= block_q + 9'(BLOCK_STEP);
-          seq_q <= seq_q + 4'd1;
-        end
+      if (write) begin
+        chip_q <= chip_q + 9'd1;
       end
-      stopped_q <= (!enable || stopped_q) && !restart;
+      if (advance) begin
+        block_q <= block_q + 9'(BLOCK_STEP);
+        seq_q <= seq_q + 4'd1;
+      end
       ready_q <= fill_next >= BLOCK_CHIPS && fill_next <= READY_LIMIT;
       lost_q <= fill_next >= LOST_LIMIT;
       overrun_q <= drop;
