@@ -47,9 +47,21 @@ Clocks and resets
 
 core_clk (115 MHz) and fab_clk (100 MHz) are asynchronous to each other. Both
 must run whenever the block is out of reset. Each reset is asserted
-asynchronously and released through a synchronizer inside the block, so the
-chip may release them at any time. A reset of one domain alone is allowed.
-Its effect on the other domain is given in the specification.
+asynchronously and released through a synchronizer inside the block. A reset
+of one domain alone is allowed. Its effect on the other domain is given in
+the specification.
+
+fab_rst_n may be released at any time. The block numbers its chips from the
+first sample after the release of core_rst_n, and the sample stream has no
+ready, so core_rst_n must be released at the point of the sample stream
+that the interface description gives (Sample stream). The chip's reset
+controller for the core therefore runs on core_clk and knows the sample
+timing.
+
+Software may hold the core in reset and write the control registers
+meanwhile, for example through a reset controller on the same fabric. The
+writes do not wait for the core, and the core takes the values when it
+leaves reset.
 
 The block's clock tree starts at its clock pin, and its insertion delay at the
 slow corner is at most 3.0 ns. The chip balances its own tree to the block's

@@ -75,11 +75,19 @@ bits     field
 7:0      antenna 0 I
 ======== ==================
 
-Samples arrive at the chip rate, one every 29.95 core cycles on average. A
-sample is captured only while the block is enabled and out of reset, and the
-first sample after the enable bit is set is chip 0 of block 0. The stream has
-no ready: a sample that arrives while the block is disabled or in reset is
-lost.
+Samples arrive at the chip rate, one every 29.95 core cycles on average. The
+stream has no ready. Every sample that arrives while the core is out of reset
+is counted, enabled or not, and the first one after the release of
+core_rst_n is chip 0 of block 0. A sample during a core reset is lost.
+
+core_rst_n must be released after the core_clk edge that takes one sample
+and at least four core_clk cycles before the edge that takes the next one,
+which is then chip 0. A sample within the first three cycles after the
+release may be lost, and the numbering would then start one chip late.
+
+While CTRL enable is clear, the blocks that complete are passed over. The
+first block processed after the enable is the first to complete after it,
+and its number and sequence number count from the core reset.
 
 
 Tap stream
@@ -110,11 +118,15 @@ Outcome of each beat:
 beat                                                outcome
 =================================================== =====================================
 any beat before the first header after reset        taken and discarded
-tap beat outside a burst                            taken and discarded
+tap beat outside a burst, including the taps left   taken and discarded
+of an abandoned burst
 header with user >= USERS                           taken, discarded, error counted
 header with user < USERS, weight unit busy or no    held (tap_ready low) until a block
 block start                                         takes on the update
 header taken by a block                             starts the burst
+header of a disabled user (USER_EN bit clear)       held and taken on like any other;
+                                                    the weights are computed but do
+                                                    not become valid
 tap with the expected user and index                taken, written to the banks
 tap with another user or index, or a header         the burst is abandoned and an error
                                                     counted; a header stays held, a tap
@@ -138,7 +150,7 @@ Chip stream
 ========= ================================================
 bits      field
 ========= ================================================
-31:28     block sequence number (blocks modulo 16)
+31:28     block sequence number (block number modulo 16 from the core reset)
 27        first chip of the block for this user
 26:24     user
 23:12     Q
@@ -169,7 +181,7 @@ not 2 (word) are ignored, reads return the whole word. Unmapped addresses
 read as 0 and ignore writes. A read has no wait states. A write to a
 core-side register (CTRL, USER_EN, TAP_LIMIT, CLEAR) holds ahb_hreadyout low
 until the core has acknowledged the new control set, 12 to 13 fab_clk
-cycles (about 130 ns). A write to
+cycles (about 130 ns), and not during a core reset (see below). A write to
 any other address completes without wait states.
 
 ========= =========== ====== ==================================================
@@ -219,6 +231,12 @@ released                                 reset synchronizer has released, then
                                          the transfer completes
 write while the core is in reset         completes without wait states, and
                                          reaches the core when it leaves reset
+core-side write waiting for the          completes once the register file sees
+acknowledge when core_rst_n is asserted  the core in reset, and reaches the
+                                         core when it leaves reset
+CTRL enable cleared and set again        the chip numbering runs on, and the
+                                         first block to complete after the
+                                         enable is processed
 status read while the core is in reset   STATUS reads 1 (core in reset), the
                                          other status registers read 0
 ======================================== =====================================

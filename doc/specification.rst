@@ -328,7 +328,8 @@ variance, then 32 beats with tap ``i`` of both antennas, ``i`` = 0 to 31. Every
 beat carries its type, the user number and, for taps, the tap index.
 
 * Beats are discarded until a header after reset. A tap beat that arrives
-  outside a burst is discarded.
+  outside a burst is discarded, and so are the taps that remain of an
+  abandoned burst. A header that follows them is held like any other.
 * A header naming a user at or above ``USERS`` is discarded and counted as an
   error.
 * A valid header is held at the head of the stream (tap_ready low) until a
@@ -339,9 +340,19 @@ beat carries its type, the user number and, for taps, the tap index.
   A header that abandons an update stays at the head of the stream.
 * An abandoned update leaves v's old weights in place and is counted as an
   error. The block skips v's channel transforms and copy.
+* A header of a disabled user (its USER_EN bit clear) is taken on like any
+  other. Its channel is transformed and its weights are written into its
+  table rows, but they do not become valid, so its chips are not sent. Its
+  burst takes the block's update, and the next header waits for the next
+  block. A user enabled after its update has completed needs a new burst.
 
 Capture and overrun
 ~~~~~~~~~~~~~~~~~~~
+
+Chips are numbered from the core reset. Chip 0 is the first sample taken
+after core_rst_n is released, and the capture takes, writes and counts every
+sample after it whether the core is enabled or not. The block sequence
+number is the block number modulo 16, counted from the reset.
 
 The ring holds 512 chips at address ``c mod 512`` for chip ``c``. The
 capture counts the fill, the number of chips written since chip 224b of the
@@ -351,6 +362,11 @@ at most one sample arrives in a cycle, so a block whose fill is at most 511
 when its load starts is never overwritten before it is read. The ready limit
 is one chip lower because the scheduler starts the load one cycle after it
 sees the block ready.
+
+While CTRL enable is clear at the core, each block is passed over as soon as
+it is complete, without a load and without counting an overrun. The first
+block to complete after the enable reaches the core is loaded. Disabling the
+core does not restart the numbering.
 
 A block whose fill reaches 511 without a load starting is dropped. The
 capture then drops each later block until it reaches one whose fill is
@@ -385,6 +401,11 @@ and ahb_hreadyout is low during a fabric reset. The other domain sees a
 synchronized flag that this domain is in reset, and its crossing is idle
 meanwhile.
 
+The core leaves reset two or three core_clk cycles after core_rst_n is
+released, so a sample at one of the first three core_clk edges after the
+release may be lost. The release is therefore placed in the sample stream
+as the interface description gives (Sample stream).
+
 * During a core reset the register file keeps its control values, accepts
   writes at once without a handshake and reads status as zero with the
   core-reset flag set. When the core leaves reset the register file sends the
@@ -408,8 +429,14 @@ bits written during a core reset go with the set sent when the core returns.
 The word being sent is loaded from the register copies when a send starts
 and has no reset of its own, so a fabric reset cannot change it while the
 core is still capturing it. A request is not withdrawn when the other side
-enters reset. It completes when that side returns, and the whole set is then
+enters reset. That side takes it when it returns, and the whole set is then
 sent again.
+
+The bus transfer does not wait for this. A write that is held when
+core_rst_n is asserted, or that arrives before the register file sees the
+core-in-reset flag, completes once the flag is seen, at most five fab_clk
+cycles after the assertion. Its value is kept in the register copy and
+reaches the core with the control set sent when the core returns.
 
 Status crossing
 ~~~~~~~~~~~~~~~
