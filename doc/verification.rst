@@ -22,7 +22,10 @@ position, which is used where a run removes chips (overrun, spoiled bursts,
 disabled users). In every cycle the bench also checks that a chip offered
 and not taken stays unchanged, that tap_ready and chip_valid are low while
 core_rst_n is low, that ahb_hreadyout is low while fab_rst_n is low and
-that ahb_hresp is 0. A watchdog ends a run that hangs.
+that ahb_hresp is 0. It also fails a run whose stimulus sends a sample at one
+of the first three core_clk edges after core_rst_n is released, and counts
+the samples since the release to find the capture's block boundaries. A
+watchdog ends a run that hangs.
 
 
 Runs
@@ -73,7 +76,12 @@ Runs
      - short
      - Three tap beats before any header, a burst with tap 10 missing and a
        burst whose user changes from tap 6 on. Each spoiled burst is
-       followed by a good one in the next block.
+       followed by a good one in the next block. Then, after a core reset
+       and with TAP_LIMIT 8, a burst of the first user stalled for 280
+       cycles before tap 10 and one with tap 10 missing, each followed at
+       once by the other user's header. The rest of each spoiled burst is
+       discarded, the other user is taken on in the next block both times,
+       and the first user returns from the block after its next good burst.
      - R3
    * - ``test=ahb``
      - short
@@ -88,7 +96,15 @@ Runs
        core is in reset. The core must resume with the control values last
        written. Then three reset pulses in scan mode at the scheduler's
        update pulse. After every reset STATUS shows no tap error or overrun,
-       and every chip after the last restart is compared in order.
+       and every chip after the last restart is compared in order. Then
+       core-side writes against a core reset, each ending within a time-out
+       of 100 fab_clk cycles: CTRL written 0 to 4 cycles after core_rst_n
+       falls, with the reset held until the write ends, and a CTRL write
+       caught 0 to 10 cycles into its wait, which must end within five
+       cycles of the assertion. After each release a block of dummy samples
+       must raise BLOCKS by one. Last, the whole control set written during
+       a held reset and the user enables caught in their wait, each followed
+       by the case with every chip compared in order.
      - R5, mutant 93
    * - ``test=fab_reset``
      - short
@@ -96,7 +112,10 @@ Runs
        STATUS reads. Then five fabric resets under traffic, with a write
        that starts 0 to 3 fab_clk cycles after the release. The core runs
        on through the reset, then stops at a block end with its users'
-       weights invalid.
+       weights invalid. Since enabling no longer restarts the chip
+       numbering, the core is reset before each case, and the dummy
+       samples before each block start are sized to complete the
+       capture's next block.
      - R5, R6, mutant 105
    * - ``test=user_toggle``
      - short
@@ -104,8 +123,63 @@ Runs
        its weights-valid bit clears, and its chips return only from the
        block after its next update.
      - r4
+   * - ``test=tap_disabled``
+     - workload
+     - User 0 disabled, with its bursts in blocks 0 and 8 among those of the
+       enabled users. Every tap beat is taken, user 0 never sends a chip
+       and its weights never become valid, and every other user's chips
+       match the model in every block, so each later burst was taken on in
+       its block.
+     - none
+   * - ``test=reset_release``
+     - short
+     - A core reset under traffic with the sample stream running on,
+       released one or two cycles after a sample, and the case restarted at
+       the next sample. Three times: with the enable kept, every chip in
+       order; with CTRL written 0 during the reset and 1 600 cycles after
+       the release, every chip in order; and with the enable written after
+       block 0 is complete, block 0 passed over, the first user taken on in
+       block 1, the second in block 2, their later chips equal to the model
+       and BLOCKS one short.
+     - none
 
-Every run takes below 1.2 s of simulation, about 5.5 s for all ten.
+Every run takes below 1.8 s, about 10.8 s for all twelve, the most that the
+sign-off command runs.
+
+The checks added for core resets and tap bursts were each seen to fail on a
+bad input, applied by hand to a copy of the RTL or of the bench and then
+dropped. On the RTL before chips were numbered from the core reset,
+``test=reset_release`` failed in its second case, with chips numbered from
+the late enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - bad input
+     - failure
+     - run
+   * - a core-side write held while the core is in reset (core_up dropped
+       from the hold and from held_next in the register file)
+     - the write during the second core reset never ends and the watchdog
+       stops the run. Run alone, the new phases report the write of 004
+       stalled while the core was held in reset
+     - core_reset
+   * - a held write kept waiting after the core enters reset (core_up
+       dropped from the held_q term)
+     - write of 004 stalled by the core reset
+     - core_reset
+   * - a header taken on only for an enabled user
+     - 527 tap beats not taken, later users missing
+     - tap_disabled
+   * - an abandon that does not end the taps step
+     - TAP_ERRORS 7,365 instead of 1 after the first spoiled burst, and
+       the user's later chips missing
+     - tap_order
+   * - core_reset's stimulus sending its sample as the reset ends, as it
+       did before
+     - sample 2 core cycles after the core reset was released
+     - core_reset
 
 
 Expected chips
@@ -170,6 +244,9 @@ The bench prints these lines. The values are from the last run.
    * - ``tap 0 taken N cycles after the last chip of its block``
      - core_reset
      - 1,101
+   * - ``a waiting write ended at most N fab_clk cycles after the core reset``
+     - core_reset
+     - 4
 
 ``block_cycles`` becomes the sign-off figure ``bench_block_cycles``. The
 backpressure run fails if a block takes more than the block period of 6,708
@@ -181,19 +258,20 @@ Coverage
 
 Coverage was measured by::
 
-    signoff run signoff/fde.toml --only coverage,mutants -j 6 --out build/tb2/cov
+    signoff run signoff/fde.toml --only design,bench,coverage --out build/cov1
 
 =========== ================ ================ ======
 measure     earlier run      this run         bar
 =========== ================ ================ ======
-lines       99.1%            99.1% (1,163 of  90%
-                             1,173)
-branches    97.3%            97.5% (516 of    90%
-                             529)
+lines       99.1% (1,163 of  99.1% (1,155 of  90%
+            1,173)           1,165)
+branches    97.5% (516 of    97.5% (512 of    90%
+            529)             525)
 =========== ================ ================ ======
 
-The gain in branches is the scan-mode arm of the reset synchronizer, which
-the core reset pulses in scan mode now reach. These points stay unreached:
+The capture lost eight lines and four branches with the restart on enable,
+and the new runs reach its passing over of disabled blocks. The mutants were
+not drawn again after this change. These points stay unreached:
 
 ============================================ ==============================================
 place                                        reason
@@ -202,8 +280,8 @@ place                                        reason
                                              same cycle, and the counters' limit of 65,535
 ``fde_scheduler.sv:389``, ``:404``           the block and transform cycle counters stopping
                                              at 65,535
-``fde_weight_unit.sv:243``, ``:253``,        the weights' negative clamp and 16-bit
-``:255``                                     saturation, which need a channel much weaker
+``fde_weight_unit.sv:245``, ``:255``,        the weights' negative clamp and 16-bit
+``:257``                                     saturation, which need a channel much weaker
                                              than unit gain with sigma2 near 0
 ``fde_scheduler.sv:161``, ``:181``,          default arms of case statements that no state,
 ``fde_butterfly.sv:30``,                     shift or exponent reaches
@@ -232,7 +310,7 @@ RTL under ``build/tb2/`` to see the run fail.
      - mutation
      - verdict
    * - 11
-     - ``fde_capture.sv:209``, store_q stuck at 1 in the antenna 1
+     - ``fde_capture.sv:201`` (209 when drawn), store_q stuck at 1 in the antenna 1
        condition, in the copy of the loop for bank 3
      - No test can catch it. store_q is high for exactly 256 consecutive
        cycles of a load, while point_q counts from 0 to 255 and wraps to 0,
@@ -310,3 +388,11 @@ Not covered
   layout.
 * Only one phase relation of the two clocks is simulated, because both
   periods are fixed and both clocks start at fixed times.
+* A late first synchronizer stage is not simulated. A write caught by a core
+  reset ends four fab_clk cycles after the assertion in every run, and the
+  fifth cycle allowed in the specification is for that stage. Likewise a
+  sample at the third core_clk edge after the release, which the hardware
+  may take or lose, is never sent, because the bench fails such stimulus.
+* A burst of a disabled user is only sent when the weight unit is idle, as
+  for any burst of the cases. A disabled user that is enabled again between
+  its update and a later block is not simulated.
