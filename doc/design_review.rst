@@ -26,7 +26,7 @@ Serious findings
      - Positions 0 to 223 are kept and the last 32 dropped. The model states
        the residual leakage of the two-sided 1/D part.
      - bench run ``test=delay31``; model report
-     - passes, chips equal to the model; model: -38.3 dB error, -5.4 dB with the old window
+     - superseded by S1, which keeps positions 12 to 235: single paths are exact up to delay 20, and delay 31 gives -10.5 dB (a listed miss of the model tests)
    * - R2
      - chip_ready low for more than about 32 cycles of an output window
        stalls the engine; a consumer ready half the time overruns the ring.
@@ -126,8 +126,9 @@ Minor findings
    * - r5
      - In the final revision a frequency word lands whenever software writes
        it.
-     - The word is staged and applied at a block boundary.
-     - final-revision bench run
+     - The word is staged and switches with the weights of the user's next
+       update (S4).
+     - final-revision bench runs (planned)
      - open until the final revision
    * - r6
      - Scan capture across the two domains races at a shared tester edge.
@@ -210,3 +211,72 @@ its figures. F2 to F6 are that review's findings.
      - The clock lead ECO aims every lead at 0.35 ns.
      - own clock tree check
      - 0.51 ns skew, leads 0.33 to 0.38 ns
+
+
+Second review of the plan
+-------------------------
+
+After the first sign-off the plan and the requirements were read again for cases that the bench
+could pass while the design was wrong. Each case was turned into a directed test, an assertion or a
+model check and run on the design as it stood. S2 and S3 passed and the design was left alone; S1
+and S5 failed and were fixed; S4 concerns the final revision, which is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 22 14
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - outcome
+   * - S1
+     - With positions 0 to 223 kept, a channel whose strongest path comes first (1 and 0.5 at
+       delays 0 and 8) has an inverse that reaches back 16 chips and more, so the first positions
+       of every block wrap to its end. Those chips are sent and the accurate last 32 are dropped.
+       The bit-exact model made the same error, so the bench passed.
+     - Positions 12 to 235 are kept, so block b sends chips 224b + 12 to 224b + 235. The estimator
+       places every path in delays 0 to 20. The model tests hold the floating-point overlap-save
+       against an unblocked MMSE equalizer to stated limits for channels whose strongest path
+       comes first and last.
+     - model tests (window limits); all bench runs on the regenerated cases
+     - fixed: -24.3 and -25.4 dB for the two orders, -16.7 dB for the first with the old window
+   * - S2
+     - A core-side write held for the acknowledge when core_rst_n is asserted, or written while
+       software holds the core in reset, might keep ahb_hreadyout low until the core returns, and
+       the write that releases the core could then never be issued.
+     - None needed. The register file ends the transfer once it sees the core in reset (at most
+       five fab_clk cycles after the assertion) and sends the value with the control set when the
+       core returns. The specification now says so.
+     - bench run ``test=core_reset`` (writes across and during a held core reset)
+     - already handled, passes
+   * - S3
+     - An abandoned burst's remaining taps, or a disabled user's header, might stay at the head of
+       the tap stream and block every later update.
+     - None needed. Tap beats outside a burst are always taken and discarded, and a disabled
+       user's burst is taken on like any other, its weights never becoming valid. The
+       specification now says what a disabled user's burst costs.
+     - bench runs ``test=tap_order`` (a header right after an abandoned remainder) and
+       ``test=tap_disabled``
+     - already handled, both pass
+   * - S4
+     - In the final revision, an offset word that changes only the step while the phase runs on
+       removes the rotation already in the new weights a second time, and one that restarts the
+       phase at the write is wrong until the user's new weights arrive, up to eight blocks later.
+       Nothing said whether the phase runs on over dropped blocks.
+     - The offset word is paired with the user's next update and switches with its weights at one
+       block start. The phase of each block is the step times the chips since the estimate's
+       reference chip, so it runs on over dropped blocks.
+     - final revision plan in the verification description
+     - not built yet
+   * - S5
+     - Chips were numbered from the first sample taken after the enable reached the core. After a
+       core reset that depends on when the register file's resend arrives, and a sample caught in
+       the reset synchronizer's release shifts every later chip by one without a trace in the
+       chip stream.
+     - The capture numbers chips from the core reset whatever the enables hold and passes over the
+       blocks that complete while the core is disabled. core_rst_n must be released just after a
+       sample and at least four core_clk cycles before the next, which is chip 0. The bench flags
+       a sample within three cycles of the release.
+     - bench run ``test=reset_release``; ``test=fab_reset`` and ``test=core_reset`` updated
+     - fixed: failed before the capture change with the enable written after the release
