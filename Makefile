@@ -62,6 +62,7 @@ cts: $(BUILD)/4_2_cts_repair.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 clock-eco: $(BUILD)/5_3_clock_eco.odb
+slew-eco: $(BUILD)/5_4_slew_eco.odb
 fill: $(BUILD)/6_1_fill.odb
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
@@ -109,7 +110,8 @@ $(eval $(call stage,4_2_cts_repair,,$(BUILD)/4_1_cts.odb,$(BUILD)/4_2_cts_repair
 $(eval $(call stage,5_1_global_route,,$(BUILD)/4_2_cts_repair.odb,$(BUILD)/5_1_grt.odb,$(SDC_FILE)))
 $(eval $(call stage,5_2_detail_route,,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb,$(SDC_FILE)))
 $(eval $(call stage,5_3_clock_eco,,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_clock_eco.odb,$(SDC_FILE)))
-$(eval $(call stage,6_1_fill,,$(BUILD)/5_3_clock_eco.odb,$(BUILD)/6_1_fill.odb,))
+$(eval $(call stage,5_4_slew_eco,,$(BUILD)/5_3_clock_eco.odb,$(BUILD)/5_4_slew_eco.odb,$(SDC_FILE)))
+$(eval $(call stage,6_1_fill,,$(BUILD)/5_4_slew_eco.odb,$(BUILD)/6_1_fill.odb,))
 $(eval $(call stage,6_2_final,,$(BUILD)/6_1_fill.odb,$(BUILD)/final.def,$(SDC_FILE)))
 
 # the final layout streamed with the kit's cell and memory layouts
