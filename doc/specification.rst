@@ -584,6 +584,11 @@ revision. The frozen outline is a die of 2,001.12 x 1,330.56 um with a core of
 31,447 cells (with the ten macros) and USERS = 8. From then on an RTL change
 needs a reason from a report, a review or a failing test.
 
+Two changes were made after the freeze, both for failing cases of the second
+review of the plan (S1 and S5 in the design review): the output window moved
+to positions 12 to 235, and chips are numbered from the core reset whatever
+the enables hold. The outline, the pins and the floorplan stayed as frozen.
+
 
 Floorplan
 ---------

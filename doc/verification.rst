@@ -310,20 +310,24 @@ Coverage
 
 Coverage was measured by::
 
-    signoff run signoff/fde.toml --only design,bench,coverage --out build/cov1
+    signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants
+
+on the RTL with the output window of positions 12 to 235, chips numbered
+from the core reset and the regenerated cases.
 
 =========== ================ ================ ======
 measure     earlier run      this run         bar
 =========== ================ ================ ======
-lines       99.1% (1,163 of  99.1% (1,155 of  90%
+lines       99.1% (1,163 of  99.3% (1,157 of  90%
             1,173)           1,165)
-branches    97.5% (516 of    97.5% (512 of    90%
+branches    97.5% (516 of    97.7% (513 of    90%
             529)             525)
 =========== ================ ================ ======
 
 The capture lost eight lines and four branches with the restart on enable,
-and the new runs reach its passing over of disabled blocks. The mutants were
-not drawn again after this change. These points stay unreached:
+and the new runs reach its passing over of disabled blocks. The regenerated
+workload case saturates user 1's weights, which reaches the positive
+saturation of the weight unit. These points stay unreached:
 
 ============================================ ==============================================
 place                                        reason
@@ -332,9 +336,8 @@ place                                        reason
                                              same cycle, and the counters' limit of 65,535
 ``fde_scheduler.sv:389``, ``:404``           the block and transform cycle counters stopping
                                              at 65,535
-``fde_weight_unit.sv:245``, ``:255``,        the weights' negative clamp and 16-bit
-``:257``                                     saturation, which need a channel much weaker
-                                             than unit gain with sigma2 near 0
+``fde_weight_unit.sv:245``, ``:257``         the weights' negative clamp and negative
+                                             16-bit saturation
 ``fde_scheduler.sv:161``, ``:181``,          default arms of case statements that no state,
 ``fde_butterfly.sv:30``,                     shift or exponent reaches
 ``fde_twiddle_rom.sv:74``
@@ -345,10 +348,15 @@ Mutants
 -------
 
 The same command drew 30 mutants over all modules and 20 more in control
-logic. 28 of 30 were caught (93.3%, bar 85%) and 17 of 20 (85%, bar 70%).
-Mutants 2 and 19 were set aside by rule and redrawn, and 30, 95 and 102 were
-proved equivalent. Before the runs were extended, 15 of the 20 control
-mutants were caught.
+logic. On the RTL with the output window of positions 12 to 235 and chips
+numbered from the core reset, 29 of 30 were caught (96.7%, bar 85%) and 17 of
+20 (85%, bar 70%) in ``signoff run signoff/fde.toml --only
+lock,design,bench,coverage,mutants``. Mutants 2 and 19 were set aside by rule
+and redrawn, and 30, 95 and 102 were proved equivalent. The survivors are 21
+of the whole draw and 97, 98 and 107 of the control draw. The draw follows the
+RTL, so the earlier draw's survivor 11 (store_q in the capture) is not drawn
+any more. Before the runs were extended, 15 of the 20 control mutants were
+caught.
 
 Each survivor was read against the RTL. Where the bench could show it, a
 stimulus was added and the mutation was applied by hand to a copy of the
@@ -481,10 +489,6 @@ Not covered
   layout.
 * Only one phase relation of the two clocks is simulated, because both
   periods are fixed and both clocks start at fixed times.
-* The coverage and mutant figures above were measured on the cases of the
-  earlier output window and have not been repeated. The workload case now
-  saturates user 1's weights, which may reach the saturation lines of
-  ``fde_weight_unit.sv`` listed as unreached.
 * Channels with paths beyond delay 20 are simulated only in the delay31
   run, which checks the RTL against the model and not the accuracy.
 * A late first synchronizer stage is not simulated. A write caught by a core
