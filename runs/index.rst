@@ -16,6 +16,8 @@ fourth_layout        global route  +0.180    0.0         +0.100    0           n
 fourth_layout        routed        +0.441    0.0         +0.094    0           0      532,029 um2
 clock_eco            routed        +0.446    0.0         +0.099    0           0      532,109 um2
 first_signoff        sign-off      +0.281    0.0         +0.071    0           0      532,109 um2
+second_signoff       routed        +0.697    0.0         +0.092    12          0      n/a
+second_signoff       sign-off      +0.328    0.0         +0.072    12          0      529,939 um2
 ===================  ============  ========  ==========  ========  ==========  =====  ==============
 
 Figures marked * are the synthesis estimate. Timing is at the slow corner with ideal clocks up to
@@ -32,6 +34,8 @@ the fourth layout, the cell area is that of the standard cells alone.
 - ``fourth_layout.rst``: the clock tree with its trunk and memory taps, repair at both corners,
   the power straps moved off the rails, detailed routing and the final views.
 - ``first_signoff.rst``: the whole sign-off run of the base revision: SIGNOFF PASS.
+- ``second_signoff.rst``: the sign-off after the second review's RTL changes, its electrical failure
+  on four memory inputs and the slew ECO that fixed it: SIGNOFF PASS.
 - ``floorplan_check.rst``: the floorplan check, its failure on an altered layout, and the flow's stops.
 - ``own_checks.rst``: the scan shift, reset-from-X and clock tree checks, their results on the current
   layout and their failures on bad inputs.

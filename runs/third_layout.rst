@@ -12,15 +12,15 @@ of 256), and the runs below changed the floorplan one cause at a time.
 Steps
 -----
 
-======================================================  ========  ========  =========  ==================
-Change                                                  Overflow  WNS grt   Core (um)  Fit
-======================================================  ========  ========  =========  ==================
+======================================================  ========  ========  ===========  ==================
+Change                                                  Overflow  WNS grt   Core (um)    Fit
+======================================================  ========  ========  ===========  ==================
 second layout (40 um halos)                             261       -0.243    1990 x 1327  26.8 um short
 25 um halos on every pin edge, setup repair added       2,977     +0.577    1939 x 1293  fits, east 210 um
 tables keep 40 um on their pin edges, others 25 um      209       +0.519    1962 x 1308  0.7 um short
 cap of 30% on cells at band Y's middle (reverted)       1,591     +0.230    1962 x 1308  0.7 um short
 no rows in the channel beside the macro rows            32        +0.096    1973 x 1315  fits, east 244 um
-======================================================  ========  ========  =========  ==================
+======================================================  ========  ========  ===========  ==================
 
 WNS is after global route at the slow corner with ideal clocks. All runs used 8 threads.
 

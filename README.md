@@ -4,42 +4,45 @@
 card. Two antennas arrive at one sample per chip. Blocks of 256 chips with a 32-chip overlap are
 transformed by one radix-4 engine on four SRAM banks, multiplied per bin by each user's MMSE weights,
 combined over the antennas and transformed back, and each user's equalized chips leave with a user
-tag. The block is built in IHP SG13G2 for a 115 MHz core clock, with 31,437 cells and ten SRAM
+tag. The block is built in IHP SG13G2 for a 115 MHz core clock, with 31,489 cells and ten SRAM
 macros, and is signed off with the machine's `signoff` command.
 
 ![routed layout](runs/layout.png)
 
 The base revision (`fde-base`) is routed, streamed to GDS and signed off: the whole sign-off run
-gives SIGNOFF PASS, and the project's own checks pass. The RTL is frozen (see the specification).
-The final revision with per-user carrier derotation is not built yet.
+gives SIGNOFF PASS, and the project's own checks pass. The RTL is frozen (see the specification),
+and was changed after the freeze for two failing cases of the second review of the plan: each block
+now sends inverse transform positions 12 to 235, and chips are numbered from the core reset. The
+outline and pins are unchanged. The final revision with per-user carrier derotation is specified
+but not built yet.
 
 ## Targets and results
 
-Figures come from `make signoff` on commit 7aa519c, whose verdict is SIGNOFF PASS, and from the own
-checks that it runs after (runs/first_signoff.rst), unless another run is named. The same target in
-a fresh clone of commit d7e9cf6 rebuilt the layout from synthesis and gave the same verdict and
-figures in 18 minutes.
+Figures come from the second sign-off (runs/second_signoff.rst): the layout rebuilt from synthesis
+with `make gds THREADS=8` on the changed RTL, then `signoff run signoff/fde.toml --record`, whose
+verdict is SIGNOFF PASS, and the own checks, unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 8.695 ns | +0.281 ns slack, func | sign-off |
-| hold, all corners and modes | 0 | +0.071 ns slack (shift, fast) | sign-off |
+| core clock, setup at the slow corner | 8.695 ns | +0.328 ns slack, func | sign-off |
+| hold, all corners and modes | 0 | +0.072 ns slack (shift, fast) | sign-off |
 | fabric clock | 10 ns | met | sign-off |
-| scan shift clocks | 40 ns | +6.70 ns setup slack | sign-off |
+| scan shift clocks | 40 ns | +6.61 ns setup slack | sign-off |
 | block cycles, eight users and an update | 6,708 | 6,343 | bench `test=workload` |
 | transform cycles | 288 | 288 | bench `test=workload` |
-| core_clk insertion, slow corner | 3.0 ns | 1.91 ns | `make clock-tree` |
-| core_clk skew, every sink | 0.6 ns | 0.51 ns | `make clock-tree` |
-| macro clock lead, slow corner | 0.3 to 0.4 ns | 0.33 to 0.38 ns | `make clock-tree` |
-| static IR drop | 3% | 0.06% (0.73 mV) | sign-off |
-| power, eight-user workload | | 34.2 mW | sign-off |
-| cells | about 32,000 | 31,437 (USERS 8) | sign-off |
-| utilization of the scan netlist | 50% | 49.99% | `make check-floorplan` |
+| core_clk insertion, slow corner | 3.0 ns | 1.99 ns | `make clock-tree` |
+| core_clk skew, every sink | 0.6 ns | 0.53 ns | `make clock-tree` |
+| macro clock lead, slow corner | 0.3 to 0.4 ns | 0.33 to 0.36 ns | `make clock-tree` |
+| static IR drop | 3% | 0.08% (1.01 mV) | sign-off |
+| power, eight-user workload | | 34.0 mW | sign-off |
+| cells | about 32,000 | 31,489 (USERS 8) | synthesis, sign-off |
+| utilization of the scan netlist | 50% | 50.01% | `make check-floorplan` |
 | outline | 1.5:1 | die 2,001.12 x 1,330.56 um | sign-off |
 | signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off, `make check-floorplan` |
 | DRC, LVS, antennas | clean | clean | sign-off |
-| coverage, lines and branches | 90% | 99.1%, 97.5% | sign-off |
-| mutants, all and control | 85%, 70% | 93.3%, 85% | sign-off |
+| coverage, lines and branches | 90% | 99.3%, 97.7% | sign-off |
+| mutants, all and control | 85%, 70% | 96.7%, 85% | sign-off |
+| output window against an unblocked MMSE | -20 dB (two paths, either order) | -24.3 dB, -25.4 dB | model tests |
 | scan chains | 8, one clock each | 8 shift through | `make scan-shift` |
 | control outputs known after reset | | known | `make reset-x` |
 
@@ -102,5 +105,16 @@ sets the thread count of every stage.
   band X sits at 66% local density, one point over the plan's 65% (F2).
 - The outline script undercounts the blocked channel beside two macro rows; the floorplan check
   measures the cut rows (F4).
-- The final revision (carrier derotation) is not started. Its logic has no planned place at 65%
-  density yet (F5).
+- The final revision (carrier derotation) is specified (effective time, phase and offset words,
+  review case S4) and its runs are planned, but it is not built. Its logic has no planned place at
+  65% density yet (F5).
+- Two model tests are kept as listed misses (strict expected failures): a single path at delay 31
+  lies outside the output window's exact range of delays 0 to 20 (-10.5 dB against -35 dB), and the
+  workload case gives -35.8 dB against its -36 dB limit between the fixed-point and floating-point
+  model, because user 1's weights saturate at 16 bits in a deep fade on both antennas.
+- The weights saturate whenever sigma2 is below 4,096 and both antennas fade at the same bins; the
+  accuracy limits hold only the single-path and decaying channels, and paths of nearly equal
+  strength give -7.3 dB against the unblocked equalizer (see the specification, Output window).
+- The release of core_rst_n must be placed just after a sample (integration notes); the block
+  cannot see a release that breaks the rule. A late first synchronizer stage is not simulated.
+- A disabled user's tap burst takes its block's update, so the next header waits one block.
