@@ -42,6 +42,17 @@ block's own share. The chip's grid above TopMetal1 adds its own drop, so the
 chip's budget must leave room for both.
 
 
+Streams
+-------
+
+The channel estimator must place each user's 32-tap window so that every
+path lies in taps 0 to 20, because the block equalizes exactly only what
+reaches at most 12 chips back and 20 chips forward within a block. Each
+block sends chips 224b + 12 to 224b + 235, so chips 0 to 11 after a core
+reset are never sent. The chip consumer must accept 224 chips in every 256
+cycles of an output window, as the interface description gives.
+
+
 Clocks and resets
 -----------------
 
