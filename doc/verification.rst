@@ -144,8 +144,8 @@ Runs
        and BLOCKS one short.
      - none
 
-Every run takes below 1.8 s, about 10.8 s for all twelve, the most that the
-sign-off command runs.
+Every run takes below 1.4 s of simulation, about 8.3 s for all twelve in the
+second sign-off, and twelve runs are the most that the sign-off command runs.
 
 The checks added for core resets and tap bursts were each seen to fail on a
 bad input, applied by hand to a copy of the RTL or of the bench and then
