@@ -8,6 +8,11 @@ was rebuilt from synthesis with ``make gds THREADS=8`` and signed off with
 ``signoff run signoff/fde.toml -j 8 --record``, followed by the own checks. The verdict is SIGNOFF
 PASS for ``fde-base``.
 
+``make signoff THREADS=8`` in a fresh clone of commit 37a3fd5, with an empty build folder and an
+empty HOME, then rebuilt everything from synthesis to GDS and ran the sign-off and the own checks in
+20 minutes 51 seconds of wall time. It gave SIGNOFF PASS with 30 checks passed (``record`` now among
+them), every figure equal to the run below but the simulation time, and every own check passed.
+
 .. image:: layout.png
 
 The first run failed electrical

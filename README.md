@@ -20,7 +20,9 @@ but not built yet.
 
 Figures come from the second sign-off (runs/second_signoff.rst): the layout rebuilt from synthesis
 with `make gds THREADS=8` on the changed RTL, then `signoff run signoff/fde.toml --record`, whose
-verdict is SIGNOFF PASS, and the own checks, unless another run is named.
+verdict is SIGNOFF PASS, and the own checks, unless another run is named. `make signoff` in a fresh
+clone of commit 37a3fd5 rebuilt the layout from synthesis and gave the same verdict and figures in
+21 minutes.
 
 | target | limit | measured | run |
 |---|---|---|---|
