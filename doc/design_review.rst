@@ -156,8 +156,8 @@ Floorplan change before RTL freeze
 ----------------------------------
 
 The first synthesis gave a smaller netlist than the plan's estimate, so the 50% outline came out
-smaller too. The changed floorplan was then reviewed by a reviewer who had no part in it, with the
-requirements and the changed plan alone, who rebuilt the outline from the scripts and recomputed
+smaller too. The changed floorplan was then reviewed apart from its design work, from the
+requirements and the changed plan alone, by rebuilding the outline from the scripts and recomputing
 its figures. F2 to F6 are that review's findings.
 
 .. list-table::
