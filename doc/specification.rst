@@ -530,11 +530,14 @@ Final revision: carrier derotation
 ----------------------------------
 
 The final revision removes each user's carrier frequency offset from its
-chips. It is specified here and not yet built. The rotation that a user's
-signal had reached at the reference chip of a channel estimate is already in
-that estimate's taps, and so in the weights made from them. The derotator
-therefore removes only the rotation since that reference chip, and an offset
-takes effect together with the weights made from the same estimate.
+chips. The rotation that a user's signal had reached at the reference chip of
+a channel estimate is already in that estimate's taps, and so in the weights
+made from them. The derotator therefore removes only the rotation since that
+reference chip, and an offset takes effect together with the weights made
+from the same estimate. The revision is selected by the define
+``FDE_FINAL``, which only the final revision's design file sets. Its top
+module, ports and pins are the base revision's, and the ID register reads
+revision 2.
 
 Offset words
 ~~~~~~~~~~~~
@@ -545,35 +548,100 @@ units of 2^-24 of a turn (0.229 Hz, up to 7.5 kHz either way). Bits 31:16 are
 the estimate's reference chip, as a chip number modulo 65,536. Chips are
 numbered from the core reset, as the capture numbers them.
 
+A write to OFFSETu is a core-side write. The control set carries at most one
+offset word, with its user number and a valid flag, beside the enables, the
+tap limit and the clear bits. The register file marks a user's word to be
+sent when it is written and marks all eight after a reset of either side. Each
+set sent takes the marked word of the lowest user, so after a reset the words
+follow each other, lowest user first, and a write is held until every marked
+word is acknowledged. The core keeps the last word received for each user as
+that user's staged word.
+
 Effective time
 ~~~~~~~~~~~~~~
 
-A written word is staged. It is paired with the next update of that user that
-a block takes on after the word has reached the core, and it takes effect
-only if that update completes. The new weights and the new step are then used
-from the same block start. An abandoned update leaves both the old weights and
-the old step in place, and the staged word waits for the next update. The
+A staged word is paired with the next update of that user that a block takes
+on. At take-on the core copies the user's staged word into a single pending
+word, since at most one update runs at a time. If the update completes, the
+pending word becomes the user's word in use at the same block start as the
+new weights. An abandoned update leaves both the old weights and the old word
+in use. The staged word stays, so it is paired again with the next update. A
+word that reaches the core after take-on waits for the next update. The
 estimator's software must therefore write a slot's offset word before that
 slot's taps are sent.
+
+A core reset clears the staged, pending and in-use words. The register file
+then sends all eight words again, so each user takes its word up again with
+its next update. A fabric reset clears the register file's words, and the
+zero words it then sends replace the staged words but not the words in use.
 
 Phase
 ~~~~~
 
-For block ``b`` the first chip sent is ``c = 224b + 12``. The derotator starts
-that block at the phase ``step x (c - reference)``, with the chip difference
-taken modulo 65,536 and the phase modulo one turn, and adds the step for each
-following chip. Each chip is multiplied by the conjugate of the phasor read
-from a sine and cosine table. Because the phase is computed from the block's
-chip number and not carried from chip to chip, it also advances over blocks
-dropped on an overrun and over blocks in which the user was not sent. A step
-of zero leaves the chips equal to the base revision's, bit for bit, and every
-offset word is zero after reset. Reference chips more than 65,536 chips (about
-25 slots) before the block wrap around and give a wrong phase.
+For block ``b`` the first chip sent is ``c = 224b + 12``. The capture keeps
+the block's chip number modulo 65,536, so ``b`` counts every block since the
+core reset, dropped or passed over. For each user of a block the output stage
+starts at the phase ``p0 = step x ((c - reference) mod 65,536)``, taken modulo
+2^24 with the step sign-extended, and adds the step for each following chip.
+p0 is formed by shifting and adding, two bits of the chip difference a cycle,
+once the output stage has started on the user. The first bank read waits for
+it, which costs at most nine cycles a user. Because the phase comes from the
+block's chip number and not from the previous chip, it also advances over
+blocks dropped on an overrun and over blocks in which the user was not sent.
+Reference chips more than 65,536 chips (about 25 slots) before the block wrap
+around and give a wrong phase.
 
-A core reset clears the step in use. The register file sends the offset
-words again with the whole control set, so each user takes its word up again
-with its next update.
+Sine and cosine table
+~~~~~~~~~~~~~~~~~~~~~
 
+A 24-bit phase ``p`` is rounded to ``n = ((p + 2^13) >> 14) mod 1024``, a
+multiple of 2 pi / 1024. The table holds ``T_c[k] = round(2048 cos(2 pi k /
+1024))`` and ``T_s[k] = round(2048 sin(2 pi k / 1024))`` for k = 0 to 128,
+one eighth of a turn, as 12-bit unsigned values. With ``q = n >> 8`` and
+``r = n mod 256``, the first quadrant gives (C, S) = (T_c[r], T_s[r]) for r up
+to 128 and (T_s[256 - r], T_c[256 - r]) above. The quadrant then gives
+(C, S), (-S, C), (-C, -S) or (S, -C) for q = 0 to 3. C and S are the cosine
+and sine of 2 pi n / 1024 at a scale of 2048, in 13 bits signed.
+
+Complex multiply
+~~~~~~~~~~~~~~~~
+
+Chip (I, Q) is multiplied by the conjugate phasor (C, -S):
+
+* I' = sat12((I x C + Q x S + 1024) >> 11)
+* Q' = sat12((Q x C - I x S + 1024) >> 11)
+
+The shift is arithmetic and sat12 limits to -2048 and 2047. At the zero
+phase (C, S) = (2048, 0), so a step of zero gives the base revision's chips
+bit for bit. Saturation happens only where a chip's magnitude exceeds 2,047
+after rotation, which the base revision's chips reach only near full scale.
+
+Pipeline and back-pressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derotator sits between the output stage's bank read register and its
+chip queue, so the path out of the banks keeps the base revision's single
+register stage. The phase is accumulated and the table read in the first
+derotator stage, the four products and their sums are formed in the second,
+and the rounding and saturation in the third, which feeds the queue. The
+derotator never stalls. A bank read is issued only when a queue place is
+free for it, counting every chip in the read, the derotator stages and the
+queue, and the queue is deepened by the derotator's stages. When chip_ready
+is held low, reads stop once the places are taken, the chips in flight drain
+into the queue, and nothing is lost or repeated. The phase advances only with
+a chip that enters the derotator, so a stall never moves it.
+
+Placement
+~~~~~~~~~
+
+The derotator adds about 800 flip-flops (the register file's words, the
+staged, pending and in-use words, and the pipeline) and four 12 x 13
+multipliers. It is placed in the same outline, with the same pins and macro
+rows. The derotator's datapath lies between the output stage and the chip
+pins on the east edge at band X. The register file's words lie in the
+northeast with the register file. The staged and in-use words have no pin or
+macro to stay near and fill the east column's room beside the ring and the
+store. Utilization is measured by the base revision's definition.
 
 RTL freeze
 ----------
