@@ -280,3 +280,81 @@ and S5 failed and were fixed; S4 concerns the final revision, which is not built
        a sample within three cycles of the release.
      - bench run ``test=reset_release``; ``test=fab_reset`` and ``test=core_reset`` updated
      - fixed: failed before the capture change with the enable written after the release
+
+
+Review of the final revision
+----------------------------
+
+The derotator and its floorplan change the architecture, so the final revision's part of the
+specification (offset words, effective time, phase, table, multiply, pipeline and placement) was
+reviewed before its RTL, from the requirements and the plan alone. The review worked a steady
+300 Hz offset (a step of 1,311, 72 degrees a slot) across an update, an abandoned update, an
+overrun, both resets, chip_ready held low in mid-block, the multiply on the path out of the banks,
+the wraps modulo 65,536, eight offset writes in a slot, the table arithmetic and the placement.
+The plan was changed for every finding before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 22 14
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - outcome
+   * - D1
+     - A user's header for slot k is still waiting at the tap stream (enable cleared for a slot, or
+       the stream behind) when software writes the slot k + 1 word. The slot k update is then
+       paired with the later reference, and every chip made with those weights is off by 72
+       degrees, with nothing visible at the ports.
+     - Serious. The window is stated at both ends: after the previous update was taken on and
+       before the header the word belongs to. STATUS bits 23:16 show a staged word that has not
+       been taken on.
+     - bench run ``test=offset_update``
+     - fixed in the plan
+   * - D2
+     - The word in use changed at the block start, but the block's last user is read out during
+       the next block's load, so its 224 chips got the new word (72 degrees once a slot). Taken
+       from the capture's live count, ``c`` would also be 224 chips late for that user in every
+       block (6.3 degrees).
+     - Serious. The word and ``c`` are taken when the user's combine starts, and ``p0`` and the
+       step travel with the region to the output stage.
+     - bench run ``test=offsets`` (one user alone and eight users, every chip against the model)
+     - fixed in the plan
+   * - D3
+     - After a core reset the register file sent the old words again, whose reference chips are
+       in the numbering before the reset. A reset at chip 20,000 with reference 19,000 gave -159
+       degrees.
+     - Serious. The words are write-only and kept in the core alone. A core reset clears them and
+       nothing is sent again, so software writes every word in the new numbering.
+     - bench run ``test=offset_reset``
+     - fixed in the plan
+   * - D4
+     - The chip difference was unsigned, so a reference 5 chips after ``c`` gave 43.6 degrees of
+       error at 300 Hz.
+     - The difference is signed, 32,768 chips either way.
+     - model check and bench run ``test=offsets`` (a reference after ``c``)
+     - fixed in the plan
+   * - D5
+     - A fabric reset sent zero words, which replaced the staged words of headers still waiting,
+       so those updates were not derotated.
+     - Solved with D3. The register file keeps no words, a fabric reset leaves the core's words,
+       and sets sent after a reset carry none.
+     - bench run ``test=offset_reset`` (fabric reset with words staged)
+     - fixed in the plan
+   * - D6
+     - The interface did not hold OFFSETu writes, gave 12 to 13 cycles for a write that can wait
+       for a resend, listed ahb_hwdata[31:8] as unread in both revisions and had no outcomes for
+       an offset word that meets a take-on, a second word or a reset.
+     - The interface description now states each of these.
+     - bench runs ``test=offset_update`` and ``test=offset_reset``
+     - fixed in the interface
+   * - D7
+     - The plan counted about 800 flip-flops and 54% utilization. The words, pipeline and crossing
+       need about 1,000 to 1,200 flip-flops, and 54% leaves 37,000 um2, about 31 um2 a flip-flop.
+       All of it in the east column would take that column from about 50% to 64 to 72%.
+     - The register file's copies are dropped (256 flip-flops). The plan now counts about 1,000
+       flip-flops and 90,000 um2, so near 60%, and puts the words beside the ring and the store.
+       The measured utilization is given with the final layout.
+     - final revision synthesis and placement density
+     - open until measured

@@ -56,7 +56,8 @@ tap_data[54:48]    reserved in every beat, sent as 0
 tap_data[47:16]    of a header beat: reserved, sent as 0 (read in tap beats)
 ahb_haddr[1:0]     registers are word aligned
 ahb_htrans[0]      sequential and non-sequential transfers are treated alike
-ahb_hwdata[31:8]   no writable register field lies above bit 7
+ahb_hwdata[31:8]   base revision only: no writable register field lies above
+                   bit 7 (the final revision reads them in OFFSETu)
 scan_in[7:0]       read by the scan chains, which are stitched in the layout
 ================== ==========================================================
 
@@ -188,9 +189,11 @@ The register port is an AHB-Lite slave with 32-bit registers at word
 addresses. Every transfer gets an OKAY response. Writes whose ahb_hsize is
 not 2 (word) are ignored, reads return the whole word. Unmapped addresses
 read as 0 and ignore writes. A read has no wait states. A write to a
-core-side register (CTRL, USER_EN, TAP_LIMIT, CLEAR) holds ahb_hreadyout low
-until the core has acknowledged the new control set, 12 to 13 fab_clk
-cycles (about 130 ns), and not during a core reset (see below). A write to
+core-side register (CTRL, USER_EN, TAP_LIMIT, CLEAR, and OFFSETu in the final
+revision) holds ahb_hreadyout low until the core has acknowledged the new
+control set, 12 to 13 fab_clk cycles (about 130 ns), and not during a core
+reset (see below). A set that is being sent again after a reset is waited for
+too, so the first such write after a reset can take up to 26 cycles. A write to
 any other address completes without wait states.
 
 ========= =========== ====== ==================================================
@@ -203,7 +206,9 @@ address   name        access function
                              read 0)
 0x00C     TAP_LIMIT   RW     7:0 tap limit in cycles, reset value 64
 0x010     STATUS      R      0 core in reset, 1 overrun (sticky), 2 tap error
-                             (sticky), 3 running, 15:8 weights valid per user
+                             (sticky), 3 running, 15:8 weights valid per user,
+                             23:16 offset word waiting per user (final
+                             revision)
 0x014     CLEAR       W      1 clears the overrun flag and counter, 2 clears
                              the tap error flag and counter, 3 clears the
                              cycle figures; reads 0
@@ -212,11 +217,11 @@ address   name        access function
 0x020     BLOCKS      R      15:0 blocks completed, modulo 65,536
 0x024     CYCLES      R      15:0 most core cycles of one block,
                              31:16 most core cycles of one transform
-0x040+4u  OFFSETu     RW     final revision only: 15:0 phase step per chip,
+0x040+4u  OFFSETu     W      final revision only: 15:0 phase step per chip,
                              signed, in 2^-24 turn, 31:16 reference chip
                              modulo 65,536 (see the specification, Final
-                             revision); a core-side register, read as 0 and
-                             not written in the base revision
+                             revision); write-only, reads 0; in the base
+                             revision reads 0 and ignores writes
 ========= =========== ====== ==================================================
 
 The reset value of every register is 0 unless given. STATUS to CYCLES are
@@ -253,6 +258,16 @@ CTRL enable cleared and set again        the chip numbering runs on, and the
                                          enable is processed
 status read while the core is in reset   STATUS reads 1 (core in reset), the
                                          other status registers read 0
+OFFSETu word reaching the core in the    the word is staged but not paired;
+cycle in which user u's update is taken  it waits for u's next update, and
+on                                       STATUS bit 16 + u stays set
+two OFFSETu writes before u's next       the second word replaces the first
+update is taken on
+OFFSETu write while the core is in       completes without wait states, and
+reset, or waiting for the acknowledge    the word is dropped: no word is sent
+when core_rst_n is asserted              after a reset
+fabric reset with words staged or in     the core keeps its words; the sets
+use                                      sent after the reset carry none
 ======================================== =====================================
 
 

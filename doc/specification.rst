@@ -542,20 +542,20 @@ revision 2.
 Offset words
 ~~~~~~~~~~~~
 
-The register file holds one offset word for each user (OFFSET0 to OFFSET7 in
-the interface description). Bits 15:0 are the phase step per chip, signed, in
+Software writes one offset word for each user (OFFSET0 to OFFSET7 in the
+interface description). Bits 15:0 are the phase step per chip, signed, in
 units of 2^-24 of a turn (0.229 Hz, up to 7.5 kHz either way). Bits 31:16 are
 the estimate's reference chip, as a chip number modulo 65,536. Chips are
 numbered from the core reset, as the capture numbers them.
 
-A write to OFFSETu is a core-side write. The control set carries at most one
-offset word, with its user number and a valid flag, beside the enables, the
-tap limit and the clear bits. The register file marks a user's word to be
-sent when it is written and marks all eight after a reset of either side. Each
-set sent takes the marked word of the lowest user, so after a reset the words
-follow each other, lowest user first, and a write is held until every marked
-word is acknowledged. The core keeps the last word received for each user as
-that user's staged word.
+The words are write-only and are kept in the core alone. A write to OFFSETu
+is a core-side write. The register file holds the written word, its user
+number and a valid flag until the next control set is loaded, and that set
+carries the word beside the enables, the tap limit and the clear bits. Each
+written word goes out with a set of its own, since the write is held until
+its set is acknowledged. The core takes the word into that user's staged
+word as it takes the set. A set sent again after a reset of either side
+carries no word.
 
 Effective time
 ~~~~~~~~~~~~~~
@@ -565,31 +565,46 @@ on. At take-on the core copies the user's staged word into a single pending
 word, since at most one update runs at a time. If the update completes, the
 pending word becomes the user's word in use at the same block start as the
 new weights. An abandoned update leaves both the old weights and the old word
-in use. The staged word stays, so it is paired again with the next update. A
-word that reaches the core after take-on waits for the next update. The
-estimator's software must therefore write a slot's offset word before that
-slot's taps are sent.
+in use.
 
-A core reset clears the staged, pending and in-use words. The register file
-then sends all eight words again, so each user takes its word up again with
-its next update. A fabric reset clears the register file's words, and the
-zero words it then sends replace the staged words but not the words in use.
+A word that reaches the core in the cycle of take-on or later waits for the
+next update. STATUS bits 23:16 show, for each user, that a staged word has
+reached the core and has not yet been taken on. A new word written while the
+bit is set replaces the waiting one, so software must write a user's word
+after the user's previous update has been taken on (its bit clear) and before
+the header of the update that the word belongs to. A staged word stays after
+it is taken on, so an update taken on without a new word, after an abandoned
+one for instance, is paired with it again.
+
+A core reset clears the staged, pending and in-use words and the status bits,
+and nothing is sent again. Chips are then numbered afresh, so a reference
+chip from before the reset means nothing, and software must write every
+user's word again once STATUS shows the core out of reset and before that
+user's next header. Until then the user's step is zero. A fabric reset leaves
+the core's words as they are.
 
 Phase
 ~~~~~
 
-For block ``b`` the first chip sent is ``c = 224b + 12``. The capture keeps
-the block's chip number modulo 65,536, so ``b`` counts every block since the
-core reset, dropped or passed over. For each user of a block the output stage
-starts at the phase ``p0 = step x ((c - reference) mod 65,536)``, taken modulo
-2^24 with the step sign-extended, and adds the step for each following chip.
-p0 is formed by shifting and adding, two bits of the chip difference a cycle,
-once the output stage has started on the user. The first bank read waits for
-it, which costs at most nine cycles a user. Because the phase comes from the
-block's chip number and not from the previous chip, it also advances over
-blocks dropped on an overrun and over blocks in which the user was not sent.
-Reference chips more than 65,536 chips (about 25 slots) before the block wrap
-around and give a wrong phase.
+For block ``b`` the first chip sent is ``c = 224b + 12``. The scheduler
+takes the block's chip number modulo 65,536 from the capture at the block's
+load, so ``b`` counts every block since the core reset, dropped or passed
+over. When a user's combine starts, the user's word in use and the block's
+``c`` are taken, and the start phase
+``p0 = step x d``, with ``d = c - reference`` as a signed 16-bit difference,
+is formed modulo 2^24 by shifting and adding two bits of ``d`` a cycle. ``p0``
+and the step are kept with the region (R2 or R3) that holds the user's
+inverse transform and go with it to the output stage. The output stage never
+reads the live word or the capture's count, because the last user of a block
+is read out during the next block's load, after the words in use may have
+changed. The output stage starts the user's first chip at ``p0`` and adds the
+step for each following chip.
+
+Because the phase comes from the block's chip number and not from the
+previous chip, it also advances over blocks dropped on an overrun and over
+blocks in which the user was not sent. The reference chip must lie within
+32,768 chips (about 12.8 slots) before or after ``c``. Farther away the
+difference wraps and gives a wrong phase.
 
 Sine and cosine table
 ~~~~~~~~~~~~~~~~~~~~~
@@ -634,14 +649,23 @@ a chip that enters the derotator, so a stall never moves it.
 Placement
 ~~~~~~~~~
 
-The derotator adds about 800 flip-flops (the register file's words, the
-staged, pending and in-use words, and the pipeline) and four 12 x 13
-multipliers. It is placed in the same outline, with the same pins and macro
-rows. The derotator's datapath lies between the output stage and the chip
-pins on the east edge at band X. The register file's words lie in the
-northeast with the register file. The staged and in-use words have no pin or
-macro to stay near and fill the east column's room beside the ring and the
-store. Utilization is measured by the base revision's definition.
+The derotator adds about 1,000 flip-flops: the staged, pending and in-use
+words (545), the start phases kept with the regions (80), the start-phase
+unit and the block's chip number (80), the derotator stages and the two
+further queue places (220), the word's bits on each side of the control
+crossing (72) and the status bits (24). With four 12 x 13 multipliers and
+the table, that is about 90,000 um2 of scan cells, against the requirements'
+estimate of 8% (37,000 um2). In the frozen outline the final revision
+therefore sits near 60% and not 54%. The utilization measured on the final
+scan netlist, by the base revision's definition, is given with its layout
+run.
+
+The same outline, pins and macro rows hold both revisions. The derotator's
+datapath lies between the output stage and the chip pins on the east edge at
+band X. The register file's word holder lies in the northeast with the
+register file. The staged and in-use words have no pin or macro to stay near,
+and they take the east column's room beside the ring and the store, where it
+is 432 um wide, so that the column beside the banks stays near 65%.
 
 RTL freeze
 ----------
