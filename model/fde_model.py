@@ -148,6 +148,77 @@ def chip_word(block, first, user, chip):
     return ((block & 15) << 28) | (first << 27) | (user << 24) | ((q & 0xFFF) << 12) | (i & 0xFFF)
 
 
+# final revision: carrier derotation
+
+PHASE_BITS = 24
+CHIP_MODULUS = 1 << 16
+TABLE_POINTS = 1024
+TABLE_SCALE = 2048
+
+
+def round_half_up(x):
+    return math.floor(x + 0.5)
+
+
+# one eighth of a turn, k = 0 to 128, as (T_c[k], T_s[k])
+SINE_TABLE = [(round_half_up(TABLE_SCALE * math.cos(2 * math.pi * k / TABLE_POINTS)),
+               round_half_up(TABLE_SCALE * math.sin(2 * math.pi * k / TABLE_POINTS)))
+              for k in range(TABLE_POINTS // 8 + 1)]
+
+
+def offset_word(step, reference):
+    return ((reference % CHIP_MODULUS) << 16) | (step & 0xFFFF)
+
+
+def offset_fields(word):
+    return signed(word, 16), (word >> 16) & 0xFFFF
+
+
+def phase_index(p):
+    return ((p + (1 << 13)) >> 14) % TABLE_POINTS
+
+
+def phasor(n, table=SINE_TABLE):
+    quadrant, r = n >> 8, n & 255
+    if r <= 128:
+        c, s = table[r]
+    else:
+        s, c = table[256 - r]
+    return ((c, s), (-s, c), (-c, -s), (s, -c))[quadrant]
+
+
+def rotate(chip, c, s):
+    i, q = chip
+    return sat((i * c + q * s + 1024) >> 11, 12), sat((q * c - i * s + 1024) >> 11, 12)
+
+
+def first_chip(block):
+    return STEP * block + WINDOW_START
+
+
+def start_phase(word, block):
+    step, reference = offset_fields(word)
+    difference = (first_chip(block) % CHIP_MODULUS - reference) % CHIP_MODULUS
+    return (step * difference) % (1 << PHASE_BITS)
+
+
+def derotate(chips, word, block):
+    step = offset_fields(word)[0]
+    p = start_phase(word, block)
+    out = []
+    for chip in chips:
+        out.append(rotate(chip, *phasor(phase_index(p))))
+        p = (p + step) % (1 << PHASE_BITS)
+    return out
+
+
+def ideal_phase(word, block, t):
+    # the phase of chip t of block b in turns, without rounding
+    step, reference = offset_fields(word)
+    difference = (first_chip(block) % CHIP_MODULUS - reference) % CHIP_MODULUS
+    return step * (difference + t) / (1 << PHASE_BITS)
+
+
 # stream words
 
 def sample_word(s0, s1):
@@ -193,19 +264,34 @@ def unpack_burst(beats):
 # case
 
 class Burst:
-    def __init__(self, block, user, sigma2, taps):
+    # taps_sent below 32: the burst is cut after that many taps and the block abandons the update
+    def __init__(self, block, user, sigma2, taps, taps_sent=TAPS):
         self.block = block
         self.user = user
         self.sigma2 = sigma2
         self.taps = taps
+        self.taps_sent = taps_sent
+
+    @property
+    def abandoned(self):
+        return self.taps_sent < TAPS
+
+
+class OffsetWrite:
+    # OFFSETu written after the take-on of block - 1 and before the take-on of block
+    def __init__(self, block, user, word):
+        self.block = block
+        self.user = user
+        self.word = word
 
 
 class Case:
-    def __init__(self, samples, bursts, users_enabled, blocks):
+    def __init__(self, samples, bursts, users_enabled, blocks, offsets=()):
         self.samples = samples
         self.bursts = bursts
         self.users_enabled = users_enabled
         self.blocks = blocks
+        self.offsets = list(offsets)
 
 
 def block_samples(samples, block):
@@ -230,21 +316,53 @@ def schedule(case):
             users.remove(update.user)
             users.insert(0, update.user)
         yield block, users, update
-        if update is not None and update.user in enabled:
+        if update is not None and not update.abandoned and update.user in enabled:
             valid.add(update.user)
+
+
+class OffsetWords:
+    # the core's staged, pending and in-use words; a core reset clears all of them
+    def __init__(self, case):
+        self.writes = list(case.offsets)
+        assert all(a.block <= b.block for a, b in zip(self.writes, self.writes[1:])), "writes in block order"
+        self.staged = [0] * USERS
+        self.in_use = [0] * USERS
+        self.pending = 0
+
+    def take_on(self, block, update):
+        # the writes of this block reach the core before its take-on, the last one of a user wins
+        while self.writes and self.writes[0].block <= block:
+            write = self.writes.pop(0)
+            self.staged[write.user] = write.word
+        if update is not None:
+            self.pending = self.staged[update.user]
+
+    def complete(self, update):
+        # in use from the next block start, with the new weights
+        if update is not None and not update.abandoned:
+            self.in_use[update.user] = self.pending
+
+
+def offset_schedule(case):
+    # the schedule with the offset word in use for each user of a block
+    words = OffsetWords(case)
+    for block, users, update in schedule(case):
+        words.take_on(block, update)
+        yield block, users, update, {user: words.in_use[user] for user in users}
+        words.complete(update)
 
 
 def run(case):
     user_weights = {}
     outputs = []
-    for block, users, update in schedule(case):
+    for block, users, update, in_use in offset_schedule(case):
         antenna0, antenna1 = block_samples(case.samples, block)
         r0 = antenna_spectrum(antenna0)
         r1 = antenna_spectrum(antenna1)
         for user in users:
             chips = user_chips(combine(user_weights[user], r0, r1))
-            outputs.append((block, user, chips))
-        if update is not None:
+            outputs.append((block, user, derotate(chips, in_use[user], block)))
+        if update is not None and not update.abandoned:
             h0 = channel_spectrum(update.taps[0])
             h1 = channel_spectrum(update.taps[1])
             user_weights[update.user] = weights(h0, h1, update.sigma2)
@@ -277,12 +395,23 @@ def read_case(directory):
     beats = read_hex(os.path.join(directory, "bursts.hex"))
     with open(os.path.join(directory, "bursts.txt")) as handle:
         lines = [line.split() for line in handle if line.strip()]
+    cuts = {int(burst): int(taps) for burst, taps in read_columns(os.path.join(directory, "abandoned.txt"))}
     bursts = []
     for number, (block, user) in enumerate(lines):
         burst_user, sigma2, taps = unpack_burst(beats[33 * number:33 * number + 33])
         assert burst_user == int(user)
-        bursts.append(Burst(int(block), burst_user, sigma2, taps))
-    return Case(samples, bursts, int(settings["users_enabled"], 16), int(settings["blocks"]))
+        bursts.append(Burst(int(block), burst_user, sigma2, taps, cuts.get(number, TAPS)))
+    offsets = [OffsetWrite(int(block), int(user), int(word, 16))
+               for block, user, word in read_columns(os.path.join(directory, "offsets.txt"))]
+    return Case(samples, bursts, int(settings["users_enabled"], 16), int(settings["blocks"]), offsets)
+
+
+def read_columns(path):
+    # the final revision's files, absent from the base revision's cases
+    if not os.path.isfile(path):
+        return []
+    with open(path) as handle:
+        return [line.split() for line in handle if line.strip()]
 
 
 # floating-point references
@@ -299,18 +428,26 @@ def float_weights(taps, sigma2, size=POINTS):
     return [np.conj(h[a]) / denominator for a in range(2)]
 
 
+def ideal_derotation(word, block):
+    import numpy as np
+    turns = np.array([ideal_phase(word, block, t) for t in range(STEP)])
+    return np.exp(-2j * np.pi * turns)
+
+
 def run_float(case):
     import numpy as np
     user_weights = {}
     outputs = []
-    for block, users, update in schedule(case):
+    for block, users, update, in_use in offset_schedule(case):
         antennas = block_samples(case.samples, block)
         spectra = [np.fft.fft(8 * to_complex(s)) for s in antennas]
         for user in users:
             w = user_weights[user]
-            y = np.fft.ifft(w[0] * spectra[0] + w[1] * spectra[1])
-            outputs.append((block, user, y[WINDOW_START:WINDOW_START + STEP]))
-        if update is not None:
+            y = np.fft.ifft(w[0] * spectra[0] + w[1] * spectra[1])[WINDOW_START:WINDOW_START + STEP]
+            if offset_fields(in_use[user])[0] != 0:
+                y = y * ideal_derotation(in_use[user], block)
+            outputs.append((block, user, y))
+        if update is not None and not update.abandoned:
             user_weights[update.user] = float_weights(update.taps, update.sigma2)
     return outputs
 
@@ -351,6 +488,65 @@ def block_chips(values, blocks):
 
 def transmitted(chips, blocks):
     return 8 * block_chips(chips, blocks)
+
+
+# derotator accuracy
+
+def phasor_error_db(table=SINE_TABLE, stride=1):
+    # worst and rms error of the phasor (C - jS) / 2048 against exp(-j 2 pi p / 2^24), over every
+    # stride-th 24-bit phase p, relative to the chip
+    import numpy as np
+    phasors = np.array([complex(*phasor(n, table)) for n in range(TABLE_POINTS)]) / TABLE_SCALE
+    worst = 0.0
+    total = 0.0
+    count = 0
+    chunk = 1 << 20
+    for start in range(0, 1 << PHASE_BITS, chunk):
+        p = np.arange(start, start + chunk, stride)
+        n = ((p + (1 << 13)) >> 14) % TABLE_POINTS
+        error = abs(np.conj(phasors[n]) - np.exp(-2j * np.pi * p / (1 << PHASE_BITS))) ** 2
+        worst = max(worst, float(error.max()))
+        total += float(error.sum())
+        count += len(p)
+    return 10 * math.log10(worst), 10 * math.log10(total / count)
+
+
+def chip_rotation_error_db(chips, seed=3):
+    # the derotator's output against an exact rotation, for the given chips at random phases: rms
+    # error against the mean chip power, and the worst error of a chip at or above the rms
+    # amplitude against its own power
+    import random
+    import numpy as np
+    rng = random.Random(seed)
+    phases = [rng.randrange(1 << PHASE_BITS) for _ in chips]
+    out = to_complex([rotate(chip, *phasor(phase_index(p))) for chip, p in zip(chips, phases)])
+    x = to_complex(chips)
+    error = abs(out - x * np.exp(-2j * np.pi * np.array(phases) / (1 << PHASE_BITS))) ** 2
+    power = np.mean(abs(x) ** 2)
+    large = abs(x) ** 2 >= power
+    return (10 * math.log10(np.mean(error) / power),
+            10 * math.log10(np.max(error[large] / abs(x[large]) ** 2)),
+            math.sqrt(power / 2))
+
+
+def case_chips(directory):
+    return [(signed(word, 12), signed(word >> 12, 12)) for word in read_hex(os.path.join(directory, "chips.hex"))]
+
+
+def offset_phase_errors(stimulus, user=0):
+    # the phase of each block's derotated chips against the transmitted ones, in degrees, and its
+    # jump from the last block before to the first block after each update
+    import numpy as np
+    blocks, chips = per_user(run(stimulus.case), user)
+    sent = transmitted(stimulus.chips[user], blocks)
+    errors = [math.degrees(np.angle(np.sum(chips[STEP * k:STEP * (k + 1)] * np.conj(sent[STEP * k:STEP * (k + 1)]))))
+              for k in range(len(blocks))]
+    jumps = []
+    for burst in stimulus.case.bursts:
+        after = burst.block + 1
+        if burst.user == user and after in blocks and after - 1 in blocks:
+            jumps.append(errors[blocks.index(after)] - errors[blocks.index(after - 1)])
+    return blocks, errors, jumps
 
 
 # report
@@ -437,6 +633,25 @@ def report_window():
                                           np.median(errors), max(errors)))
 
 
+def report_derotation(root):
+    import make_cases
+    worst, rms = phasor_error_db()
+    print("derotator against an exact rotation, relative to the chip")
+    report_line("phasor over all 2^24 phases, worst", worst)
+    report_line("phasor over all 2^24 phases, rms", rms)
+    for name in ("workload", "short"):
+        rms, worst, amplitude = chip_rotation_error_db(case_chips(os.path.join(root, name)))
+        report_line("%s chips (rms %.0f), random phases, rms" % (name, amplitude), rms)
+        report_line("%s chips, worst of those above rms" % name, worst)
+    for keep in (False, True):
+        stimulus = make_cases.steady_offset_stimulus(keep_reference=keep)
+        blocks, errors, jumps = offset_phase_errors(stimulus)
+        print("steady 300 Hz offset, one user, an estimate a slot%s: blocks %d to %d"
+              % (", words keeping the first reference" if keep else "", blocks[0], blocks[-1]))
+        print("  %-44s %7.2f deg" % ("largest phase error of a block", max(errors, key=abs)))
+        print("  %-44s %s deg" % ("jumps at the updates", ", ".join("%.2f" % j for j in jumps)))
+
+
 def report_cases(root):
     import numpy as np
     for name in sorted(os.listdir(root)):
@@ -470,6 +685,7 @@ def main():
         report_channels()
         report_delay31()
         report_window()
+        report_derotation(args.cases)
         report_cases(args.cases)
 
 

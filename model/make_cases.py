@@ -55,7 +55,7 @@ def quantize_taps(gains):
     return taps
 
 
-def multipath_taps(rng, paths, decay_db=0.0):
+def multipath_impulses(rng, paths, decay_db=0.0):
     delays = pick(rng, paths, range(fde.LAST_DELAY + 1))
     antennas = []
     for _ in range(2):
@@ -64,8 +64,12 @@ def multipath_taps(rng, paths, decay_db=0.0):
         impulse = [0j] * fde.TAPS
         for delay, gain in zip(delays, gains):
             impulse[delay] = gain / norm
-        antennas.append(quantize_taps(impulse))
+        antennas.append(impulse)
     return antennas
+
+
+def multipath_taps(rng, paths, decay_db=0.0):
+    return [quantize_taps(impulse) for impulse in multipath_impulses(rng, paths, decay_db)]
 
 
 def single_path_taps(rng, delay):
@@ -97,15 +101,19 @@ def noise_sigma2(amplitude, sigma):
 
 
 def receive(rng, count, users, sigma):
-    # each user gives its chips, led by 31 earlier ones, and its channel epochs (first chip, taps)
+    # each user gives its chips, led by 31 earlier ones, and its channel epochs (first chip, impulse
+    # response per antenna, and the carrier rotation per sample or None)
     antennas = []
     for antenna in range(2):
         signal = np.zeros(count, dtype=complex)
         for chips, epochs in users:
-            for number, (start, taps) in enumerate(epochs):
+            for number, (start, channel, rotation) in enumerate(epochs):
                 end = epochs[number + 1][0] if number + 1 < len(epochs) else count
-                full = np.convolve(chips, impulse(taps[antenna]))[fde.TAPS - 1:fde.TAPS - 1 + count]
-                signal[start:end] += full[start:end]
+                full = np.convolve(chips, channel[antenna])[fde.TAPS - 1:fde.TAPS - 1 + count]
+                if rotation is None:
+                    signal[start:end] += full[start:end]
+                else:
+                    signal[start:end] += full[start:end] * rotation[start:end]
         noise = np.array([gauss(rng) for _ in range(count)]) * sigma
         antennas.append(signal + noise)
     samples = []
@@ -131,7 +139,7 @@ def build(seed, blocks, amplitude, plan, sigma, users_enabled=None):
     for user in sorted(plan):
         sent = qpsk(rng, count + fde.TAPS - 1, amplitude)
         chips[user] = sent[fde.TAPS - 1:]
-        users.append((sent, [(start, taps) for _, start, taps in plan[user]]))
+        users.append((sent, [(start, [impulse(t) for t in taps], None) for _, start, taps in plan[user]]))
     samples = receive(rng, count, users, sigma)
     sigma2 = noise_sigma2(amplitude, sigma)
     bursts = sorted((block, user, taps) for user in plan for block, _, taps in plan[user])
@@ -139,6 +147,82 @@ def build(seed, blocks, amplitude, plan, sigma, users_enabled=None):
     if users_enabled is None:
         users_enabled = sum(1 << user for user in plan)
     return fde.Case(samples, bursts, users_enabled, blocks), chips
+
+
+# final revision: users with a carrier offset
+
+class Epoch:
+    # a channel and carrier offset in the samples from chip first on; rate is the offset in 2^-24
+    # turn a chip (the offset word's step unless given), and the phase runs on across epochs
+    def __init__(self, first, channel, step, rate=None):
+        self.first = first
+        self.channel = channel
+        self.step = step
+        self.rate = step if rate is None else rate
+
+
+class Estimate:
+    # a burst taken on in block, from epoch, with its taps rotated to the phase at chip reference
+    # (which may lie before chip 0); window is the block whose take-on its offset write precedes,
+    # None where the staged word is used again
+    def __init__(self, block, epoch, reference, window, taps_sent=fde.TAPS, word_reference=None):
+        self.block = block
+        self.epoch = epoch
+        self.reference = reference
+        self.window = window
+        self.taps_sent = taps_sent
+        self.word_reference = reference if word_reference is None else word_reference
+
+
+def epoch_phases(epochs, phase0):
+    # phase in 2^-24 turn at the first chip of each epoch
+    phases = [phase0]
+    for before, after in zip(epochs, epochs[1:]):
+        phases.append(phases[-1] + before.rate * (after.first - before.first))
+    return phases
+
+
+def carrier_phase(epochs, phases, number, chip):
+    return phases[number] + epochs[number].rate * (chip - epochs[number].first)
+
+
+def rotate_taps(channel, turns):
+    return [quantize_taps(np.array(impulse) * np.exp(2j * np.pi * turns)) for impulse in channel]
+
+
+def build_rotated(seed, blocks, amplitude, plan, sigma, writes=(), users_enabled=None):
+    # plan maps each user to (epochs, estimates); writes are further offset writes (window, user, word)
+    rng = random.Random(seed)
+    count = sample_count(blocks)
+    chip_numbers = np.arange(count)
+    chips = {}
+    users = []
+    bursts = []
+    offsets = [fde.OffsetWrite(window, user, word) for window, user, word in writes]
+    for user in sorted(plan):
+        epochs, estimates = plan[user]
+        sent = qpsk(rng, count + fde.TAPS - 1, amplitude)
+        chips[user] = sent[fde.TAPS - 1:]
+        phases = epoch_phases(epochs, rng.random() * (1 << fde.PHASE_BITS))
+        user_epochs = []
+        for number, epoch in enumerate(epochs):
+            turns = carrier_phase(epochs, phases, number, chip_numbers) / (1 << fde.PHASE_BITS)
+            user_epochs.append((epoch.first, [np.array(i) for i in epoch.channel], np.exp(2j * np.pi * turns)))
+        users.append((sent, user_epochs))
+        for estimate in estimates:
+            epoch = epochs[estimate.epoch]
+            turns = carrier_phase(epochs, phases, estimate.epoch, estimate.reference) / (1 << fde.PHASE_BITS)
+            bursts.append((estimate.block, user, rotate_taps(epoch.channel, turns), estimate.taps_sent))
+            if estimate.window is not None:
+                word = fde.offset_word(epoch.step, estimate.word_reference)
+                offsets.append(fde.OffsetWrite(estimate.window, user, word))
+    samples = receive(rng, count, users, sigma)
+    sigma2 = noise_sigma2(amplitude, sigma)
+    bursts = [fde.Burst(block, user, sigma2, taps, sent) for block, user, taps, sent in sorted(bursts, key=lambda b: b[0])]
+    offsets.sort(key=lambda write: write.block)
+    if users_enabled is None:
+        users_enabled = sum(1 << user for user in plan)
+    return fde.Case(samples, bursts, users_enabled, blocks, offsets), chips
 
 
 def amplitude_for(users):
@@ -189,6 +273,76 @@ def short():
 CASES = {"workload": workload, "delay31": delay31, "short": short}
 
 
+# final revision cases
+
+DEROTATION_STEPS = ((1311, -2750, 6890, -5200, 420, -6600, 3333, -90),
+                    (1450, -2600, 6100, 4800, -350, -6950, 3000, 155))
+DEROTATION_REFERENCES = (100, 40, -236, 500, 1000, 700, 1200, 1500)
+ABANDONED_USER = 3
+ABANDONED_TAPS = 20
+
+
+def derotation():
+    rng = random.Random(71)
+    amplitude = amplitude_for(8)
+    plan = {}
+    for user in range(8):
+        late = user == ABANDONED_USER
+        epochs = [Epoch(0, multipath_impulses(rng, 2 + user % 3), DEROTATION_STEPS[0][user]),
+                  Epoch(fde.STEP * (17 if late else 9 + user), multipath_impulses(rng, 2 + (user + 1) % 3),
+                        DEROTATION_STEPS[1][user])]
+        # round 1: all words before block 0, so user u's word waits staged until block u takes it on
+        estimates = [Estimate(user, 0, DEROTATION_REFERENCES[user], 0)]
+        # round 2: users 0 to 3 written before block 8, users 4 to 7 each before its own block
+        second = fde.STEP * (8 + user) + 100 + 13 * user
+        window = 8 if user < 4 else 8 + user
+        if late:
+            estimates.append(Estimate(8 + user, 1, second, window, ABANDONED_TAPS))
+            estimates.append(Estimate(16, 1, second, None))
+        else:
+            estimates.append(Estimate(8 + user, 1, second, window))
+        if user == 5:
+            # written after block 13 took on user 5, so it waits for the burst of block 17
+            estimates.append(Estimate(17, 1, fde.STEP * 14 + 50, 14))
+        plan[user] = (epochs, estimates)
+    case, chips = build_rotated(72, 19, amplitude, plan, sigma_for(amplitude))
+    notes = ["final revision: eight users, each with its own carrier offset, an update every block 0 to 17",
+             "user u's offset word is written before block 0 and taken on with its burst in block u",
+             "user %d's burst of block 11 is cut after %d taps and abandoned, its staged word goes with the "
+             "burst of block 16" % (ABANDONED_USER, ABANDONED_TAPS),
+             "user 5's word written before block 14 waits for its burst of block 17",
+             "each user's second channel and offset are in the samples from chip 224 * (9 + user), "
+             "user 3's from chip 224 * 17"]
+    return case, chips, notes, []
+
+
+OVERRUN_USERS = {1: (5000, 60), 4: (-3100, -36), 6: (777, 300)}
+OVERRUN_STALL_BLOCK = 4
+OVERRUN_STALL_CYCLES = 30000
+
+
+def derotation_overrun():
+    rng = random.Random(81)
+    amplitude = amplitude_for(len(OVERRUN_USERS))
+    plan = {}
+    for number, (user, (step, reference)) in enumerate(sorted(OVERRUN_USERS.items())):
+        epochs = [Epoch(0, multipath_impulses(rng, 2 + number), step)]
+        plan[user] = (epochs, [Estimate(number, 0, reference, 0)])
+    # a word with no update after it, written during the stall: never in use
+    writes = [(6, 4, fde.offset_word(-3000, 1400))]
+    case, chips = build_rotated(82, 12, amplitude, plan, sigma_for(amplitude), writes)
+    words = fde.chip_words(fde.run(case))
+    stall_after = 1 + next(n for n, w in enumerate(words) if w >> 28 == OVERRUN_STALL_BLOCK and w >> 27 & 1)
+    notes = ["final revision: users 1, 4 and 6 with carrier offsets, bursts in blocks 0 to 2",
+             "for the overrun run: chip_ready low for %d cycles from the first chip of block %d"
+             % (OVERRUN_STALL_CYCLES, OVERRUN_STALL_BLOCK),
+             "user 4's word written before block 6 is never taken on"]
+    return case, chips, notes, ["stall_after %d" % stall_after, "stall_cycles %d" % OVERRUN_STALL_CYCLES]
+
+
+FINAL_CASES = {"derotation": derotation, "derotation_overrun": derotation_overrun}
+
+
 # report stimuli
 
 def multipath_stimulus(seed=41, paths=4, blocks=40, snr_db=SNR_DB):
@@ -220,6 +374,29 @@ def decaying_stimulus(seed):
     return channel_stimulus(lambda rng: multipath_taps(rng, paths, DECAY_DB), SNR_DB, seed, paths=paths)
 
 
+CHIP_RATE = 3.84e6
+SLOT_CHIPS = 2560
+
+
+def steady_offset_stimulus(hz=300.0, slots=3, snr_db=30.0, blocks=25, keep_reference=False):
+    # one user with a steady carrier offset and a new estimate every slot: slot k's taps hold the
+    # rotation at the middle of slot k - 1 and go with the first block whose header follows the
+    # slot's start; with keep_reference every word keeps the first reference, so the derotator's
+    # phase runs on from it and only the step would change at an update
+    rng = random.Random(91)
+    amplitude = amplitude_for(1)
+    rate = hz / CHIP_RATE * (1 << fde.PHASE_BITS)
+    epochs = [Epoch(0, multipath_impulses(rng, 4), round(rate), rate)]
+    estimates = []
+    for slot in range(slots):
+        block = max(0, -(-(SLOT_CHIPS * slot - 255) // fde.STEP))
+        reference = SLOT_CHIPS * slot - SLOT_CHIPS // 2
+        word_reference = -SLOT_CHIPS // 2 if keep_reference else reference
+        estimates.append(Estimate(block, 0, reference, block, word_reference=word_reference))
+    case, chips = build_rotated(92, blocks, amplitude, {0: (epochs, estimates)}, sigma_for(amplitude, snr_db))
+    return Stimulus(case, chips, 4, snr_db)
+
+
 def delay31_alone_stimulus():
     rng = random.Random(31)
     amplitude = amplitude_for(1)
@@ -237,7 +414,7 @@ def write_lines(path, lines):
         handle.write("".join(line + "\n" for line in lines))
 
 
-def write_case(root, name, case, notes):
+def write_case(root, name, case, notes, extra=()):
     directory = os.path.join(root, name)
     os.makedirs(directory, exist_ok=True)
     words = fde.chip_words(fde.run(case))
@@ -252,17 +429,34 @@ def write_case(root, name, case, notes):
                 "samples %d" % len(case.samples),
                 "bursts %d" % len(case.bursts),
                 "sigma2 %d" % case.bursts[0].sigma2]
+    if case.offsets:
+        # the final revision's files
+        cut = [(number, b.taps_sent) for number, b in enumerate(case.bursts) if b.abandoned]
+        write_lines(os.path.join(directory, "offsets.txt"),
+                    ["%d %d %08x" % (w.block, w.user, w.word) for w in case.offsets])
+        write_lines(os.path.join(directory, "abandoned.txt"), ["%d %d" % item for item in cut])
+        settings += ["revision final", "offsets %d" % len(case.offsets), "abandoned %d" % len(cut)]
+    settings += list(extra)
     notes = ["generated by model/make_cases.py from fixed seeds"] + notes
     write_lines(os.path.join(directory, "case.txt"), settings + ["note " + note for note in notes])
     return len(words)
 
 
-def main():
-    names = sys.argv[1:] or sorted(CASES)
-    for name in names:
+def make(name):
+    if name in CASES:
         case, _, notes = CASES[name]()
-        count = write_case(ROOT, name, case, notes)
-        print("%s: %d samples, %d bursts, %d chips" % (name, len(case.samples), len(case.bursts), count))
+        return case, notes, []
+    case, _, notes, extra = FINAL_CASES[name]()
+    return case, notes, extra
+
+
+def main():
+    names = sys.argv[1:] or sorted(CASES) + sorted(FINAL_CASES)
+    for name in names:
+        case, notes, extra = make(name)
+        count = write_case(ROOT, name, case, notes, extra)
+        print("%s: %d samples, %d bursts, %d offset writes, %d chips"
+              % (name, len(case.samples), len(case.bursts), len(case.offsets), count))
 
 
 if __name__ == "__main__":

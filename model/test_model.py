@@ -1,4 +1,5 @@
 import filecmp
+import math
 import os
 import random
 import sys
@@ -200,6 +201,171 @@ def test_cases_reproduce(name, tmp_path):
     if name == "workload" else name
     for name in sorted(make_cases.CASES)])
 def test_cases_against_float(name):
+    case = fde.read_case(os.path.join(CASES, name))
+    fixed = np.concatenate([fde.to_complex(c) for _, _, c in fde.run(case)])
+    floating = np.concatenate([c for _, _, c in fde.run_float(case)])
+    assert fde.error_db(fixed, floating, np.mean(abs(floating) ** 2)) < -36
+
+
+# final revision: carrier derotation
+
+def zero_step_writes(case, seed):
+    # a word of step 0 and a nonzero reference for every user, before every burst
+    rng = random.Random(seed)
+    return [fde.OffsetWrite(burst.block, user, fde.offset_word(0, rng.randrange(1, 1 << 16)))
+            for burst in case.bursts for user in range(fde.USERS)]
+
+
+@pytest.mark.parametrize("name", sorted(make_cases.CASES))
+def test_zero_step_gives_base_chips(name):
+    case = fde.read_case(os.path.join(CASES, name))
+    assert not case.offsets
+    case.offsets = zero_step_writes(case, 17)
+    expected = fde.read_hex(os.path.join(CASES, name, "chips.hex"))
+    assert fde.chip_words(fde.run(case)) == expected
+
+
+def test_zero_step_is_identity():
+    rng = random.Random(9)
+    chips = [(i, rng.randint(-2048, 2047)) for i in range(-2048, 2048)]
+    chips += [(rng.randint(-2048, 2047), q) for q in range(-2048, 2048)]
+    for _ in range(8):
+        word = fde.offset_word(0, rng.randrange(1 << 16))
+        assert fde.derotate(chips, word, rng.randrange(1 << 20)) == chips
+
+
+def test_sine_table():
+    assert len(fde.SINE_TABLE) == 129
+    assert all(0 <= value < 4096 for entry in fde.SINE_TABLE for value in entry)
+    for n in range(fde.TABLE_POINTS):
+        angle = 2 * math.pi * n / fde.TABLE_POINTS
+        c, s = fde.phasor(n)
+        assert (c, s) == (math.floor(2048 * math.cos(angle) + 0.5), math.floor(2048 * math.sin(angle) + 0.5)), n
+        assert -4096 <= c < 4096 and -4096 <= s < 4096
+    assert [fde.phasor(n) for n in (0, 128, 256, 384, 512, 768)] == \
+        [(2048, 0), (1448, 1448), (0, 2048), (-1448, 1448), (-2048, 0), (0, -2048)]
+
+
+def test_sine_table_clear_of_ties():
+    # no entry lies near a rounding tie, so floor(x + 0.5) gives the same table on any machine,
+    # and the mirrored eighths equal the entries rounded directly
+    for k in range(129):
+        for value in (2048 * math.cos(2 * math.pi * k / 1024), 2048 * math.sin(2 * math.pi * k / 1024)):
+            assert abs(value - math.floor(value) - 0.5) > 0.0008
+
+
+def test_phase_index():
+    assert fde.phase_index(0) == 0
+    assert fde.phase_index((1 << 13) - 1) == 0
+    assert fde.phase_index(1 << 13) == 1
+    assert fde.phase_index((1 << 24) - (1 << 13) - 1) == 1023
+    assert fde.phase_index((1 << 24) - (1 << 13)) == 0
+    assert fde.phase_index((1 << 24) - 1) == 0
+
+
+def test_start_phase():
+    # step 1311, reference 100: block 3 starts at chip 684
+    assert fde.start_phase(fde.offset_word(1311, 100), 3) == 1311 * 584
+    # a negative step is taken modulo 2^24
+    assert fde.start_phase(fde.offset_word(-5200, 500), 4) == (-5200 * 408) % (1 << 24)
+    # a reference after the block's chip wraps modulo 65,536: chip -236 is 65,300
+    assert fde.start_phase(fde.offset_word(6890, -236), 1) == 6890 * 472
+    # the block's chip number is taken modulo 65,536: block 300 starts at chip 67,212, or 1,676
+    assert fde.start_phase(fde.offset_word(7, 1000), 300) == 7 * 676
+    chips = [(1000, 0)] * 3
+    word = fde.offset_word(1 << 14, 0)
+    first = fde.first_chip(5)
+    n = [fde.phase_index(((first + t) << 14) % (1 << 24)) for t in range(3)]
+    assert fde.derotate(chips, word, 5) == [fde.rotate(chip, *fde.phasor(k)) for chip, k in zip(chips, n)]
+
+
+def test_rotate():
+    assert fde.rotate((100, -50), 2048, 0) == (100, -50)
+    # a quarter turn: (I + jQ)(0 - j) = Q - jI
+    assert fde.rotate((100, -50), 0, 2048) == (-50, -100)
+    assert fde.rotate((2047, 2047), 1448, 1448) == (2047, 0)
+    assert fde.rotate((-2048, -2048), 1448, 1448) == (-2048, 0)
+    assert fde.rotate((1, 0), 2048, 0) == (1, 0)
+    assert fde.rotate((3, 1), 1448, 1448) == ((3 * 1448 + 1448 + 1024) >> 11, (1448 - 3 * 1448 + 1024) >> 11)
+
+
+def test_derotator_against_rotation():
+    worst, rms = fde.phasor_error_db()
+    assert worst < -49.0
+    assert rms < -54.5
+    for name in ("workload", "short"):
+        rms, worst, amplitude = fde.chip_rotation_error_db(fde.case_chips(os.path.join(CASES, name)))
+        assert amplitude > 200
+        assert rms < -52.5
+        assert worst < -45.0
+
+
+def test_steady_offset_across_updates():
+    stimulus = make_cases.steady_offset_stimulus()
+    blocks, errors, jumps = fde.offset_phase_errors(stimulus)
+    assert blocks == list(range(1, stimulus.case.blocks))
+    assert len(jumps) == 2
+    assert max(abs(e) for e in errors) < 3
+    assert max(abs(j) for j in jumps) < 3
+
+
+def test_steady_offset_phase_running_on():
+    # the same estimates with words that keep the first reference: the phase runs on over the
+    # update while the taps hold the rotation at the new reference, 72 degrees a slot later
+    stimulus = make_cases.steady_offset_stimulus(keep_reference=True)
+    _, _, jumps = fde.offset_phase_errors(stimulus)
+    assert all(65 < -j < 80 for j in jumps)
+
+
+def test_offset_pairing():
+    case, _, _, _ = make_cases.FINAL_CASES["derotation"]()
+    written = {}
+    for write in case.offsets:
+        written.setdefault(write.user, []).append(write.word)
+    use = {(block, user): word for block, _, _, in_use in fde.offset_schedule(case) for user, word in in_use.items()}
+    for user in range(8):
+        # the first word goes with the first update, from block user + 1
+        assert (user, user) not in use and use[(user + 1, user)] == written[user][0]
+    # user 3's update of block 11 is abandoned: the old word stays to block 16, the staged one is
+    # used from block 17 after the burst of block 16
+    assert {use[(b, 3)] for b in range(4, 17)} == {written[3][0]}
+    assert {use[(b, 3)] for b in range(17, 19)} == {written[3][1]}
+    # user 5's word written after the take-on of block 13 waits for the burst of block 17
+    assert {use[(b, 5)] for b in range(14, 18)} == {written[5][1]}
+    assert use[(18, 5)] == written[5][2]
+    for user in (0, 1, 2, 4, 6, 7):
+        assert use[(8 + user, user)] == written[user][0]
+        assert use[(9 + user, user)] == written[user][1]
+    case, _, _, _ = make_cases.FINAL_CASES["derotation_overrun"]()
+    late = [write.word for write in case.offsets if write.block > 0]
+    assert late and all(word not in in_use.values() for _, _, _, in_use in fde.offset_schedule(case) for word in late)
+
+
+def test_abandoned_update_keeps_weights():
+    case, _, _, _ = make_cases.FINAL_CASES["derotation"]()
+    assert [(b.block, b.user, b.taps_sent) for b in case.bursts if b.abandoned] == [(11, 3, 20)]
+    order = {block: users for block, users, _ in fde.schedule(case)}
+    # the abandoned user is still combined first in its block, and stays valid with its old weights
+    assert order[11] == [3, 0, 1, 2, 4, 5, 6, 7]
+    assert order[12] == [4, 0, 1, 2, 3, 5, 6, 7]
+    assert order[16] == [3, 0, 1, 2, 4, 5, 6, 7]
+
+
+@pytest.mark.parametrize("name", sorted(make_cases.FINAL_CASES))
+def test_final_cases_reproduce(name, tmp_path):
+    case, notes, extra = make_cases.make(name)
+    make_cases.write_case(str(tmp_path), name, case, notes, extra)
+    files = ("samples.hex", "bursts.hex", "bursts.txt", "chips.hex", "case.txt", "offsets.txt", "abandoned.txt")
+    assert sorted(os.listdir(os.path.join(tmp_path, name))) == sorted(files)
+    assert sorted(os.listdir(os.path.join(CASES, name))) == sorted(files)
+    for file in files:
+        assert filecmp.cmp(os.path.join(tmp_path, name, file), os.path.join(CASES, name, file), shallow=False), file
+    assert fde.chip_words(fde.run(fde.read_case(os.path.join(CASES, name)))) == \
+        fde.read_hex(os.path.join(CASES, name, "chips.hex"))
+
+
+@pytest.mark.parametrize("name", sorted(make_cases.FINAL_CASES))
+def test_final_cases_against_float(name):
     case = fde.read_case(os.path.join(CASES, name))
     fixed = np.concatenate([fde.to_complex(c) for _, _, c in fde.run(case)])
     floating = np.concatenate([c for _, _, c in fde.run_float(case)])
