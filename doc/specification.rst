@@ -595,9 +595,11 @@ Sine and cosine table
 ~~~~~~~~~~~~~~~~~~~~~
 
 A 24-bit phase ``p`` is rounded to ``n = ((p + 2^13) >> 14) mod 1024``, a
-multiple of 2 pi / 1024. The table holds ``T_c[k] = round(2048 cos(2 pi k /
-1024))`` and ``T_s[k] = round(2048 sin(2 pi k / 1024))`` for k = 0 to 128,
-one eighth of a turn, as 12-bit unsigned values. With ``q = n >> 8`` and
+multiple of 2 pi / 1024. The table holds ``T_c[k] = floor(2048 cos(2 pi k /
+1024) + 0.5)`` and ``T_s[k] = floor(2048 sin(2 pi k / 1024) + 0.5)`` for
+k = 0 to 128, one eighth of a turn, as 12-bit unsigned values. No entry lies
+within 0.0008 of a rounding tie, so the mirrored table equals the cosine and
+sine rounded directly at every n. With ``q = n >> 8`` and
 ``r = n mod 256``, the first quadrant gives (C, S) = (T_c[r], T_s[r]) for r up
 to 128 and (T_s[256 - r], T_c[256 - r]) above. The quadrant then gives
 (C, S), (-S, C), (-C, -S) or (S, -C) for q = 0 to 3. C and S are the cosine
@@ -615,6 +617,36 @@ The shift is arithmetic and sat12 limits to -2048 and 2047. At the zero
 phase (C, S) = (2048, 0), so a step of zero gives the base revision's chips
 bit for bit. Saturation happens only where a chip's magnitude exceeds 2,047
 after rotation, which the base revision's chips reach only near full scale.
+
+Derotator error
+~~~~~~~~~~~~~~~
+
+Against an exact rotation by the 24-bit phase, the phasor (C, -S) / 2048
+errs by at most -49.5 dB and by -55.0 dB rms over all 2^24 phases, relative
+to the chip. With the output rounding, the workload case's chips (rms 215 a
+component) at random phases show an rms error of -53.0 dB against the chip
+power, and no chip at or above the rms amplitude errs by more than -46.2 dB
+against its own power. ``test_derotator_against_rotation`` in
+``model/test_model.py`` measures these, and ``python3 model/fde_model.py
+--report`` prints them. A steady 300 Hz offset with an estimate every slot
+keeps each block's phase within 0.71 degrees of the transmitted chips and
+moves it by at most 0.51 degrees at an update
+(``test_steady_offset_across_updates``, 30 dB SNR).
+
+The table's size follows from the phase step. A step of 2 pi / 1024 leaves
+at most pi / 1024 rad of phase error, -50.3 dB worst and -55.0 dB rms, and
+each doubling of the table, which halves the step, gains 6 dB. Rounding
+the entries to integers at a scale of 2048 errs by at most -69.6 dB (-70.9
+dB in amplitude), which adds to the error at the edge of a step and brings
+the worst to the measured -49.5 dB. The output rounding adds 1/12 a
+component, -57.4 dB at the workload's chip power and -49.7 dB against one
+user's share of it (rms 88 a component). At 1,024 points the rotation's
+error is thus close to the rounding's, so a larger table gains little. The
+derotator's -53 dB lies far below the equalizer's own error: the limit of
+-35 dB median at 15 dB SNR against an unblocked equalizer (Output window),
+and -37.3 dB of the fixed point against the float model (see the
+verification description). A table of 512 points would give -43.8 dB worst
+and -49.0 dB rms.
 
 Pipeline and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
