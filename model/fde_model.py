@@ -198,7 +198,7 @@ def first_chip(block):
 
 def start_phase(word, block):
     step, reference = offset_fields(word)
-    difference = (first_chip(block) % CHIP_MODULUS - reference) % CHIP_MODULUS
+    difference = signed((first_chip(block) - reference) % CHIP_MODULUS, 16)
     return (step * difference) % (1 << PHASE_BITS)
 
 
@@ -215,7 +215,7 @@ def derotate(chips, word, block):
 def ideal_phase(word, block, t):
     # the phase of chip t of block b in turns, without rounding
     step, reference = offset_fields(word)
-    difference = (first_chip(block) % CHIP_MODULUS - reference) % CHIP_MODULUS
+    difference = signed((first_chip(block) - reference) % CHIP_MODULUS, 16)
     return step * (difference + t) / (1 << PHASE_BITS)
 
 

@@ -295,6 +295,9 @@ def derotation():
         estimates = [Estimate(user, 0, DEROTATION_REFERENCES[user], 0)]
         # round 2: users 0 to 3 written before block 8, users 4 to 7 each before its own block
         second = fde.STEP * (8 + user) + 100 + 13 * user
+        if user == 6:
+            # a reference 5 chips after the first chip of block 15, where the word is first used
+            second = fde.STEP * 15 + 12 + 5
         window = 8 if user < 4 else 8 + user
         if late:
             estimates.append(Estimate(8 + user, 1, second, window, ABANDONED_TAPS))
@@ -311,6 +314,7 @@ def derotation():
              "user %d's burst of block 11 is cut after %d taps and abandoned, its staged word goes with the "
              "burst of block 16" % (ABANDONED_USER, ABANDONED_TAPS),
              "user 5's word written before block 14 waits for its burst of block 17",
+             "user 6's second reference lies 5 chips after the first chip of block 15",
              "each user's second channel and offset are in the samples from chip 224 * (9 + user), "
              "user 3's from chip 224 * 17"]
     return case, chips, notes, []

@@ -272,6 +272,10 @@ def test_start_phase():
     assert fde.start_phase(fde.offset_word(6890, -236), 1) == 6890 * 472
     # the block's chip number is taken modulo 65,536: block 300 starts at chip 67,212, or 1,676
     assert fde.start_phase(fde.offset_word(7, 1000), 300) == 7 * 676
+    # the difference is signed: a reference 5 chips after the block's chip gives -5 steps
+    assert fde.start_phase(fde.offset_word(1311, 689), 3) == (-5 * 1311) % (1 << 24)
+    assert fde.start_phase(fde.offset_word(1311, 684 + 32767), 3) == (-32767 * 1311) % (1 << 24)
+    assert fde.start_phase(fde.offset_word(1311, 684 - 32767), 3) == (32767 * 1311) % (1 << 24)
     chips = [(1000, 0)] * 3
     word = fde.offset_word(1 << 14, 0)
     first = fde.first_chip(5)
