@@ -7,6 +7,10 @@ module fde_ctrl_rx
   input  control_t data,
   input  logic     fab_up,
   output logic     ack,
+`ifdef FDE_FINAL
+  input  logic     offset_valid,
+  output logic     offset_arrive,
+`endif
   output control_t control
 );
 
@@ -36,5 +40,21 @@ module fde_ctrl_rx
       end
     end
   end
+
+`ifdef FDE_FINAL
+  // The first set after a core reset was either loaded before the reset or is the one sent again
+  // after it, so its word is dropped. The staged words take the word straight from the held set.
+  logic resumed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resumed <= 1'b0;
+    end else if (req_sync && !ack && fab_up) begin
+      resumed <= 1'b1;
+    end
+  end
+
+  assign offset_arrive = req_sync && !ack && fab_up && resumed && offset_valid;
+`endif
 
 endmodule

@@ -9,6 +9,10 @@ module fde_ctrl_tx
   input  logic     ack,
   output logic     req,
   output control_t data,
+`ifdef FDE_FINAL
+  input  offset_t  offset,
+  output offset_t  offset_data,
+`endif
   output logic     load,
   output logic     idle
 );
@@ -53,5 +57,13 @@ module fde_ctrl_tx
       data <= control;
     end
   end
+
+`ifdef FDE_FINAL
+  always_ff @(posedge clk) begin
+    if (load) begin
+      offset_data <= offset;
+    end
+  end
+`endif
 
 endmodule

@@ -30,6 +30,9 @@ package fde_pkg;
   } control_t;
 
   typedef struct packed {
+`ifdef FDE_FINAL
+    logic [7:0]  offset_waiting;
+`endif
     logic [15:0] xf_cycles_max;
     logic [15:0] block_cycles_max;
     logic [15:0] blocks;
@@ -40,6 +43,14 @@ package fde_pkg;
     logic        tap_error;
     logic        overrun;
   } status_t;
+
+`ifdef FDE_FINAL
+  typedef struct packed {
+    logic        valid;
+    logic [2:0]  user;
+    logic [31:0] word;
+  } offset_t;
+`endif
 
   // transform scaling, two bits a stage, stage 0 lowest
   localparam logic [7:0] SHIFTS_ANTENNA = {2'd1, 2'd1, 2'd1, 2'd2};

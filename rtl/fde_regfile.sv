@@ -2,7 +2,11 @@ module fde_regfile
   import fde_pkg::*;
 #(
   parameter int USERS = 8,
+`ifdef FDE_FINAL
+  parameter logic [7:0] REVISION = 8'd2
+`else
   parameter logic [7:0] REVISION = 8'd1
+`endif
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,6 +26,9 @@ module fde_regfile
   input  logic        core_up,
   output logic        ctrl_req,
   output control_t    ctrl_data,
+`ifdef FDE_FINAL
+  output offset_t     ctrl_offset,
+`endif
   input  logic        ctrl_ack,
   input  logic        status_req,
   input  status_t     status_data,
@@ -65,7 +72,20 @@ module fde_regfile
   // address phase
   assign accept = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign index = (ahb_haddr[11:6] == '0) ? ahb_haddr[5:2] : UNMAPPED;
+`ifdef FDE_FINAL
+  logic        offset_hit;
+  logic        offset_write_q;
+  logic        offset_valid_q;
+  logic [2:0]  offset_user_q;
+  logic [31:0] offset_word_q;
+  offset_t     offset;
+
+  // OFFSETu lies outside the index range, so it reads 0
+  assign offset_hit = (ahb_haddr[11:5] == 7'b0000010) && (int'(ahb_haddr[4:2]) < USERS);
+  assign core_side = (index == CTRL) || (index == USER_EN) || (index == TAP_LIMIT) || (index == CLEAR) || offset_hit;
+`else
   assign core_side = (index == CTRL) || (index == USER_EN) || (index == TAP_LIMIT) || (index == CLEAR);
+`endif
   assign hold = accept && ahb_hwrite && (ahb_hsize == 3'b010) && core_side && core_up;
 
   // A held write waits for its own set to be acknowledged and dropped again. While the core is in
@@ -126,6 +146,43 @@ module fde_regfile
     end
   end
 
+`ifdef FDE_FINAL
+  // offset word holder
+  // Only a held write keeps its word. Losing the core drops the word, because a set sent again
+  // after a reset must carry none.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_write_q <= 1'b0;
+      offset_valid_q <= 1'b0;
+      offset_user_q <= '0;
+    end else begin
+      offset_write_q <= hold && offset_hit;
+      if (hold && offset_hit) begin
+        offset_user_q <= ahb_haddr[4:2];
+      end
+      if (!core_up) begin
+        offset_valid_q <= 1'b0;
+      end else if (offset_write_q) begin
+        offset_valid_q <= 1'b1;
+      end else if (load) begin
+        offset_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_word_q <= '0;
+    end else if (offset_write_q) begin
+      offset_word_q <= ahb_hwdata;
+    end
+  end
+
+  assign offset.valid = offset_valid_q;
+  assign offset.user = offset_user_q;
+  assign offset.word = offset_word_q;
+
+`endif
   // crossings
   assign control.clear = clear_q;
   assign control.tap_limit = tap_limit_q;
@@ -141,6 +198,10 @@ module fde_regfile
     .ack     (ctrl_ack),
     .req     (ctrl_req),
     .data    (ctrl_data),
+`ifdef FDE_FINAL
+    .offset      (offset),
+    .offset_data (ctrl_offset),
+`endif
     .load    (load),
     .idle    (idle)
   );
@@ -162,8 +223,13 @@ module fde_regfile
       CTRL:       ahb_hrdata = 32'(enable_q);
       USER_EN:    ahb_hrdata = 32'(user_en_q);
       TAP_LIMIT:  ahb_hrdata = 32'(tap_limit_q);
+`ifdef FDE_FINAL
+      STATUS:     ahb_hrdata = {8'h00, status.offset_waiting, status.weights_valid, 4'h0, status.running,
+                                status.tap_error, status.overrun, !core_up};
+`else
       STATUS:     ahb_hrdata = {16'h0000, status.weights_valid, 4'h0, status.running, status.tap_error,
                                 status.overrun, !core_up};
+`endif
       OVERRUNS:   ahb_hrdata = 32'(status.overruns);
       TAP_ERRORS: ahb_hrdata = 32'(status.tap_errors);
       BLOCKS:     ahb_hrdata = 32'(status.blocks);

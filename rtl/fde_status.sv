@@ -12,6 +12,9 @@ module fde_status
   input  logic [15:0] xf_cycles,
   input  logic [7:0]  weights_valid,
   input  logic        running,
+`ifdef FDE_FINAL
+  input  logic [7:0]  offset_waiting,
+`endif
   output status_t     status
 );
 
@@ -85,6 +88,9 @@ module fde_status
     status.running = running;
     status.tap_error = tap_error;
     status.overrun = overrun;
+`ifdef FDE_FINAL
+    status.offset_waiting = offset_waiting;
+`endif
   end
 
 endmodule
