@@ -14,6 +14,9 @@ module fde_capture
   input  logic [31:0]     ring_b_rdata,
   output logic            blk_ready,
   output logic [3:0]      blk_seq,
+`ifdef FDE_FINAL
+  output logic [15:0]     blk_chip,
+`endif
   input  logic            load_start,
   output logic            load_busy,
   output logic            load_done,
@@ -115,6 +118,21 @@ module fde_capture
     end
   end
 
+`ifdef FDE_FINAL
+  // block's first chip number modulo 65,536, the ring address below and a count of its wraps above
+  logic [6:0] chip_upper_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_upper_q <= '0;
+    end else if (advance && block_q >= 9'd288) begin
+      chip_upper_q <= chip_upper_q + 7'd1;
+    end
+  end
+
+  assign blk_chip = {chip_upper_q, block_q};
+
+`endif
   assign blk_ready = ready_q;
   assign blk_seq = seq_q;
   assign overrun_pulse = overrun_q;

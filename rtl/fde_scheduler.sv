@@ -52,6 +52,12 @@ module fde_scheduler
   output logic [2:0]  out_user,
   output logic [1:0]  out_region,
   output logic [3:0]  out_seq,
+`ifdef FDE_FINAL
+  input  logic [15:0] blk_chip,
+  output logic [15:0] block_chip,
+  output logic [2:0]  taken_user,
+  output logic        update_abandon,
+`endif
   input  logic        out_read_done
 );
 
@@ -373,6 +379,23 @@ module fde_scheduler
   end
 
   assign running = step != IDLE;
+
+`ifdef FDE_FINAL
+  // block chip number for the start phases, and the updates for the offset words
+  assign taken_user = update_user;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_chip <= '0;
+      update_abandon <= 1'b0;
+    end else begin
+      if (load_start) begin
+        block_chip <= blk_chip;
+      end
+      update_abandon <= step == UPDATE && finished && !taps_good;
+    end
+  end
+`endif
 
   // block and transform figures, held at their limit
   always_ff @(posedge clk or negedge rst_n) begin
