@@ -7,6 +7,10 @@ module fde_output
   input  logic [2:0]       user,
   input  logic [1:0]       region,
   input  logic [3:0]       seq,
+`ifdef FDE_FINAL
+  input  logic [23:0]      start_phase,
+  input  logic [15:0]      start_step,
+`endif
   output logic             busy,
   output logic             read_done,
   output bank_req_t [3:0]  a_req,
@@ -22,7 +26,11 @@ module fde_output
 
   // The credits cover the whole loop from a bank read to the chip leaving, so
   // a stage added before the fifo needs one more entry to keep a chip a cycle.
+`ifdef FDE_FINAL
+  localparam int DEPTH = 8;
+`else
   localparam int DEPTH = 6;
+`endif
   localparam int CREDITS = DEPTH + 1;
 
   typedef struct packed {
@@ -56,7 +64,11 @@ module fde_output
   logic [31:0] fifo_q [DEPTH];
   logic [2:0]  write_q;
   logic [2:0]  read_q;
+`ifdef FDE_FINAL
+  logic [3:0]  count_q;
+`else
   logic [2:0]  count_q;
+`endif
   logic        push;
   logic        pop;
   logic [31:0] head;
@@ -129,6 +141,27 @@ module fde_output
 
   assign read_done = arrive_q.last;
 
+`ifdef FDE_FINAL
+  // derotation, three stages
+  // The derotator takes the user's start phase and step at the start. The previous user's last
+  // chip has then entered it, because the scheduler starts a read only after the previous one
+  // has arrived.
+  always_ff @(posedge clk) begin
+    derotator_clear: assert (!(start && (fetch_q.valid || arrive_q.valid || select_valid_q)));
+  end
+
+  fde_derotator u_derotator (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .load        (start),
+    .start_phase (start_phase),
+    .start_step  (start_step),
+    .in_valid    (select_valid_q),
+    .in_data     (select_q),
+    .out_valid   (turn_valid_q),
+    .out_data    (turn_q)
+  );
+`else
   // derotation stage, a plain register in the base revision
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,6 +174,7 @@ module fde_output
       end
     end
   end
+`endif
 
   // fifo
   assign push = turn_valid_q;
@@ -166,8 +200,13 @@ module fde_output
       if (pop) begin
         read_q <= (read_q == 3'(DEPTH - 1)) ? '0 : read_q + 3'd1;
       end
+`ifdef FDE_FINAL
+      count_q <= count_q + 4'(push) - 4'(pop);
+      no_overflow: assert (!(push && !pop && count_q == 4'(DEPTH)));
+`else
       count_q <= count_q + 3'(push) - 3'(pop);
       no_overflow: assert (!(push && !pop && count_q == 3'(DEPTH)));
+`endif
     end
   end
 
