@@ -94,6 +94,10 @@ module fde
   logic     status_ack;
   status_t  status_data;
   status_t  status;
+`ifdef FDE_FINAL
+  offset_t  ctrl_offset;
+  logic     offset_arrive;
+`endif
 
   fde_regfile #(
     .USERS (USERS)
@@ -114,6 +118,9 @@ module fde
     .core_up       (core_up),
     .ctrl_req      (ctrl_req),
     .ctrl_data     (ctrl_data),
+`ifdef FDE_FINAL
+    .ctrl_offset   (ctrl_offset),
+`endif
     .ctrl_ack      (ctrl_ack),
     .status_req    (status_req),
     .status_data   (status_data),
@@ -127,6 +134,10 @@ module fde
     .data    (ctrl_data),
     .fab_up  (fab_up),
     .ack     (ctrl_ack),
+`ifdef FDE_FINAL
+    .offset_valid  (ctrl_offset.valid),
+    .offset_arrive (offset_arrive),
+`endif
     .control (control)
   );
 
@@ -182,6 +193,12 @@ module fde
   logic [3:0]  out_seq;
   logic        out_busy;
   logic        out_read_done;
+`ifdef FDE_FINAL
+  logic [15:0] blk_chip;
+  logic [15:0] block_chip;
+  logic [2:0]  taken_user;
+  logic        update_abandon;
+`endif
 
   fde_scheduler #(
     .USERS (USERS)
@@ -227,9 +244,52 @@ module fde
     .out_user       (out_user),
     .out_region     (out_region),
     .out_seq        (out_seq),
+`ifdef FDE_FINAL
+    .blk_chip       (blk_chip),
+    .block_chip     (block_chip),
+    .taken_user     (taken_user),
+    .update_abandon (update_abandon),
+`endif
     .out_read_done  (out_read_done)
   );
 
+`ifdef FDE_FINAL
+  // offset words and start phases
+  logic [31:0] combine_word;
+  logic [7:0]  offset_waiting;
+  logic [23:0] out_phase;
+  logic [15:0] out_step;
+
+  fde_offset_words #(
+    .USERS (USERS)
+  ) u_offset_words (
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .arrive         (offset_arrive),
+    .arrive_user    (ctrl_offset.user),
+    .arrive_word    (ctrl_offset.word),
+    .update_start   (update_start),
+    .update_user    (taken_user),
+    .update_abandon (update_abandon),
+    .block_start    (load_start),
+    .read_user      (combine_user),
+    .read_word      (combine_word),
+    .waiting        (offset_waiting)
+  );
+
+  fde_start_phase u_start_phase (
+    .clk        (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .start      (combine_start),
+    .slot       (combine_region[0]),
+    .word       (combine_word),
+    .block_chip (block_chip),
+    .out_slot   (out_region[0]),
+    .out_phase  (out_phase),
+    .out_step   (out_step)
+  );
+
+`endif
   // status
   logic overrun_pulse;
   logic tap_error_pulse;
@@ -246,6 +306,9 @@ module fde
     .xf_cycles       (xf_cycles),
     .weights_valid   (weights_valid),
     .running         (running),
+`ifdef FDE_FINAL
+    .offset_waiting  (offset_waiting),
+`endif
     .status          (status)
   );
 
@@ -272,6 +335,9 @@ module fde
     .ring_b_rdata  (ring_b_rdata),
     .blk_ready     (blk_ready),
     .blk_seq       (blk_seq),
+`ifdef FDE_FINAL
+    .blk_chip      (blk_chip),
+`endif
     .load_start    (load_start),
     .load_busy     (),
     .load_done     (load_done),
@@ -567,6 +633,10 @@ module fde
     .user       (out_user),
     .region     (out_region),
     .seq        (out_seq),
+`ifdef FDE_FINAL
+    .start_phase (out_phase),
+    .start_step  (out_step),
+`endif
     .busy       (out_busy),
     .read_done  (out_read_done),
     .a_req      (output_a_req),
