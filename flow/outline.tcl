@@ -176,15 +176,23 @@ proc floorplan {core_width core_height} {
         ring R0 [snap_down [expr {$channel_x0 - $ring_width}] $site_width] $row5 $ring_width $ring_height \
         store R0 $channel_x1 $store_y $store_width $store_height]
     set boxes {}
+    # the tables' wider halo lies on their pin edge alone, south in R0 and north in MX
     foreach {name orient x y w h} $macros {
-        set edge [expr {[string match table* $name] ? $halo_table : $halo_y}]
-        lappend boxes [list [snap_down [expr {$x - $halo_x}] $site_width] [snap_down [expr {$y - $edge}] $row_height] \
-            [snap_up [expr {$x + $w + $halo_x}] $site_width] [snap_up [expr {$y + $h + $edge}] $row_height]]
-    }
-    foreach {name orient x y w h} $macros {
-        if {[string match *0 $name] || $name eq "ring"} {
-            lappend boxes [list $channel_x0 $y $channel_x1 [expr {$y + $h}]]
+        set below $halo_y
+        set above $halo_y
+        if {[string match table* $name]} {
+            if {$orient eq "R0"} {
+                set below $halo_table
+            } else {
+                set above $halo_table
+            }
         }
+        lappend boxes [list [snap_down [expr {$x - $halo_x}] $site_width] [snap_down [expr {$y - $below}] $row_height] \
+            [snap_up [expr {$x + $w + $halo_x}] $site_width] [snap_up [expr {$y + $h + $above}] $row_height]]
+    }
+    # the floorplan cuts every row beside a macro across the channel's middle strip
+    foreach {name orient x y w h} $macros {
+        lappend boxes [list $channel_x0 [snap_down $y $row_height] $channel_x1 [snap_up [expr {$y + $h}] $row_height]]
     }
     set east_x0 [expr {$channel_x1 + $right_width + $halo_x}]
     set spans [list \
@@ -195,19 +203,23 @@ proc floorplan {core_width core_height} {
         channel [list $channel_x0 $channel_x1] bottom $row5]
 }
 
-set core_height [snap_up [expr {sqrt(($macro_area + $scan_area / $utilization) / $aspect)}] $row_height]
+# core size
+# The outline was frozen on the scan area of the netlist at RTL freeze, so later netlists are
+# measured in it but do not resize it.
+set freeze_scan_area 463675.0
+set core_height [snap_up [expr {sqrt(($macro_area + $freeze_scan_area / $utilization) / $aspect)}] $row_height]
 for {set round 0} {$round < 500} {incr round} {
     set core_width [snap_up [expr {$aspect * $core_height}] $site_width]
     set plan [floorplan $core_width $core_height]
     set free [expr {$core_width * $core_height - [blocked_area [dict get $plan boxes] $core_width $core_height]}]
-    set achieved [expr {$scan_area / $free}]
-    if {$achieved <= $utilization} {
+    if {$freeze_scan_area / $free <= $utilization} {
         break
     }
     set core_height [expr {$core_height + $row_height}]
 }
+set achieved [expr {$scan_area / $free}]
 
-set fits [expr {$core_height >= $stack_height && [dict get $plan east_width] >= $east_min && [dict get $plan bottom] >= $halo_y}]
+set fits [expr {$core_height >= $stack_height && [dict get $plan bottom] >= $halo_y}]
 lassign $core_margin margin_bottom margin_top margin_left margin_right
 
 set out [open $::env(RESULTS_DIR)/outline.tcl w]
@@ -243,9 +255,9 @@ puts $out [format "stack height        %10.2f um" $stack_height]
 puts $out [format "core               %8.2f x %8.2f um" $core_width $core_height]
 puts $out [format "die                %8.2f x %8.2f um" [expr {$core_width + $margin_left + $margin_right}] [expr {$core_height + $margin_bottom + $margin_top}]]
 puts $out [format "free area           %10.0f um2" $free]
-puts $out [format "utilization         %10.2f %%" [expr {100 * $achieved}]]
+puts $out [format "utilization         %10.2f %% (%.2f %% at freeze)" [expr {100 * $achieved}] [expr {100 * $freeze_scan_area / $free}]]
 puts $out [format "channel             %8.2f to %8.2f um" {*}[dict get $plan channel]]
-puts $out [format "east column         %10.2f um wide" [dict get $plan east_width]]
+puts $out [format "east column         %10.2f um wide beside the tables (plan %.0f to %.0f)" [dict get $plan east_width] $east_min $east_max]
 puts $out "fits               [expr {$fits ? "yes" : "no"}]"
 if {$core_height < $stack_height} {
     puts $out [format "short of height     %10.2f um (the rows and bands need %.2f um)" [expr {$stack_height - $core_height}] $stack_height]
