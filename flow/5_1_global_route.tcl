@@ -8,14 +8,22 @@ load_stage 4_2_cts_repair
 # platform's 0.05 and still leaves room for the detailed router
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-# the overflow left is horizontal, where band X meets the channel, and the vertical layers have room
-# there, so the horizontal layers keep more of their tracks
+# Metal3 and Metal5 keep more of their tracks for the buses along the bands, and Metal4 for those
+# down the channel, whose last gcell beside each macro corner lies half over the macro. Metal2 keeps
+# the full cut for pin access.
 set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# the router ends early once two rounds gain little, which left 32 to 39 tracks of overflow in band X
-# while each round still removed some; a fixed limit of rounds lets it finish
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_congestion.rpt -allow_congestion -verbose -congestion_iterations 100
+# The router ends early once two rounds gain little, which left 32 to 39 tracks of overflow in band X
+# while each round still removed some, so a fixed limit of rounds lets it finish. Nets are routed
+# without timing weights, because with them the critical buses out of the channel kept to the
+# shortest way round the macro corners and overflowed there by one to three tracks, while the same
+# placement routed clean without them for 0.5% more wire.
+# the router writes its report only where it overflows, so a clean route must not leave an old one
+close [open $::env(REPORTS_DIR)/5_congestion.rpt w]
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_congestion.rpt -allow_congestion -verbose -congestion_iterations 100 \
+    -critical_nets_percentage 0
 
 # repair on the routes
 # the table write paths lose the memories' clock lead and miss by up to 0.37 ns on estimated routes
