@@ -17,6 +17,39 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
+
+# memory inputs
+# Repair holds the nets into the memories only to their Liberty limit (0.595 ns), and it does not
+# buffer the one-size table drivers at all (RSZ-9430), while sign-off reads these nets with 1.12
+# times the extracted capacitance. Each memory input above 0.41 ns gets a buffer beside its driver,
+# because the placement estimate reads these nets up to 9% under the extracted wires and the slew
+# ECO buffers any input still above 0.45 ns after routing.
+set input_target 0.41
+set block [ord::get_db_block]
+estimate_parasitics -placement
+set slow_inputs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {![string match *_CLK [get_name $pin]] && [get_property $pin slew_max] > $input_target} {
+            lappend slow_inputs [get_full_name $pin]
+        }
+    }
+}
+set input_buffers {}
+foreach name $slow_inputs {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+    set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set location [lmap value [$driver_inst getLocation] {ord::dbu_to_microns $value}]
+    set base [string map {/ _ . _ \[ _ \] {}} $name]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $name] -location $location \
+        -buffer_name ${base}_input_buf -net_name ${base}_input]
+    lappend input_buffers [$buffer getName]
+}
+puts "memory inputs above $input_target ns: [llength $input_buffers] buffered"
+if {[llength $input_buffers]} {
+    set_dont_touch [get_cells $input_buffers]
+}
 detailed_placement
 check_legal $::env(REPORTS_DIR)/4_placement.rpt
 global_connect

@@ -44,6 +44,8 @@ proc slow_pins {target} {
 }
 
 extract_parasitics -for_timing -ext_model_file $rc_rules
+set worst [lindex [lsort -real -decreasing -index 1 [slow_pins 0.0]] 0]
+puts [format "slew eco: worst memory input %s %.3f ns" {*}$worst]
 set slow [slow_pins $slew_pick]
 puts "slew eco: [llength $slow] memory inputs above $slew_pick ns"
 
