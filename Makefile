@@ -50,7 +50,7 @@ ci:
 	$(MAKE) place check-floorplan eqcheck
 	signoff run signoff/fde.toml --early $(BUILD)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
-.PHONY: handoff ci synth outline floorplan pdn place cts grt route clock-eco fill final gds signoff check-floorplan images eqcheck versions clean FORCE
+.PHONY: handoff ci synth outline floorplan pdn place cts grt route clock-eco fill final gds signoff worst-paths check-floorplan images eqcheck versions clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST_FILES)
@@ -138,7 +138,14 @@ handoff: $(BUILD)/final.gds
 OWN_CHECKS ?= $(MAKE) check-floorplan && CHECK_DESIGN=$(BUILD)/final.def $(MAKE) check-floorplan && $(MAKE) scan-shift reset-x clock-tree
 signoff: $(BUILD)/final.gds
 	signoff run signoff/fde.toml -j $(THREADS)
+	$(MAKE) worst-paths
 	$(OWN_CHECKS)
+
+# the five worst setup and hold paths of each mode, read from sign-off's own path reports
+SIGNOFF_OUT ?= build/signoff/fde-base
+worst-paths:
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT) > $(SIGNOFF_OUT)/worst_paths.txt || { cat $(SIGNOFF_OUT)/worst_paths.txt; exit 1; }
+	@cat $(SIGNOFF_OUT)/worst_paths.txt
 
 check-floorplan: $(BUILD)/3_place.odb
 	$(check_command) > $(LOG_DIR)/check_floorplan.log 2>&1 || { cat $(LOG_DIR)/check_floorplan.log; exit 1; }
