@@ -19,11 +19,11 @@ repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 
 # memory inputs
-# Repair holds the nets into the memories only to their Liberty limit (0.595 ns), and it does not
-# buffer the one-size table drivers at all (RSZ-9430), while sign-off reads these nets with 1.12
-# times the extracted capacitance. Each memory input above 0.41 ns gets a buffer beside its driver,
-# because the placement estimate reads these nets up to 9% under the extracted wires and the slew
-# ECO buffers any input still above 0.45 ns after routing.
+# Repair holds the nets into the memories only to their Liberty limit (0.595 ns), and it leaves the
+# one-size table drivers unbuffered even with a slew margin, while sign-off reads these nets with
+# 1.12 times the extracted capacitance. Each memory input above 0.41 ns gets a buffer beside its
+# driver, because the placement estimate reads these nets up to 9% under the extracted wires and the
+# slew ECO buffers any input still above 0.45 ns after routing.
 set input_target 0.41
 set block [ord::get_db_block]
 estimate_parasitics -placement
