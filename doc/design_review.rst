@@ -176,16 +176,20 @@ its figures. F2 to F6 are that review's findings.
      - Halos of 25 um on the pin edges of the banks, ring and store, 40 um on the tables' pin edges
        and the macro sides; no rows in the central channel beside the macro rows. The east column
        beside the tables is 244 um, below the plan's 250 um, and wider beside the lower rows.
-     - floorplan check; third layout record
-     - rows and bands fit (1,308.6 of 1,315.4 um)
+     - floorplan check; third layout record; outline report
+     - accepted: the outline is frozen, and the column widens to 326 um beside the banks and
+       432 um beside the ring and store, where most of its logic sits. Global route of the third
+       sign-off has no overflow. Rows and bands fit (1,308.6 of 1,315.4 um).
    * - F2
      - Snapped to the 3.78 um rows, the stack loses 10.6 um, so band X gets 47 rows (177.66 um)
        against the 48 that 65% needs: 66.0% over the macro columns' width, 64.5% counted to the
        tables' east halo.
      - None in the frozen outline. The specification gives the placed rows and densities. The
        placement density map stayed under the overflow that routing could take.
-     - fourth layout: no global-route overflow, no router markers
-     - open, 1 point over 65%
+     - third sign-off: no global-route overflow, no router markers
+     - accepted: band X cannot gain a row in the frozen outline. It is 64.3% counted to the
+       tables' east halo, the placer spreads it into the east column, and global route has no
+       overflow in it. The final revision's logic is planned outside band X (F5).
    * - F3
      - The band width was given as 1,689.8, 1,689.0 and 1,729.3 um in different places.
      - The specification gives the macro columns and channel as 1,689.0 um throughout.
@@ -195,9 +199,11 @@ its figures. F2 to F6 are that review's findings.
      - The outline script counts the channel as blocked only beside rows 1, 3 and 5, so its own
        estimate reads 49.37%, while the rows as cut give 49.99%. The core it chose is right, by a
        small margin.
-     - None before the outline was frozen. The floorplan check measures the cut rows (49.99%).
-     - floorplan check
-     - open in the script; outline right
+     - The script counts the channel strip beside every macro row and the tables' 40 um halo on
+       their pin edges alone, as the floorplan cuts them, and sizes the core on the scan area at
+       RTL freeze. Its free area equals that of the cut rows (927,530 um2).
+     - outline report; floorplan check; third sign-off record
+     - closed: 49.99% at freeze and 50.01% for the current netlist, outline unchanged
    * - F5
      - The final revision's 8% of logic (about 37,100 um2) on the output path raises the east
        region from 60.3% to 70.9% if it all goes east. Band X is full.

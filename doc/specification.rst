@@ -671,7 +671,10 @@ The macros form five rows, with their pin edges facing three horizontal
 bands. The SRAMs block Metal1 to Metal4 over their whole area, so signals
 cross a macro row only in a channel. The left and right macro of each row
 leave a central channel of at least 80 um, aligned through all rows, for the
-clock trunk and the buses between bands.
+clock trunk and the buses between bands. Where the channel opens into bands X
+and Y, across the channel and the macros' side halos, global placement holds
+cells to 50% density in band X and 35% in band Y, so that the buses have room
+to turn into the bands.
 
 ====================== =========== =======================================
 rows, north to south   orientation band between them

@@ -18,6 +18,9 @@ clock_eco            routed        +0.446    0.0         +0.099    0           0
 first_signoff        sign-off      +0.281    0.0         +0.071    0           0      532,109 um2
 second_signoff       routed        +0.697    0.0         +0.092    12          0      n/a
 second_signoff       sign-off      +0.328    0.0         +0.072    12          0      529,939 um2
+third_signoff        global route  +0.392    0.0         +0.102    0           n/a    n/a
+third_signoff        routed        +0.564    0.0         +0.073    0           0      529,112 um2
+third_signoff        sign-off      +0.486    0.0         +0.042    0           0      529,112 um2
 ===================  ============  ========  ==========  ========  ==========  =====  ==============
 
 Figures marked * are the synthesis estimate. Timing is at the slow corner with ideal clocks up to
@@ -41,3 +44,6 @@ the fourth layout, the cell area is that of the standard cells alone.
   layout and their failures on bad inputs.
 - ``clock_eco.rst``: the memory clock leads re-aimed on extracted wires after the detailed route,
   and the clock tree check passing.
+- ``third_signoff.rst``: the memory inputs buffered in the repair after the clock tree, global route
+  without overflow at the channel mouths, the worst paths of each mode and the outline estimate
+  (F4): SIGNOFF PASS.

@@ -18,25 +18,23 @@ but not built yet.
 
 ## Targets and results
 
-Figures come from the second sign-off (runs/second_signoff.rst): the layout rebuilt from synthesis
-with `make gds THREADS=8` on the changed RTL, then `signoff run signoff/fde.toml --record`, whose
-verdict is SIGNOFF PASS, and the own checks, unless another run is named. `make signoff` in a fresh
-clone of commit 37a3fd5 rebuilt the layout from synthesis and gave the same verdict and figures in
-21 minutes.
+Figures come from the third sign-off (runs/third_signoff.rst): the layout rebuilt from synthesis
+with `make gds THREADS=8`, then `signoff run signoff/fde.toml --record`, whose verdict is SIGNOFF
+PASS, and the own checks, unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 8.695 ns | +0.328 ns slack, func | sign-off |
-| hold, all corners and modes | 0 | +0.072 ns slack (shift, fast) | sign-off |
+| core clock, setup at the slow corner | 8.695 ns | +0.486 ns slack, func | sign-off |
+| hold, all corners and modes | 0 | +0.042 ns slack (shift, fast) | sign-off |
 | fabric clock | 10 ns | met | sign-off |
-| scan shift clocks | 40 ns | +6.61 ns setup slack | sign-off |
+| scan shift clocks | 40 ns | +6.89 ns setup slack | sign-off |
 | block cycles, eight users and an update | 6,708 | 6,343 | bench `test=workload` |
 | transform cycles | 288 | 288 | bench `test=workload` |
-| core_clk insertion, slow corner | 3.0 ns | 1.99 ns | `make clock-tree` |
-| core_clk skew, every sink | 0.6 ns | 0.53 ns | `make clock-tree` |
-| macro clock lead, slow corner | 0.3 to 0.4 ns | 0.33 to 0.36 ns | `make clock-tree` |
-| static IR drop | 3% | 0.08% (1.01 mV) | sign-off |
-| power, eight-user workload | | 34.0 mW | sign-off |
+| core_clk insertion, slow corner | 3.0 ns | 1.92 ns | `make clock-tree` |
+| core_clk skew, every sink | 0.6 ns | 0.58 ns | `make clock-tree` |
+| macro clock lead, slow corner | 0.3 to 0.4 ns | 0.31 to 0.39 ns | `make clock-tree` |
+| static IR drop | 3% | 0.06% (0.77 mV) | sign-off |
+| power, eight-user workload | | 33.8 mW | sign-off |
 | cells | about 32,000 | 31,489 (USERS 8) | synthesis, sign-off |
 | utilization of the scan netlist | 50% | 50.01% | `make check-floorplan` |
 | outline | 1.5:1 | die 2,001.12 x 1,330.56 um | sign-off |
@@ -94,8 +92,9 @@ runs the model's tests, `signoff run signoff/fde.toml --only lock,design,bench,c
 the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL,
 and `signoff run --early` on the placed design. `.ci/run` installs what these use and calls it.
 
-`make signoff` builds the layout from synthesis to GDS and runs the whole sign-off, then the own
-checks (floorplan, scan shift, reset from X, clock tree). `make handoff` writes the hand-off views
+`make signoff` builds the layout from synthesis to GDS, runs the whole sign-off, lists the five
+worst setup and hold paths of each mode from its path reports (`make worst-paths`), then runs the
+own checks (floorplan, scan shift, reset from X, clock tree). `make handoff` writes the hand-off views
 (LEF, slow and fast Liberty, netlist, SPEF, SDC, GDS) to build/flow/handoff. `THREADS` (default 4)
 sets the thread count of every stage.
 
@@ -103,10 +102,11 @@ sets the thread count of every stage.
 
 - The locked limits give a planned size of 64,000 cells, while the requirements plan about 32,000;
   listed in signoff/pending.
-- The east column beside the tables is 244 um, below the plan's 250 um (review finding F1), and
-  band X sits at 66% local density, one point over the plan's 65% (F2).
-- The outline script undercounts the blocked channel beside two macro rows; the floorplan check
-  measures the cut rows (F4).
+- The east column beside the tables is 244 um, below the plan's 250 um, and band X sits one point
+  over the plan's 65% local density. Both are accepted in the frozen outline (review findings F1
+  and F2).
+- Two margins are small: the shift-mode hold slack from scan_en (+0.042 ns), which the flow's hold
+  repair in the func mode does not see, and the core_clk skew over every sink (0.58 of 0.6 ns).
 - The final revision (carrier derotation) is specified (effective time, phase and offset words,
   review case S4) and its runs are planned, but it is not built. Its logic has no planned place at
   65% density yet (F5).
