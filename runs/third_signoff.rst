@@ -202,7 +202,7 @@ run was repeated with ``--record``, which renews the file, and gave the same fig
     PASS  mutants      2 of 2 items passed, 1123 s
     SIGNOFF PASS fde-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-It took 19 minutes with 8 jobs on a shared machine. The own checks that followed passed::
+It took 19 minutes with 8 jobs. The own checks that followed passed::
 
     PASS: 0 checks failed                       (floorplan, placed and routed)
     PASS: eight chains shift at the lengths in build/flow/scan_chains.txt
