@@ -25,7 +25,14 @@ if {$units} {
     set_keep_hierarchy -all
 }
 
-read_rtl -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)
+# revision defines, from the design file
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach name $::env(RTL_DEFINES) {
+        lappend defines -define $name
+    }
+}
+read_rtl -top $::env(DESIGN_NAME) {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 if {$units} {
