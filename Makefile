@@ -1,11 +1,35 @@
 DESIGN_NAME := fde
 THREADS ?= 4
-BUILD := build/flow
+
+# revisions
+# Both are built by the same scripts in the same outline. The final revision takes the base
+# revision's outline settings and the pins of its floorplan.
+REVISION ?= base
+BASE_BUILD := build/flow
+ifeq ($(REVISION),base)
+DESIGN_FILE := design.json
+BUILD := $(BASE_BUILD)
+SIGNOFF_CONFIG := signoff/fde.toml
+FLOORPLAN_PINS :=
+UTILIZATION_CEILING :=
+else ifeq ($(REVISION),final)
+DESIGN_FILE := design_final.json
+BUILD := build/final/flow
+SIGNOFF_CONFIG := signoff/fde-final.toml
+FLOORPLAN_PINS := $(BUILD)/base_pins.txt
+# the specification puts the final revision near 54% in the base outline
+UTILIZATION_CEILING := 55.0
+else
+$(error REVISION is base or final, not '$(REVISION)')
+endif
+# make signoff and make handoff take both revisions, unless one is named on the command line
+REVISIONS := $(if $(filter command line,$(origin REVISION)),$(REVISION),base final)
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
     RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines") or []))' 2>/dev/null)
 
 export DESIGN_NAME
 export NUM_CORES := $(THREADS)
@@ -21,7 +45,7 @@ export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
     $(foreach macro,$(MACROS),$(call view,lib/$(macro)_fast_1p32V_m55C.lib,sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib))
 export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export SDC_FILE := constraints/fde_func.sdc
-export RTL_FILES
+export RTL_FILES RTL_DEFINES FLOORPLAN_PINS
 export SYNTH_DIR := $(BUILD)/synth
 export SYNTH_NETLIST_FILES := $(SYNTH_DIR)/$(DESIGN_NAME).v
 export SYNTH_UNITS_NETLIST := $(SYNTH_DIR)/units.v
@@ -37,7 +61,7 @@ export ROUTING_LAYER_ADJUSTMENT := 0.3
 export PLACE_DENSITY := 0.65
 
 # the checker refuses paths through the build link, so its folder is named by its real path
-EQUIVALENCE_DIR = $(realpath build)/flow/equivalence
+EQUIVALENCE_DIR = $(realpath build)/$(patsubst build/%,%,$(BUILD))/equivalence
 
 include tools/tools.mk
 
@@ -47,10 +71,12 @@ include tools/tools.mk
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
+	signoff run signoff/fde-final.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-final
 	$(MAKE) place check-floorplan eqcheck
 	signoff run signoff/fde.toml --early $(BUILD)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
-.PHONY: handoff ci synth outline floorplan pdn place cts grt route clock-eco fill final gds signoff check-floorplan images eqcheck versions clean FORCE
+.PHONY: handoff handoff-revision ci synth outline floorplan pdn place cts grt route clock-eco fill final gds signoff signoff-revision \
+    check-floorplan compare-pins compare-abstracts images eqcheck versions clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST_FILES)
@@ -79,9 +105,9 @@ endef
 
 SETUP := flow/setup.tcl
 
-$(eval $(call stamp,synth,,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(LIB_FILES) $(ADDITIONAL_LEFS)))
+$(eval $(call stamp,synth,,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(LIB_FILES) $(ADDITIONAL_LEFS) $(RTL_DEFINES)))
 $(SYNTH_NETLIST_FILES): $(STAMPS)/synth.sha256
-	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json has no list yet"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_FILE) has no list yet"; exit 1; }
 	@rm -rf $(SOURCE_DIR) && mkdir -p $(SOURCE_DIR) && cp --parents $(RTL_FILES) $(SOURCE_DIR)/
 	RTL_FILES="$(SOURCE_FILES)" $(synth_command) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
@@ -98,8 +124,22 @@ $(4): $(STAMPS)/$(1).sha256
 	$$(call stage_command,$(1)) > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
+ifeq ($(REVISION),base)
 $(eval $(call stage,outline,,$(SYNTH_NETLIST_FILES) $(SYNTH_UNITS_NETLIST),$(BUILD)/outline.tcl,))
-$(eval $(call stage,1_floorplan,,$(BUILD)/outline.tcl $(SYNTH_NETLIST_FILES),$(BUILD)/1_floorplan.odb,$(SDC_FILE)))
+else
+$(BASE_BUILD)/outline.tcl $(BASE_BUILD)/1_floorplan.odb: FORCE
+	$(MAKE) REVISION=base $@
+
+$(BUILD)/outline.tcl: $(BASE_BUILD)/outline.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FLOORPLAN_PINS): $(BASE_BUILD)/1_floorplan.odb
+	@mkdir -p $(@D) $(LOG_DIR)
+	PIN_DESIGN=$< PIN_LIST=$@ $(pin_list_command) > $(LOG_DIR)/base_pins.log 2>&1 || { tail -5 $(LOG_DIR)/base_pins.log; exit 1; }
+	@tail -1 $(LOG_DIR)/base_pins.log
+endif
+$(eval $(call stage,1_floorplan,,$(BUILD)/outline.tcl $(SYNTH_NETLIST_FILES) $(FLOORPLAN_PINS),$(BUILD)/1_floorplan.odb,$(SDC_FILE)))
 $(eval $(call stage,2_pdn,,$(BUILD)/1_floorplan.odb,$(BUILD)/2_pdn.odb,))
 $(eval $(call stage,3_1_scan_swap,,$(BUILD)/2_pdn.odb,$(BUILD)/3_1_scan_swap.odb,))
 $(eval $(call stage,3_2_global_place,,$(BUILD)/3_1_scan_swap.odb,$(BUILD)/3_2_global_place.odb,$(SDC_FILE)))
@@ -124,25 +164,49 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/def_to_gds.py
 	@tail -1 $(LOG_DIR)/gds.log
 
 # hand-off views: LEF abstract, Liberty at the slow and fast corners, netlist, SPEF, SDC and GDS,
-# each timing view from a session with that corner's libraries alone
-HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/final.gds
-	@mkdir -p $(HANDOFF) $(LOG_DIR)
-	HANDOFF_CORNER=slow $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_slow.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_slow.log; exit 1; }
-	HANDOFF_CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_fast.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_fast.log; exit 1; }
+# each timing view from a session with that corner's libraries alone, and all from the final layout
+HANDOFF := build/handoff/$(REVISION)
+handoff:
+	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision handoff-revision || exit 1; done
+	$(if $(filter base,$(REVISIONS)),$(if $(filter final,$(REVISIONS)),$(MAKE) compare-abstracts))
+
+handoff-revision: $(BUILD)/final.gds
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(LOG_DIR)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=slow $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_slow.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_slow.log; exit 1; }
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_fast.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_fast.log; exit 1; }
 	cp $(BUILD)/final.gds $(HANDOFF)/fde.gds
 	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(HANDOFF)/
 	@ls $(HANDOFF)
 
 # sign-off of the whole layout from synthesis on; OWN_CHECKS holds the project's own check commands
+SIGNOFF_OUT := build/signoff/fde-$(REVISION)
 OWN_CHECKS ?= $(MAKE) check-floorplan && CHECK_DESIGN=$(BUILD)/final.def $(MAKE) check-floorplan && $(MAKE) scan-shift reset-x clock-tree
-signoff: $(BUILD)/final.gds
-	signoff run signoff/fde.toml -j $(THREADS)
+signoff:
+	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision signoff-revision || exit 1; done
+	$(if $(filter base,$(REVISIONS)),$(if $(filter final,$(REVISIONS)),$(MAKE) compare-pins))
+
+signoff-revision: $(BUILD)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
 	$(OWN_CHECKS)
 
 check-floorplan: $(BUILD)/3_place.odb
-	$(check_command) > $(LOG_DIR)/check_floorplan.log 2>&1 || { cat $(LOG_DIR)/check_floorplan.log; exit 1; }
+	UTILIZATION_CEILING=$(UTILIZATION_CEILING) $(check_command) > $(LOG_DIR)/check_floorplan.log 2>&1 || { cat $(LOG_DIR)/check_floorplan.log; exit 1; }
 	@tail -3 $(LOG_DIR)/check_floorplan.log
+
+# pins of the two revisions, from the routed layouts that sign-off reads and from the LEF abstracts
+PIN_DIR := build/pins
+BASE_PINS ?= $(BASE_BUILD)/final.def
+FINAL_PINS ?= build/final/flow/final.def
+compare-pins:
+	@rm -rf $(PIN_DIR) && mkdir -p $(PIN_DIR)
+	$(call own_check,compare_pins,PIN_DESIGN=$(BASE_PINS) PIN_LIST=$(PIN_DIR)/base.txt $(pin_list_command) && \
+	    PIN_DESIGN=$(FINAL_PINS) PIN_LIST=$(PIN_DIR)/final.txt $(pin_list_command) && \
+	    python3 scripts/compare_pins.py $(PIN_DIR)/base.txt $(PIN_DIR)/final.txt)
+
+BASE_ABSTRACT ?= build/handoff/base/fde.lef
+FINAL_ABSTRACT ?= build/handoff/final/fde.lef
+compare-abstracts:
+	$(call own_check,compare_abstracts,python3 scripts/compare_pins.py $(BASE_ABSTRACT) $(FINAL_ABSTRACT))
 
 # equivalence of the placed netlist, scan held off, against the RTL
 eqcheck: $(BUILD)/3_place.odb $(SYNTH_NETLIST_FILES)
@@ -165,10 +229,10 @@ clean:
 # own checks
 # The scan shift and the reset run take the placed netlist until the final one exists, and the
 # clock tree check the latest database after the tree. A check passes only on exit 0 with a PASS line.
-OWN := build/own
+OWN := $(patsubst %/flow,%/own,$(BUILD))
 NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/3_place.v)
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
-export CLOCK_TREE_DESIGN ?= $(firstword $(wildcard $(BUILD)/final.def $(BUILD)/4_2_cts_repair.odb) $(BUILD)/4_1_cts.odb)
+CLOCK_TREE_DESIGN ?= $(firstword $(wildcard $(BUILD)/final.def $(BUILD)/4_2_cts_repair.odb) $(BUILD)/4_1_cts.odb)
 SIM_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
     $(addprefix $(KIT)/sg13g2_sram/verilog/,$(addsuffix .v,$(MACROS)) \
     RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
@@ -194,4 +258,4 @@ reset-x:
 	$(call own_check,reset_x,$(call netlist_sim_command,reset_x_tb,scripts/reset_x_tb.sv $(NETLIST) $(SIM_MODELS)))
 
 clock-tree:
-	$(call own_check,clock_tree,$(clock_tree_command))
+	$(call own_check,clock_tree,CLOCK_TREE_DESIGN=$(CLOCK_TREE_DESIGN) $(clock_tree_command))

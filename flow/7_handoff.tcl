@@ -1,9 +1,11 @@
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-read_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# the final layout, as sign-off reads it
+read_def $::env(RESULTS_DIR)/final.def
 
 set corner $::env(HANDOFF_CORNER)
-set out $::env(RESULTS_DIR)/handoff
+set out $::env(HANDOFF_DIR)
 file mkdir $out
 
 # constraints without the driving cells
@@ -24,8 +26,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # views
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_timing_model -library_name fde_$corner $out/fde_$corner.lib
+write_spef $out/fde_$corner.spef
 if {$corner eq "slow"} {
-    write_spef $out/fde.spef
     write_abstract_lef -bloat_occupied_layers $out/fde.lef
     write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/fde.v
 }

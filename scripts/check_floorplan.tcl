@@ -59,8 +59,16 @@ foreach inst [$block getInsts] {
     set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set base [expr {100.0 * $scan_area / $free_area}]
-verdict [expr {abs($base - $utilization_target) <= $utilization_tolerance}] \
-    [format "utilization of the scan netlist %.2f %% (target %.0f +/- %.1f), %.2f %% as placed" $base $utilization_target $utilization_tolerance [expr {100.0 * $placed_area / $free_area}]]
+# A revision in the base outline is not sized by its own netlist. Its figure may rise from the
+# base's floor to the ceiling that the make file gives it.
+if {[info exists ::env(UTILIZATION_CEILING)] && $::env(UTILIZATION_CEILING) ne ""} {
+    set floor [expr {$utilization_target - $utilization_tolerance}]
+    verdict [expr {$base >= $floor && $base <= $::env(UTILIZATION_CEILING)}] \
+        [format "utilization of the scan netlist %.2f %% (%.1f to %.1f in the base outline), %.2f %% as placed" $base $floor $::env(UTILIZATION_CEILING) [expr {100.0 * $placed_area / $free_area}]]
+} else {
+    verdict [expr {abs($base - $utilization_target) <= $utilization_tolerance}] \
+        [format "utilization of the scan netlist %.2f %% (target %.0f +/- %.1f), %.2f %% as placed" $base $utilization_target $utilization_tolerance [expr {100.0 * $placed_area / $free_area}]]
+}
 set width [um [$die dx]]
 set height [um [$die dy]]
 verdict [expr {abs($width / $height - 1.5) < 0.01}] [format "outline %.2f x %.2f um, %.3f wide to 1 high" $width $height [expr {$width / $height}]]
