@@ -14,3 +14,18 @@ fde-base,setup_slack_ns,0.327961
 fde-base,synth_cells,31489
 fde-base,timed_endpoints,22517
 fde-base,wire_length_um,2.46784e+06
+fde-final,bench_block_cycles,6343
+fde-final,bench_transform_cycles,288
+fde-final,cell_area_um2,529939
+fde-final,core_area_um2,2.59573e+06
+fde-final,die_area_um2,2.66261e+06
+fde-final,excepted_endpoints,482
+fde-final,exceptions,15
+fde-final,hold_slack_ns,0.072095
+fde-final,max_delays_ns,12
+fde-final,period_ns,8.695
+fde-final,power_mw,33.9927
+fde-final,setup_slack_ns,0.327961
+fde-final,synth_cells,31489
+fde-final,timed_endpoints,22517
+fde-final,wire_length_um,2.46784e+06
