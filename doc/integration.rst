@@ -11,10 +11,18 @@ Views
 -----
 
 Each revision is delivered as GDS, a LEF abstract, the netlist, Liberty
-timing models at the slow and fast corners, the SDC of each mode and the
-SPEF of the final layout. ``make handoff`` builds them from the routed
-database. The two revisions have the same outline and the same pins on the
-same layers, so the chip's floorplan does not change between them.
+timing models and SPEF at the slow and fast corners, and the SDC of each
+mode. ``make handoff`` writes them to ``build/handoff/base`` and
+``build/handoff/final``, each from the final layout that sign-off judged.
+Each corner's Liberty model is written in a session that has loaded that
+corner's libraries alone, because with both loaded the fast model takes
+the slow delays.
+
+The two revisions have the same outline and the same pins on the same
+layers, so the chip's floorplan does not change between them. The final
+revision's floorplan copies every pin from the base floorplan, and the
+flow compares every pin of the two routed layouts and of the two LEF
+abstracts by name, direction, layer and rectangle.
 
 
 Placement and pins

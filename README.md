@@ -13,8 +13,9 @@ The base revision (`fde-base`) is routed, streamed to GDS and signed off: the wh
 gives SIGNOFF PASS, and the project's own checks pass. The RTL is frozen (see the specification),
 and was changed after the freeze for two failing cases of the second review of the plan: each block
 now sends inverse transform positions 12 to 235, and chips are numbered from the core reset. The
-outline and pins are unchanged. The final revision with per-user carrier derotation is specified
-but not built yet.
+outline and pins are unchanged. The final revision with per-user carrier derotation is specified,
+and the flow builds it in the same outline with the same pins, but its RTL is not in yet, so it
+still synthesizes to the base netlist.
 
 ## Targets and results
 
@@ -84,6 +85,33 @@ The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD and KLayout, Verilato
 pytest, and the installed `signoff` command, which is the project's sign-off. Synthesis, placement
 and routing, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst).
 
+## Build
+
+```
+make gds                      # base revision, in build/flow
+make gds REVISION=final       # final revision, in build/final/flow
+```
+
+`REVISION` (base or final, default base) selects the design file, the build folder and the sign-off
+configuration. Both revisions are built by the same stage scripts.
+
+| revision | design file | define | build folder | sign-off configuration |
+|---|---|---|---|---|
+| fde-base | design.json | | build/flow | signoff/fde.toml |
+| fde-final | design_final.json | FDE_FINAL | build/final/flow | signoff/fde-final.toml |
+
+The final revision takes the base revision's outline settings, and its floorplan copies every pin
+of the base floorplan database with its layer and rectangles, so make builds the base floorplan
+first when the final needs it. The macros are placed by the same script in both.
+
+`make signoff` builds both revisions from synthesis to GDS, runs the whole sign-off on each (results
+in build/signoff/fde-base and build/signoff/fde-final), then the own checks on each (floorplan, scan
+shift, reset from X, clock tree), and compares every pin of the two routed layouts. `make signoff
+REVISION=final` takes one revision alone and leaves the comparison out. `make handoff` writes the
+hand-off views of each revision from its final layout to build/handoff/base and
+build/handoff/final, and compares the pins of the two LEF abstracts. `THREADS` (default 4) sets the
+thread count of every stage.
+
 ## Test
 
 ```
@@ -91,13 +119,9 @@ make ci
 ```
 
 runs the model's tests, `signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL,
-and `signoff run --early` on the placed design. `.ci/run` installs what these use and calls it.
-
-`make signoff` builds the layout from synthesis to GDS and runs the whole sign-off, then the own
-checks (floorplan, scan shift, reset from X, clock tree). `make handoff` writes the hand-off views
-(LEF, slow and fast Liberty, netlist, SPEF, SDC, GDS) to build/flow/handoff. `THREADS` (default 4)
-sets the thread count of every stage.
+`signoff run signoff/fde-final.toml --only lock,design,bench`, the base flow through placement with
+the floorplan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the
+placed design. `.ci/run` installs what these use and calls it.
 
 ## Open items
 
@@ -108,8 +132,9 @@ sets the thread count of every stage.
 - The outline script undercounts the blocked channel beside two macro rows; the floorplan check
   measures the cut rows (F4).
 - The final revision (carrier derotation) is specified (effective time, phase and offset words,
-  review case S4) and its runs are planned, but it is not built. Its logic has no planned place at
-  65% density yet (F5).
+  review case S4) and its flow is in place, but its RTL is not, so its layout equals the base's.
+  Its logic has no planned place at 65% density yet (F5). Its sign-off configuration still allows
+  ahb_hwdata bits 8 to 31 to be unread, which the OFFSET registers will read.
 - Two model tests are kept as listed misses (strict expected failures): a single path at delay 31
   lies outside the output window's exact range of delays 0 to 20 (-10.5 dB against -35 dB), and the
   workload case gives -35.8 dB against its -36 dB limit between the fixed-point and floating-point
