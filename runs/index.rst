@@ -41,3 +41,5 @@ the fourth layout, the cell area is that of the standard cells alone.
   layout and their failures on bad inputs.
 - ``clock_eco.rst``: the memory clock leads re-aimed on extracted wires after the detailed route,
   and the clock tree check passing.
+- ``pin_comparison.rst``: the pins of the base and final revisions compared on the routed layouts and
+  the LEF abstracts, and the comparison failing on a pin moved by one track.

@@ -5,7 +5,8 @@ Sign-off does not trace the scan chains, run the netlist from an unknown state o
 tree against the plan, so three checks of the project's own cover these. Each prints a ``pass`` or
 ``FAIL`` line for every item and ends with one ``PASS`` or ``FAIL`` line. A make target passes only
 when the check exits 0 and has printed its ``PASS`` line, so a missing file, a crash or an unread line
-fails. Logs are kept in ``build/own/logs/``.
+fails. Logs are kept in ``build/own/logs/``, and those of the final revision in
+``build/final/own/logs/``, with its inputs in ``build/final/flow``.
 
 ==========  ============================  =======================================  ===========
 Target      Script                        Input (make variable)                    Run time
