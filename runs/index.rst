@@ -47,3 +47,5 @@ the fourth layout, the cell area is that of the standard cells alone.
 - ``third_signoff.rst``: the memory inputs buffered in the repair after the clock tree, global route
   without overflow at the channel mouths, the worst paths of each mode and the outline estimate
   (F4): SIGNOFF PASS.
+- ``pin_comparison.rst``: the pins of the base and final revisions compared on the routed layouts and
+  the LEF abstracts, and the comparison failing on a pin moved by one track.
