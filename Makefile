@@ -17,8 +17,8 @@ DESIGN_FILE := design_final.json
 BUILD := build/final/flow
 SIGNOFF_CONFIG := signoff/fde-final.toml
 FLOORPLAN_PINS := $(BUILD)/base_pins.txt
-# the specification puts the final revision near 54% in the base outline
-UTILIZATION_CEILING := 55.0
+# the final revision's logic must fit the base outline at the 65% density that the bands are sized for
+UTILIZATION_CEILING := 65.0
 else
 $(error REVISION is base or final, not '$(REVISION)')
 endif

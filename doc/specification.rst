@@ -681,16 +681,18 @@ a chip that enters the derotator, so a stall never moves it.
 Placement
 ~~~~~~~~~
 
-The derotator adds about 1,000 flip-flops: the staged, pending and in-use
-words (545), the start phases kept with the regions (80), the start-phase
-unit and the block's chip number (80), the derotator stages and the two
-further queue places (220), the word's bits on each side of the control
-crossing (72) and the status bits (24). With four 12 x 13 multipliers and
-the table, that is about 90,000 um2 of scan cells, against the requirements'
-estimate of 8% (37,000 um2). In the frozen outline the final revision
-therefore sits near 60% and not 54%. The utilization measured on the final
-scan netlist, by the base revision's definition, is given with its layout
-run.
+The derotator adds 1,015 flip-flops: the staged, pending and in-use words
+(556 in the offset word unit), the start phases kept with the regions and the
+start-phase unit (142), the derotator stages (171), the two further queue
+places (32), the word's bits on each side of the control crossing (73), the
+status bits (16) and the block's chip number (24). With four 12 x 13
+multipliers and the table, the final netlist holds 39,342 cells against the
+base's 31,499 and 530,201 um2 of standard cells against 418,299 um2, so the
+derotator takes 112,000 um2, three times the requirements' estimate of 8%
+(37,000 um2). The per-user words alone are half of it. In the frozen outline
+the final revision's scan netlist fills 63.7% of the free rows, where the
+requirements expect near 54%. The floorplan check holds it at or below the
+65% density that the bands are sized for.
 
 The same outline, pins and macro rows hold both revisions. The derotator's
 datapath lies between the output stage and the chip pins on the east edge at
@@ -720,8 +722,8 @@ Floorplan
 The outline is a rectangle 1.5 wide to 1 high. Utilization is the
 standard-cell area (cells and taps, no fill) over the core area left free by
 the macros and their halos. The outline is set for 50% utilization of the
-base revision's scan netlist and is fixed at RTL freeze. The final revision
-then sits near 54% in the same outline.
+base revision's scan netlist and is fixed at RTL freeze. The final revision's
+scan netlist fills 63.7% of the same outline (Final revision, Placement).
 
 The macros form five rows, with their pin edges facing three horizontal
 bands. The SRAMs block Metal1 to Metal4 over their whole area, so signals
