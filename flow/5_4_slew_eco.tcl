@@ -8,6 +8,7 @@ set rc_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # memory input slews
@@ -43,6 +44,8 @@ proc slow_pins {target} {
 }
 
 extract_parasitics -for_timing -ext_model_file $rc_rules
+set worst [lindex [lsort -real -decreasing -index 1 [slow_pins 0.0]] 0]
+puts [format "slew eco: worst memory input %s %.3f ns" {*}$worst]
 set slow [slow_pins $slew_pick]
 puts "slew eco: [llength $slow] memory inputs above $slew_pick ns"
 
