@@ -106,3 +106,9 @@ reason = "the status set is held while its request is high and taken on the sync
 # them out too.
 [decks]
 extra_rules = false
+
+# the base runs beyond the design file's twelve, with every offset word at zero
+[[extra_bench]]
+top = "fde_tb"
+files = ["tb/fde_tb.sv"]
+plusargs = ["+test=delay31", "+test=tap_order", "+test=user_toggle", "+test=tap_disabled"]
