@@ -6,8 +6,10 @@ top ``fde_tb``. It drives ``fde`` only at its ports, with core_clk at
 8.695 ns and fab_clk at 10 ns, and compares every chip it receives with the
 chips that the reference model computed for the same stimulus. It makes no
 reference into the design, uses no DPI and writes no files. Each run is one
-entry of the bench's plusargs in ``design.json`` and passes when its last
-line is ``BENCH PASS``. The runs are repeated by the sign-off command::
+entry of the bench's plusargs in the design file of its revision
+(``design.json`` for the base, ``design_final.json`` for the final) and
+passes when its last line is ``BENCH PASS``. The base revision's runs are
+repeated by the sign-off command::
 
     signoff run signoff/fde.toml --only lock,design,bench
 
@@ -433,45 +435,197 @@ RTL under ``build/tb2/`` to see the run fail.
        weight unit therefore never asks for a table that the copy holds.
 
 
-Final revision plan
--------------------
+Final revision
+--------------
 
-The derotation of the final revision is not built yet. These runs are planned
-for it, each compared bit for bit with the model and, where stated, with a
-floating-point reference.
+The final revision is verified by the same testbench, built with the define
+``FDE_FINAL`` that ``design_final.json`` sets for the RTL and the bench alike.
+Its twelve runs are the four offset runs below and the base runs workload,
+backpressure, overrun, tap_errors, ahb, core_reset, fab_reset and
+reset_release. The base runs delay31, tap_order, user_toggle and
+tap_disabled form an extra bench of the final sign-off configuration, so they
+count for coverage and mutants but not at a release. The twelve are repeated
+by::
+
+    signoff run signoff/fde-final.toml --only design,bench
+
+The base runs write no offset word, so every step is zero and every chip
+must equal the base case bit for bit. Built for the final revision, the ahb
+run also expects revision 2 in ID and checks that OFFSET0 to OFFSET7 read 0,
+that byte and halfword writes to them end without wait states and stage
+nothing, and that word writes, some back to back, wait for the core and set
+STATUS bits 23:16 for the six users without bursts until the end of the run.
+
+The expected chips of a run with offsets come from one of two sources. The
+model's cases derotation and derotation_overrun hold derotated chips, and the
+bench makes each of their offset writes after the take-on of the block before
+the write's block and before that block's header is offered. Where no case
+fits, the bench derotates the chips of the case short itself, by the table,
+phase and multiply of the specification, with the word that it expects in use
+for each block and user. It follows the words as the core should: a write that
+has ended is staged, a take-on pairs the staged word, a completed update puts
+it in use from the next block, and a core reset clears all of them. After
+writes and take-ons it compares STATUS bits 23:16 with the words it holds as
+staged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 16 42 42
 
    * - run
      - stimulus
      - passes when
-   * - steady offset
-     - One user with a 300 Hz offset (72 degrees a slot). Its taps are
-       estimated again every slot and hold the rotation at that slot's
-       reference chip, and each slot's offset word is written before its
-       taps.
-     - The phase error of the equalized chips stays within 3 degrees over
-       every update. Changing only the step while the phase runs on would
-       show a 72 degree jump at each update.
-   * - late weights
-     - Eight users, updated one a block, so the last user's weights are
-       effective about eight blocks after its offset word was written.
-     - Each user's step changes in the block in which its new weights are
-       first used, never at the write.
-   * - dropped blocks
-     - A consumer stall drops blocks while one user has an offset.
-     - The phase of the first block after the gap is
-       ``step x (c - reference)``, as if no block had been dropped.
-   * - abandoned update
-     - An offset word, then a burst that is abandoned, then a good burst.
-     - The old step stays until the good burst's weights are used.
-   * - zero offset and reset
-     - Every run of the base revision with the offset words at zero, and a
-       core reset between two updates.
-     - Chips equal the base revision's. After the reset each user takes its
-       word up again with its next update.
+   * - ``test=offsets``
+     - Case derotation: eight users with steps of both signs, a reference
+       5 chips after c, one below chip 0, a word staged seven blocks ahead of
+       its update, user 3's update abandoned and user 5's word waiting for a
+       later update, with the consumer at its contract as in backpressure.
+       Then, after a core reset, user 2 of the case short alone from block
+       292, where c wraps from 65,420 to 108, with a new word before each of
+       its five updates: references before and after c and across the wrap,
+       differences of +32,767 and -32,768, and steps from -30,000 to 32,767.
+     - All 25,984 chips of the case in order, and the case's end status with
+       TAP_ERRORS 1. User 2's 1,120 chips, each block's read out during the
+       next block's load after the word in use has changed, equal the
+       derotation by the word paired with the previous update.
+   * - ``test=offset_update``
+     - Case short with a burst in every block. A word before block 0, two
+       words for user 5 before its update, a word for user 2 written in
+       block 1 before any of its block 1 chips, and a word for user 5
+       followed by an abandoned update and a good one. Then three passes
+       after core resets, each with a word written 14 to -2 core cycles
+       before the expected take-on of blocks 1 to 4 (1,099 cycles after the
+       block's last chip).
+     - Each word is used from the block after its update and never from the
+       write. The second of two words wins. The abandoned update keeps the
+       old word, and the next update pairs the staged word. A STATUS bit is
+       set once its write has ended and clears at take-on, also for the
+       abandoned update. In the sweep, a word whose bit is still set after
+       the take-on is used only from the user's next update, one whose bit
+       cleared from the next block, both outcomes occur (5 paired, 7
+       waiting), and every write takes 4 to 40 wait states.
+   * - ``test=offset_overrun``
+     - Case derotation_overrun: users 1, 4 and 6 with offsets, chip_ready
+       low for 30,000 cycles from the first chip of block 4, and a word for
+       user 4 written during the stall with no update after it.
+     - The checks of overrun (3 blocks dropped), with every chip keyed to
+       the model, so the blocks after the gap carry the phase
+       step x (c - reference) of their own chip numbers. User 4's STATUS
+       bit is still set at the end.
+   * - ``test=offset_reset``
+     - Case short. Words in use for both users and new words staged under
+       traffic, then a core reset with the samples running on, an offset
+       write during the reset, one posted in the first fab_clk cycle after
+       the release, and the case restarted with user 2's word written again.
+       Then, after a core reset, a fabric reset two chips into block 2 with
+       user 2's word in use and user 5's staged, an offset write posted in
+       the first fab_clk cycle after the fabric reset ends, and the enables
+       written again.
+     - After the core reset both users' chips equal the base chips until
+       user 2's new word is paired. The write during the reset ends without
+       wait states and is dropped, and the write as it ends is staged if it
+       waited and dropped if not, as STATUS shows. Across the fabric reset
+       the block 2 chips keep the words in use, user 5's staged word goes
+       with its next update, and the write after the release waits for the
+       core and goes with user 2's next update.
+
+All sixteen runs were made on the final RTL. The eight base runs of the
+design file and the four of the extra bench pass with zero offsets, and so do
+offsets, offset_update and offset_overrun. The offset runs take 0.7 to 2.0 s
+each, and the sixteen about 16 s together.
+
+``test=offset_reset`` fails and stays in as a miss. The offset write posted
+in the first fab_clk cycle after fab_rst_n is released ends without wait
+states, and its word is lost::
+
+    ERROR 897505.0 ns: offset write after the fabric reset took 0 wait states
+    ERROR 898145.0 ns: STATUS 00200008 after the fabric reset, expected words waiting 24
+
+User 2's chips from block 5 then keep step zero. The register file raises
+ahb_hreadyout in the first cycle after its reset synchronizer releases, but
+its copy of the core's out-of-reset flag, which the fabric reset clears too,
+rises two cycles later. A write taken in between counts as one made during a
+core reset, which drops an offset word. The interface description drops a
+word only while the core is in reset, and here the core kept running. Posted
+three cycles later, the same write waits for the core and the rest of the run
+passes. Either the register file must hold such a write until it sees the
+core, or the interface description must state the window.
+
+The offset checks were each seen to fail on a bad input, applied to a copy of
+the bench and then dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - bad input
+     - failure
+     - run
+   * - the bench's own derotation taking c one chip late (224b + 13)
+     - block 1 user 2 chip 12: got 520f6084, expected 520f5086
+     - offsets
+   * - user 1's word of block 8 in the case derotation written with its
+       step one higher
+     - chip 10348: got a1053fb7, expected a1053fb6
+     - offsets
+   * - every write of the sweep 20 cycles before the take-on
+     - 12 paired, 0 waited: the offset writes did not straddle the take-on
+     - offset_update
+
+Coverage and mutants of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants check needs every run to pass unmutated, so the figures were
+taken on a copy of the bench whose offset_reset posts its write after the
+fabric reset three fab_clk cycles later. A copy of the final design file and
+of its sign-off configuration named that bench in place of ``tb/fde_tb.sv``,
+with the same twelve runs and extra bench, and the figures are those of::
+
+    signoff run <copy of signoff/fde-final.toml> --only design,bench,coverage,mutants
+
+=========== ===================== ========
+measure     final revision        bar
+=========== ===================== ========
+lines       99.5% (1,465 of       90%
+            1,472)
+branches    98.4% (718 of 730)    90%
+mutants     29 of 30 (96.7%)      26 of 30
+control     15 of 20 (75%)        14 of 20
+=========== ===================== ========
+
+The design file's twelve runs alone give the same coverage. The only new
+point left unreached is the default arm of the table in ``fde_sincos.sv:152``,
+which no folded index reaches. Ten mutants fell in the derotator, the start
+phase, the offset words and their transport. Eight were caught, the first
+failing run being offset_overrun for three, tap_errors for two and offsets,
+offset_update and ahb for one each, and 97 and 109 survived. Mutants 2 and 22 were set
+aside by rule, and 96, 103 and 105 were proved equivalent. Survivors 25, 99,
+100 and 111 are the base revision's 21, 97, 98 and 107 (see Mutants) at the
+final RTL's line numbers, with the same reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - no.
+     - mutation
+     - verdict
+   * - 97
+     - ``fde_start_phase.sv:79``, the load of one region's start phase stuck
+       at 1
+     - No test can catch it. The region's start phase then follows the
+       start-phase product in every cycle. The scheduler starts an output
+       together with the next user's combine, or at the end of the block, and
+       the derotator takes the start phase in that cycle, when the product
+       still holds the phase of the user being read out. Between a user's
+       combine and its output no other start phase is formed.
+   * - 109
+     - ``fde_start_phase.sv:79``, the region compare taking region R2 for
+       every start phase
+     - No test can catch it. R2's start phase is then also overwritten when
+       a user of R3 has its start phase formed, eight cycles after that
+       user's combine starts. An R2 user's output starts in the same cycle as
+       that combine, and the derotator has taken its start phase by then.
 
 
 Not covered
@@ -483,8 +637,18 @@ Not covered
   parameters.
 * A clear and a new event in the same cycle, and the saturation of the
   counters, are not reached (see Coverage).
-* The final revision, with the derotation of the output, is not simulated.
-  Every run uses the base revision.
+* A word reaching the core in exactly the cycle of a take-on is reached only
+  by the sweep of offset_update, which cannot see the core's cycle. The
+  sweep's 12 writes fall on both sides of the take-on, and each outcome is
+  checked against STATUS and the chips.
+* The steady 300 Hz offset across updates and the derotator's error against
+  an exact rotation are checked in the model (see the specification,
+  Derotator error), not by the bench, which compares bit for bit.
+* A reference chip more than 32,768 chips from c, which the specification
+  leaves wrong, and chips that saturate after rotation are not simulated.
+* An offset write caught by a core reset while it waits for the acknowledge
+  is not simulated. The writes around a core reset are made while it is
+  asserted and in the first fab_clk cycle after it.
 * Scan shift (scan_en = 1) is not simulated. The chains are stitched in the
   layout.
 * Only one phase relation of the two clocks is simulated, because both
