@@ -263,9 +263,11 @@ failures:
 Figures
 -------
 
-The bench prints these lines. The values are from the run of
+The bench prints these lines. The values are from the runs of
 ``signoff run signoff/fde.toml --only design,bench`` on the cases of the
-current output window.
+current output window and, for the offset runs, of the final revision's
+configuration. The final revision's workload run prints the same block and
+transform cycles as the base revision's.
 
 .. list-table::
    :header-rows: 1
@@ -301,6 +303,24 @@ current output window.
    * - ``a waiting write ended at most N fab_clk cycles after the core reset``
      - core_reset
      - 4
+   * - ``N chips compared, W offset writes, consumer low in L cycles``
+     - offsets
+     - 25,984 chips, 17 writes
+   * - ``user U alone from block B: N chips``
+     - offsets
+     - user 2 from block 292, 1,120 chips
+   * - ``pass P block B: write L cycles ahead, take-on T cycles after the
+       block, word paired`` (or ``waiting``)
+     - offset_update
+     - take-on 1,099 cycles after the block's last chip, paired at 7 cycles
+       ahead and more, waiting at 6 and less
+   * - ``offset writes around the take-on: P paired, W waited``
+     - offset_update
+     - 5 paired, 7 waited
+   * - ``offset write as the core reset ended: N wait states, word staged``
+       (or ``dropped``)
+     - offset_reset
+     - 0 wait states, dropped
 
 ``block_cycles`` becomes the sign-off figure ``bench_block_cycles``. The
 backpressure run fails if a block takes more than the block period of 6,708
@@ -531,8 +551,8 @@ staged.
 
 All sixteen runs were made on the final RTL. The eight base runs of the
 design file and the four of the extra bench pass with zero offsets, and so do
-offsets, offset_update and offset_overrun. The offset runs take 0.7 to 2.0 s
-each, and the sixteen about 16 s together.
+offsets, offset_update and offset_overrun. The offset runs take 0.4 to 1.9 s
+each, and the sixteen about 14 s together.
 
 ``test=offset_reset`` fails and stays in as a miss. The offset write posted
 in the first fab_clk cycle after fab_rst_n is released ends without wait
@@ -575,9 +595,10 @@ the bench and then dropped.
 Coverage and mutants of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutants check needs every run to pass unmutated, so the figures were
-taken on a copy of the bench whose offset_reset posts its write after the
-fabric reset three fab_clk cycles later. A copy of the final design file and
+Coverage and mutants need every run to pass unmutated, and on the bench as
+it stands both stop at offset_reset. Their figures were therefore taken on a
+copy of the bench whose offset_reset posts its write after the fabric reset
+three fab_clk cycles later. A copy of the final design file and
 of its sign-off configuration named that bench in place of ``tb/fde_tb.sv``,
 with the same twelve runs and extra bench, and the figures are those of::
 
