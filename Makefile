@@ -170,10 +170,14 @@ handoff:
 	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision handoff-revision || exit 1; done
 	$(if $(filter base,$(REVISIONS)),$(if $(filter final,$(REVISIONS)),$(MAKE) compare-abstracts))
 
+# sign-off of the same layout must have run first, because its extraction gives the parasitics
+SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
 handoff-revision: $(BUILD)/final.gds
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(LOG_DIR)
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=slow $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_slow.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_slow.log; exit 1; }
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_fast.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_fast.log; exit 1; }
+	@test $(call SIGNOFF_SPEF,slow_1p08V_125C) -nt $(BUILD)/final.def && test $(call SIGNOFF_SPEF,fast_1p32V_m40C) -nt $(BUILD)/final.def \
+	    || { echo "no sign-off extraction of $(BUILD)/final.def in $(SIGNOFF_OUT): run make signoff first"; exit 1; }
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=slow HANDOFF_SPEF=$(call SIGNOFF_SPEF,slow_1p08V_125C) $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_slow.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_slow.log; exit 1; }
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=fast HANDOFF_SPEF=$(call SIGNOFF_SPEF,fast_1p32V_m40C) LIB_FILES="$(FAST_LIB_FILES)" $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_fast.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_fast.log; exit 1; }
 	cp $(BUILD)/final.gds $(HANDOFF)/fde.gds
 	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(HANDOFF)/
 	@ls $(HANDOFF)

@@ -316,8 +316,9 @@ The plan was changed for every finding before the RTL was written.
      - Serious. The window is stated at both ends: after the previous update was taken on and
        before the header the word belongs to. STATUS bits 23:16 show a staged word that has not
        been taken on.
-     - bench run ``test=offset_update``
-     - fixed in the plan
+     - bench run ``test=offset_update`` (STATUS bits 23:16 and a sweep of writes around the
+       take-on)
+     - fixed, run passes
    * - D2
      - The word in use changed at the block start, but the block's last user is read out during
        the next block's load, so its 224 chips got the new word (72 degrees once a slot). Taken
@@ -326,7 +327,7 @@ The plan was changed for every finding before the RTL was written.
      - Serious. The word and ``c`` are taken when the user's combine starts, and ``p0`` and the
        step travel with the region to the output stage.
      - bench run ``test=offsets`` (one user alone and eight users, every chip against the model)
-     - fixed in the plan
+     - fixed, run passes
    * - D3
      - After a core reset the register file sent the old words again, whose reference chips are
        in the numbering before the reset. A reset at chip 20,000 with reference 19,000 gave -159
@@ -334,27 +335,28 @@ The plan was changed for every finding before the RTL was written.
      - Serious. The words are write-only and kept in the core alone. A core reset clears them and
        nothing is sent again, so software writes every word in the new numbering.
      - bench run ``test=offset_reset``
-     - fixed in the plan
+     - fixed, run passes
    * - D4
      - The chip difference was unsigned, so a reference 5 chips after ``c`` gave 43.6 degrees of
        error at 300 Hz.
      - The difference is signed, 32,768 chips either way.
-     - model check and bench run ``test=offsets`` (a reference after ``c``)
-     - fixed in the plan
+     - model check and bench run ``test=offsets`` (references 5 chips after ``c`` and 32,767
+       either way)
+     - fixed, run passes
    * - D5
      - A fabric reset sent zero words, which replaced the staged words of headers still waiting,
        so those updates were not derotated.
      - Solved with D3. The register file keeps no words, a fabric reset leaves the core's words,
        and sets sent after a reset carry none.
      - bench run ``test=offset_reset`` (fabric reset with words staged)
-     - fixed in the plan
+     - fixed, run passes
    * - D6
      - The interface did not hold OFFSETu writes, gave 12 to 13 cycles for a write that can wait
        for a resend, listed ahb_hwdata[31:8] as unread in both revisions and had no outcomes for
        an offset word that meets a take-on, a second word or a reset.
      - The interface description now states each of these.
-     - bench runs ``test=offset_update`` and ``test=offset_reset``
-     - fixed in the interface
+     - bench runs ``test=ahb``, ``test=offset_update`` and ``test=offset_reset``
+     - fixed, runs pass
    * - D7
      - The plan counted about 800 flip-flops and 54% utilization. The words, pipeline and crossing
        need about 1,000 to 1,200 flip-flops, and 54% leaves 37,000 um2, about 31 um2 a flip-flop.
@@ -362,5 +364,6 @@ The plan was changed for every finding before the RTL was written.
      - The register file's copies are dropped (256 flip-flops). The plan now counts about 1,000
        flip-flops and 90,000 um2, so near 60%, and puts the words beside the ring and the store.
        The measured utilization is given with the final layout.
-     - final revision synthesis and placement density
-     - open until measured
+     - final revision synthesis and placement (``runs/final_layout.rst``)
+     - open: 1,015 flip-flops and 112,000 um2, 63.7% of the outline against the requirements'
+       54%; held to 65% by the floorplan check

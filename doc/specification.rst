@@ -697,9 +697,12 @@ requirements expect near 54%. The floorplan check holds it at or below the
 The same outline, pins and macro rows hold both revisions. The derotator's
 datapath lies between the output stage and the chip pins on the east edge at
 band X. The register file's word holder lies in the northeast with the
-register file. The staged and in-use words have no pin or macro to stay near,
-and they take the east column's room beside the ring and the store, where it
-is 432 um wide, so that the column beside the banks stays near 65%.
+register file. The staged and in-use words have no pin or macro to stay near
+and are left to the placer, which puts them in the east column beside the
+banks and the tables, between the scheduler and the crossings. The placed
+final revision fills the east column evenly, at 55 to 72% in every 50 um of
+its height (final layout record), so no part of it is planned emptier than
+the rest.
 
 RTL freeze
 ----------

@@ -21,12 +21,12 @@ foreach line [split [read $sdc] \n] {
 close $sdc
 close $kept
 read_sdc $out/fde_view_$corner.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 # views
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# the parasitics are sign-off's own extraction at this corner, so the views time what it timed
+read_spef $::env(HANDOFF_SPEF)
 write_timing_model -library_name fde_$corner $out/fde_$corner.lib
-write_spef $out/fde_$corner.spef
+file copy -force $::env(HANDOFF_SPEF) $out/fde_$corner.spef
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/fde.lef
     write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/fde.v
