@@ -4,7 +4,32 @@ Integration notes
 The ``fde`` block is one hard macro of the uplink baseband chip, which holds
 three of them, one per sector carrier. This note gives what the chip needs
 to place, connect, time and test it. Ports, registers and stream contracts
-are in the interface description.
+are in the interface description. Figures name the run that gave them.
+Records of the runs are in ``runs/``.
+
+
+Revisions
+---------
+
+Two revisions are delivered. They have the same top module, ports, outline
+and pins, so the chip's floorplan, wiring and constraints do not change
+between them.
+
+=========== ===================================================================
+revision    use
+=========== ===================================================================
+fde-base    equalized chips as they leave the inverse transform; OFFSETu reads
+            0 and ignores writes; ID reads revision 1
+fde-final   each user's chips are also derotated by that user's carrier
+            offset; OFFSET0 to OFFSET7 are written by the estimator's software
+            and STATUS bits 23:16 show words waiting; ID reads revision 2
+=========== ===================================================================
+
+The final revision is the one to instantiate once its link results are
+approved. Until then the base revision takes its place without any change
+to the chip. With every offset word at zero the final revision's chips equal
+the base revision's bit for bit, so software written for the final revision
+also runs the base revision if it reads the ID first.
 
 
 Views
@@ -13,45 +38,137 @@ Views
 Each revision is delivered as GDS, a LEF abstract, the netlist, Liberty
 timing models and SPEF at the slow and fast corners, and the SDC of each
 mode. ``make handoff`` writes them to ``build/handoff/base`` and
-``build/handoff/final``, each from the final layout that sign-off judged.
-Each corner's Liberty model is written in a session that has loaded that
-corner's libraries alone, because with both loaded the fast model takes
-the slow delays.
+``build/handoff/final``, each from the final layout that sign-off judged and
+with sign-off's own extraction of that layout at each corner, so
+``make signoff`` must run first. Each corner's Liberty model is written in a
+session that has loaded that corner's libraries alone, because with both
+loaded the fast model takes the slow delays.
 
-The two revisions have the same outline and the same pins on the same
-layers, so the chip's floorplan does not change between them. The final
-revision's floorplan copies every pin from the base floorplan, and the
-flow compares every pin of the two routed layouts and of the two LEF
-abstracts by name, direction, layer and rectangle.
+The timing models include the ten SRAM macros through the kit's slow and
+fast Liberty views of them. Those views are the kit's own models of the
+macros, not an abstract, and no figure here rests on a typical-only model.
+The LEF abstract blocks each layer that the block occupies over the whole
+core, apart from the pins. The flow compares every pin of the two routed layouts and of
+the two LEF abstracts by name, direction, layer and rectangle, and the final
+revision's floorplan copies every pin from the base floorplan.
 
 
 Placement and pins
 ------------------
 
-The block is a rectangle 1.5 wide to 1 high. The core_clk pin sits at the
-southwest corner, next to the chip's clock generator. Samples and taps enter
-on the west edge, chips leave on the east edge, and the register port, the
-fabric clock and reset and the scan ports are on the north edge towards the
-northeast corner. West and east pins are on Metal3, north pins on Metal4.
+The die is 2,001.12 x 1,330.56 um with the core 7.56 um inside it at the top
+and bottom, 20.16 um at the west edge and 7.68 um at the east edge. The ten
+macros lie in five rows inside the core. Signals inside the block use Metal1
+to Metal5. TopMetal2 is left to the chip.
 
-Signals inside the block use Metal1 to Metal5. The block's supply pins are
-its TopMetal1 straps, which run north to south over the whole core.
-TopMetal2 is left to the chip.
+=============== ====== ======= ===== ==========================================
+pins            edge   layer   count position (um from the die's south or west
+                                     corner)
+=============== ====== ======= ===== ==========================================
+core_clk        west   Metal3  1     9.56 to 9.76
+smp_valid       west   Metal3  1     18.38 to 18.58
+smp_data        west   Metal3  32    19.22 to 45.46
+core_rst_n      west   Metal3  1     46.10 to 46.30
+tap_data        west   Metal3  64    464.42 to 643.54
+tap_valid       west   Metal3  1     540.86 to 541.06
+tap_ready       west   Metal3  1     544.22 to 544.42
+chip_data       east   Metal3  32    464.42 to 643.54
+chip_ready      east   Metal3  1     481.22 to 481.42
+chip_valid      east   Metal3  1     482.06 to 482.26
+scan_en,        north  Metal4  18    1,749.98 to 1,952.74
+scan_mode,
+scan_in,
+scan_out
+fab_rst_n       north  Metal4  1     1,754.78 to 1,754.98
+ahb_*           north  Metal4  84    1,753.82 to 1,980.58
+fab_clk         north  Metal4  1     1,831.58 to 1,831.78
+=============== ====== ======= ===== ==========================================
+
+The exact rectangles are in the LEF abstract. The pin list of the base
+floorplan (``build/final/flow/base_pins.txt``, written by ``make`` for the
+final revision) gives them as text.
 
 
 Power
 -----
 
-The chip's TopMetal2 straps are assumed to run east to west over the block at
-a pitch of 100 um, alternating VDD and VSS, and to connect to the block's
-TopMetal1 straps wherever they cross. The block's static IR drop is analyzed
-with its sources at those crossings. The drop limit of 3% of 1.2 V is the
-block's own share. The chip's grid above TopMetal1 adds its own drop, so the
-chip's budget must leave room for both.
+The block's supply pins are its TopMetal1 straps, VDD and VSS, 4.1 um wide,
+running north to south over the whole core at a pitch of 60 um for each net
+(30 um between a VDD and the next VSS strap). Metal5 straps and the Metal1
+rails lie below them, and Metal5 straps cross the macros' Metal4 supply pins.
+
+The chip's TopMetal2 straps are assumed to run east to west over the block
+every 100 um, VDD and VSS in turn, and to connect to the block's TopMetal1
+straps wherever they cross. The block's static IR drop is analyzed with its
+sources at those crossings, under the eight-user workload. The drop limit of
+3% of 1.2 V is the block's own share. The chip's grid above TopMetal1 adds
+its own drop, so the chip's budget must leave room for both.
+
+=========== ============= ============= =========================
+revision    IR drop       power         run
+=========== ============= ============= =========================
+fde-base    BASE_IR       BASE_POWER    BASE_RUN
+fde-final   FINAL_IR      FINAL_POWER   FINAL_RUN
+=========== ============= ============= =========================
 
 
-Streams
--------
+Clocks and resets
+-----------------
+
+core_clk (115 MHz, 8.695 ns) and fab_clk (100 MHz) are asynchronous to each
+other. Both must run whenever the block is out of reset. Each reset is
+asserted asynchronously and released through a synchronizer inside the
+block. A reset of one domain alone is allowed. Its effect on the other domain
+is given in the specification.
+
+The block's clock trees start at its clock pins. The chip balances its own
+tree to the block's latency, which the Liberty model gives for each port.
+
+=========== ===================== =================== ======================
+revision    core_clk insertion,   core_clk skew,      run
+            slow corner           every sink
+=========== ===================== =================== ======================
+fde-base    BASE_INS              BASE_SKEW           BASE_CLK
+fde-final   FINAL_INS             FINAL_SKEW          FINAL_CLK
+=========== ===================== =================== ======================
+
+fab_rst_n may be released at any time. The block numbers its chips from the
+first sample after the release of core_rst_n, and the sample stream has no
+ready, so core_rst_n must be released just after a sample and at least four
+core_clk cycles before the next one, which is chip 0 (interface description,
+Sample stream). The chip's reset controller for the core therefore runs on
+core_clk and knows the sample timing. The block cannot see a release that
+breaks this rule.
+
+Software may hold the core in reset and write the control registers
+meanwhile, for example through a reset controller on the same fabric. The
+writes do not wait for the core, and the core takes the values when it
+leaves reset. Offset words written while the core is in reset are dropped.
+
+
+Port timing
+-----------
+
+The chip must meet these budgets at the block's pins, counted from the mean
+clock arrival at the block's registers, in the func mode. In the shift mode
+every port has 12 ns each way at 40 ns.
+
+=========== ======== ================ ================
+ports       clock    input delay      output delay
+=========== ======== ================ ================
+smp_*       core_clk up to 4.3 ns
+tap_*       core_clk up to 3.5 ns     up to 3.5 ns
+chip_*      core_clk up to 3.5 ns     up to 3.5 ns
+ahb_*       fab_clk  up to 4.5 ns     up to 4.5 ns
+scan_*      (shift)  up to 12 ns      up to 12 ns
+=========== ======== ================ ================
+
+Inputs are timed with a sg13g2_buf_4 driving them and outputs with 20 fF of
+load. The SDC of each mode in the hand-off views states these as set.
+
+
+Estimator software
+------------------
 
 The channel estimator must place each user's 32-tap window so that every
 path lies in taps 0 to 20, because the block equalizes exactly only what
@@ -60,31 +177,22 @@ block sends chips 224b + 12 to 224b + 235, so chips 0 to 11 after a core
 reset are never sent. The chip consumer must accept 224 chips in every 256
 cycles of an output window, as the interface description gives.
 
+In the final revision the software writes each user's offset word (OFFSETu:
+the step per chip and the estimate's reference chip, numbered from the core
+reset) once a slot, with these rules:
 
-Clocks and resets
------------------
+* Write the word before the header of the taps that it belongs to.
+* Write it only after the user's previous update has been taken on, when
+  STATUS bit 16 + u is clear. A word written while the bit is set replaces
+  the waiting one.
+* Keep the reference chip within 32,768 chips (about 12.8 slots) of the
+  blocks that use it.
+* After a core reset, write every user's word again in the new chip
+  numbering, once STATUS shows the core out of reset and before that user's
+  next header. Until then the user's step is zero.
 
-core_clk (115 MHz) and fab_clk (100 MHz) are asynchronous to each other. Both
-must run whenever the block is out of reset. Each reset is asserted
-asynchronously and released through a synchronizer inside the block. A reset
-of one domain alone is allowed. Its effect on the other domain is given in
-the specification.
-
-fab_rst_n may be released at any time. The block numbers its chips from the
-first sample after the release of core_rst_n, and the sample stream has no
-ready, so core_rst_n must be released at the point of the sample stream
-that the interface description gives (Sample stream). The chip's reset
-controller for the core therefore runs on core_clk and knows the sample
-timing.
-
-Software may hold the core in reset and write the control registers
-meanwhile, for example through a reset controller on the same fabric. The
-writes do not wait for the core, and the core takes the values when it
-leaves reset.
-
-The block's clock tree starts at its clock pin, and its insertion delay at the
-slow corner is at most 3.0 ns. The chip balances its own tree to the block's
-latency as given in the Liberty model.
+An OFFSETu write is held like the other core-side writes, about 12 fab_clk
+cycles, and up to about 26 after a reset of either side.
 
 
 Scan
@@ -92,9 +200,15 @@ Scan
 
 Scan mode is entered with scan_mode = 1, which bypasses the reset
 synchronizers. There are eight chains: chains 0 to 6 on core_clk and chain 7
-on fab_clk. Shift runs at 25 MHz on both clocks.
+on fab_clk, scan_in[n] to scan_out[n]. Shift runs at 25 MHz on both clocks
+with scan_en = 1. A capture pattern must pulse one clock only, because the
+two clock trees differ by more than a hold margin at a shared tester edge.
+The memories are not in the chains, and their enables are held off while
+scan_en is 1.
 
-A capture pattern must pulse one clock only. The two clock trees differ by
-more than a hold margin at a shared tester edge, so a capture on both clocks
-at once is not safe. The memories are not in the chains, and their enables
-are held off while scan_en is 1.
+=========== ============================= ======================
+revision    flip-flops in the chains      run
+=========== ============================= ======================
+fde-base    BASE_FF                       BASE_SCAN
+fde-final   FINAL_FF                      FINAL_SCAN
+=========== ============================= ======================

@@ -9,7 +9,15 @@ estimate_parasitics -placement
 report_timing $::env(REPORTS_DIR)/4_before_repair
 
 # electrical repair
-repair_design -case_ports
+# No parasitics are estimated for a net that case analysis holds constant, so the scan enable and
+# scan mode trees were repaired on their pin loads alone, and one scan enable branch of the final
+# revision reached 374 fF at sign-off against its buffer's 300 fF. Their case analysis is taken off
+# for this repair and set again as the func constraints have it. Sign-off also reads the slow corner
+# with 1.12 times the extracted capacitance, so every net is held 20% under its driver's limit.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 
 # setup, then hold
