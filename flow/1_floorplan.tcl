@@ -120,6 +120,7 @@ if {[info exists ::env(FLOORPLAN_PINS)] && $::env(FLOORPLAN_PINS) ne ""} {
     while {[gets $channel line] >= 0} {
         lassign [regexp -all -inline {\S+} $line] kind name direction use status
         switch $kind {
+            design {}
             units {
                 if {$name != [$block getDefUnits]} {
                     error "the pin list is in $name units a micron, the block in [$block getDefUnits]"
