@@ -46,8 +46,33 @@ base layout and copy with one pin moved       FAIL        chip_data[0], both rec
 base LEF and copy with one pin moved          FAIL        chip_data[0], both rectangles named
 ============================================  ==========  ====================================
 
+Sign-off of both revisions
+--------------------------
+
+``make signoff THREADS=4`` in a fresh clone built the base revision from synthesis to GDS and gave
+SIGNOFF PASS for fde-base and a pass of every own check, in 33 minutes. It then stopped at the final
+floorplan, which did not read the ``design`` line that the pin list had gained. With that mended,
+``make signoff REVISION=final``, ``make compare-pins`` and ``make handoff`` ran in the same clone:
+
+==========================================  ===========================================
+Step                                        Result
+==========================================  ===========================================
+``signoff run signoff/fde.toml``            SIGNOFF PASS fde-base, 29 checks
+``signoff run signoff/fde-final.toml``      SIGNOFF PASS fde-final, 29 checks
+floorplan check, both revisions             PASS, 50.01% (base 50 +/- 1, final 49 to 55)
+scan shift, reset from X, clock tree        PASS on each revision
+pin comparison, routed layouts              PASS, 243 pins
+pin comparison, LEF abstracts               PASS, 243 pins
+==========================================  ===========================================
+
+The final revision's figures in ``runs/signoff.csv`` were written by a first whole run of
+``signoff run signoff/fde-final.toml --record``, and equal the base's.
+
 Open points
 -----------
+
+- The whole ``make signoff`` of both revisions in one call was not repeated after the fix. The base
+  part had passed before it, and the final part and the comparison passed after it.
 
 - The pass says little until the final RTL is in, because the two layouts are still equal.
 - The pin list and the copy of the pins use one query, so a fault in it would reach both sides.
