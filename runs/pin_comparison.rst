@@ -50,10 +50,11 @@ Sign-off of both revisions
 --------------------------
 
 These runs were made on a fresh clone of the flow before the final RTL was merged, so the final
-revision still synthesized to the base netlist. ``make signoff THREADS=4`` there built the base revision from synthesis to GDS and gave
-SIGNOFF PASS for fde-base and a pass of every own check, in 33 minutes. It then stopped at the final
-floorplan, which did not read the ``design`` line that the pin list had gained. With that mended,
-``make signoff REVISION=final``, ``make compare-pins`` and ``make handoff`` ran in the same clone:
+revision still synthesized to the base netlist. ``make signoff THREADS=4`` there built the base
+revision from synthesis to GDS and gave SIGNOFF PASS for fde-base and a pass of every own check, in
+33 minutes. It then stopped at the final floorplan, which did not read the ``design`` line that the
+pin list had gained. With that mended, ``make signoff REVISION=final``, ``make compare-pins`` and
+``make handoff`` ran in the same clone:
 
 ==========================================  ===========================================
 Step                                        Result
