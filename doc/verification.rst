@@ -247,8 +247,8 @@ equal strength have an inverse far longer than the overlap. The worst
 random channel (seed 1004) has three paths of similar strength at delays 8,
 12 and 20.
 
-``python3 -m pytest -q model/test_model.py`` gives 52 passed and 2 expected
-failures, in about 7 s. The two misses are kept as strict expected
+``python3 -m pytest -q model/test_model.py`` gives 70 passed and 2 expected
+failures, in about 20 s, 18 of the passes for the derotation. The two misses are kept as strict expected
 failures:
 
 * ``test_delay31_window`` asks for -35 dB against the transmitted chips
