@@ -13,10 +13,10 @@ report_timing $::env(REPORTS_DIR)/4_before_repair
 # scan mode trees were repaired on their pin loads alone, and one scan enable branch of the final
 # revision reached 374 fF at sign-off against its buffer's 300 fF. Their case analysis is taken off
 # for this repair and set again as the func constraints have it. Sign-off also reads the slow corner
-# with 1.12 times the extracted capacitance, so every net is held 20% under its driver's limit.
+# with 1.12 times the extracted capacitance, so every net is held 12% under its driver's limit.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
-repair_design -cap_margin 20
+repair_design -cap_margin 12
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 
