@@ -182,17 +182,24 @@ handoff-revision: $(BUILD)/final.gds
 	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(HANDOFF)/
 	@ls $(HANDOFF)
 
-# sign-off of the whole layout from synthesis on; OWN_CHECKS holds the project's own check commands
+# sign-off of the whole layout from synthesis on, then the project's own checks
+# Every check runs even when an earlier one fails, and the target fails at the end naming them all.
 SIGNOFF_OUT := build/signoff/fde-$(REVISION)
-OWN_CHECKS ?= $(MAKE) check-floorplan && CHECK_DESIGN=$(BUILD)/final.def $(MAKE) check-floorplan && $(MAKE) scan-shift reset-x clock-tree
+OWN_CHECKS := scan-shift reset-x clock-tree
 signoff:
-	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision signoff-revision || exit 1; done
-	$(if $(filter base,$(REVISIONS)),$(if $(filter final,$(REVISIONS)),$(MAKE) compare-pins))
+	@failed=""; \
+	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision signoff-revision || failed="$$failed fde-$$revision"; done; \
+	$(if $(filter base,$(REVISIONS)),$(if $(filter final,$(REVISIONS)),$(MAKE) compare-pins || failed="$$failed compare-pins";)) \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 signoff-revision: $(BUILD)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
-	$(MAKE) worst-paths SIGNOFF_OUT=$(SIGNOFF_OUT)
-	$(OWN_CHECKS)
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	$(MAKE) worst-paths SIGNOFF_OUT=$(SIGNOFF_OUT) || failed="$$failed worst-paths"; \
+	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	CHECK_DESIGN=$(BUILD)/final.def $(MAKE) check-floorplan || failed="$$failed check-floorplan-routed"; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "fde-$(REVISION) failed:$$failed"; exit 1; fi
 
 # the five worst setup and hold paths of each mode, read from sign-off's own path reports
 worst-paths:
