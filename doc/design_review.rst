@@ -364,6 +364,6 @@ The plan was changed for every finding before the RTL was written.
      - The register file's copies are dropped (256 flip-flops). The plan now counts about 1,000
        flip-flops and 90,000 um2, so near 60%, and puts the words beside the ring and the store.
        The measured utilization is given with the final layout.
-     - final revision synthesis and placement (``runs/final_layout.rst``)
+     - final revision synthesis and placement (``runs/final_signoff.rst``)
      - open: 1,015 flip-flops and 112,000 um2, 63.7% of the outline against the requirements'
        54%; held to 65% by the floorplan check

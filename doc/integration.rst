@@ -104,12 +104,12 @@ sources at those crossings, under the eight-user workload. The drop limit of
 3% of 1.2 V is the block's own share. The chip's grid above TopMetal1 adds
 its own drop, so the chip's budget must leave room for both.
 
-=========== ============= ============= =========================
-revision    IR drop       power         run
-=========== ============= ============= =========================
-fde-base    BASE_IR       BASE_POWER    BASE_RUN
-fde-final   FINAL_IR      FINAL_POWER   FINAL_RUN
-=========== ============= ============= =========================
+=========== ================= ========= ===============
+revision    IR drop           power     run
+=========== ================= ========= ===============
+fde-base    0.07% (0.80 mV)   33.8 mW   final_signoff
+fde-final   0.08% (0.94 mV)   40.2 mW   final_signoff
+=========== ================= ========= ===============
 
 
 Clocks and resets
@@ -124,13 +124,12 @@ is given in the specification.
 The block's clock trees start at its clock pins. The chip balances its own
 tree to the block's latency, which the Liberty model gives for each port.
 
-=========== ===================== =================== ======================
-revision    core_clk insertion,   core_clk skew,      run
-            slow corner           every sink
-=========== ===================== =================== ======================
-fde-base    BASE_INS              BASE_SKEW           BASE_CLK
-fde-final   FINAL_INS             FINAL_SKEW          FINAL_CLK
-=========== ===================== =================== ======================
+=========== =============================== ========================= ===============
+revision    core_clk insertion, slow corner core_clk skew, every sink run
+=========== =============================== ========================= ===============
+fde-base    1.92 ns                         0.58 ns                   final_signoff
+fde-final   2.13 ns                         0.57 ns                   final_signoff
+=========== =============================== ========================= ===============
 
 fab_rst_n may be released at any time. The block numbers its chips from the
 first sample after the release of core_rst_n, and the sample stream has no
@@ -206,9 +205,9 @@ two clock trees differ by more than a hold margin at a shared tester edge.
 The memories are not in the chains, and their enables are held off while
 scan_en is 1.
 
-=========== ============================= ======================
-revision    flip-flops in the chains      run
-=========== ============================= ======================
-fde-base    BASE_FF                       BASE_SCAN
-fde-final   FINAL_FF                      FINAL_SCAN
-=========== ============================= ======================
+=========== ======================== ===============
+revision    flip-flops in the chains run
+=========== ======================== ===============
+fde-base    3,129 (2,979 and 150)    final_signoff
+fde-final   4,146 (3,913 and 233)    final_signoff
+=========== ======================== ===============

@@ -701,7 +701,7 @@ register file. The staged and in-use words have no pin or macro to stay near
 and are left to the placer, which puts them in the east column beside the
 banks and the tables, between the scheduler and the crossings. The placed
 final revision fills the east column evenly, at 55 to 72% in every 50 um of
-its height (final layout record), so no part of it is planned emptier than
+its height (run record of the sign-off of both revisions), so no part of it is planned emptier than
 the rest.
 
 RTL freeze

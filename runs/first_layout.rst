@@ -47,8 +47,8 @@ edge of table2, where the die margin carries wires around the macro::
     Metal3          318776        107172           33.62%             3 /  0 / 518
     Metal5          439882        108067           24.57%             3 /  0 / 537
     Total          1315101        351744           26.75%             6 /  5 / 1208
-    [INFO GRT-9011] Tightest area (0.0, 849.6) (28.8, 878.4) um: 108% of what detailed routing can fill
 
+The tightest area, (0.0, 849.6) to (28.8, 878.4) um, held 108% of what detailed routing can fill.
 Band Y is only ten rows between two 40 um halos, and it carries the four tables' 64-bit read words
 and their write words between the tables and the east column. Blocking cells from the channel
 (halo 40 at the sides instead of 20) cut the overflow from 1,411 to 1,271 tracks in an earlier run;

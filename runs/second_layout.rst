@@ -74,8 +74,9 @@ Global route
     Metal3          313960        108545           34.57%             2 /  0 / 110
     Metal4          251481         77438           30.79%             0 /  3 / 10
     Metal5          436348        104351           23.91%             2 /  0 / 141
-    [INFO GRT-9010] 237 gcell edges exceed the adjusted capacity by 261 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (619.2, 604.8) (648.0, 633.6) um: 102% of what detailed routing can fill
+
+237 gcell edges exceeded the adjusted capacity by 261 tracks, each with free tracks left, and the
+tightest area, (619.2, 604.8) to (648.0, 633.6) um, held 102% of what detailed routing can fill.
 
 The overflow is spread in small spots over band X and band Y beside the channel, at 102% of what
 the detailed router can fill in the worst place. The figures move by a few hundred tracks from one

@@ -4,61 +4,99 @@
 card. Two antennas arrive at one sample per chip. Blocks of 256 chips with a 32-chip overlap are
 transformed by one radix-4 engine on four SRAM banks, multiplied per bin by each user's MMSE weights,
 combined over the antennas and transformed back, and each user's equalized chips leave with a user
-tag. The block is built in IHP SG13G2 for a 115 MHz core clock, with 31,489 cells and ten SRAM
-macros, and is signed off with the machine's `signoff` command.
+tag. The block is built in IHP SG13G2 for a 115 MHz core clock with ten SRAM macros, and is signed
+off with the machine's `signoff` command.
 
-![routed layout](runs/layout.png)
+There are two revisions in one outline with identical pins. `fde-base` sends the equalized chips.
+`fde-final` also removes each user's carrier frequency offset, with a per-user offset word written
+over AHB-Lite, a sine and cosine table and a complex multiply on every chip. The final revision is
+selected by the define `FDE_FINAL` in its design file alone.
 
-The base revision (`fde-base`) is routed, streamed to GDS and signed off: the whole sign-off run
-gives SIGNOFF PASS, and the project's own checks pass. The RTL is frozen (see the specification),
-and was changed after the freeze for two failing cases of the second review of the plan: each block
-now sends inverse transform positions 12 to 235, and chips are numbered from the core reset. The
-outline and pins are unchanged. The final revision with per-user carrier derotation is specified,
-and the flow builds it in the same outline with the same pins, but its RTL is not in yet, so it
-still synthesizes to the base netlist.
+| fde-base | fde-final |
+|---|---|
+| ![base layout](runs/layout_base.png) | ![final layout](runs/layout_final.png) |
+
+Both revisions give SIGNOFF PASS from the machine's `signoff` command in the frozen outline
+(die 2,001.12 x 1,330.56 um) with every pin equal. The base revision also passes every own check
+and is signed off. The final revision passes every own check but the clock tree check, where two
+memories lead their registers by 0.22 ns against the specification's 0.3 to 0.4 ns. It is
+therefore not signed off by the project's rule, and the item is listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the third sign-off (runs/third_signoff.rst): the layout rebuilt from synthesis
-with `make gds THREADS=8`, then `signoff run signoff/fde.toml --record`, whose verdict is SIGNOFF
-PASS, and the own checks, unless another run is named.
+Figures come from the sign-off of both revisions (runs/final_signoff.rst): each revision rebuilt from
+synthesis at commit 3e5a70e and signed off with `signoff run --record`, whose figures commit
+e1a1221 holds in runs/signoff.csv, then the own checks of `make signoff`.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, setup at the slow corner | 8.695 ns | +0.486 ns slack, func | sign-off |
-| hold, all corners and modes | 0 | +0.042 ns slack (shift, fast) | sign-off |
-| fabric clock | 10 ns | met | sign-off |
-| scan shift clocks | 40 ns | +6.89 ns setup slack | sign-off |
-| block cycles, eight users and an update | 6,708 | 6,343 | bench `test=workload` |
-| transform cycles | 288 | 288 | bench `test=workload` |
-| core_clk insertion, slow corner | 3.0 ns | 1.92 ns | `make clock-tree` |
-| core_clk skew, every sink | 0.6 ns | 0.58 ns | `make clock-tree` |
-| macro clock lead, slow corner | 0.3 to 0.4 ns | 0.31 to 0.39 ns | `make clock-tree` |
-| static IR drop | 3% | 0.06% (0.77 mV) | sign-off |
-| power, eight-user workload | | 33.8 mW | sign-off |
-| cells | about 32,000 | 31,489 (USERS 8) | synthesis, sign-off |
-| utilization of the scan netlist | 50% | 50.01% | `make check-floorplan` |
-| outline | 1.5:1 | die 2,001.12 x 1,330.56 um | sign-off |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off, `make check-floorplan` |
-| DRC, LVS, antennas | clean | clean | sign-off |
-| coverage, lines and branches | 90% | 99.3%, 97.7% | sign-off |
-| mutants, all and control | 85%, 70% | 96.7%, 85% | sign-off |
-| output window against an unblocked MMSE | -20 dB (two paths, either order) | -24.3 dB, -25.4 dB | model tests |
-| scan chains | 8, one clock each | 8 shift through | `make scan-shift` |
-| control outputs known after reset | | known | `make reset-x` |
+| target | limit | fde-base | fde-final | from |
+|---|---|---|---|---|
+| verdict of `signoff run` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| core clock, setup at the slow corner | 8.695 ns | +0.335 ns | +0.394 ns | sign-off |
+| hold, fast corner, both modes | 0 | +0.071 ns | +0.024 ns (shift) | sign-off |
+| fabric clock | 10 ns | met | met | sign-off |
+| scan shift clocks | 40 ns | +6.86 ns | +3.50 ns | sign-off |
+| block cycles, eight users and an update | 6,708 | 6,343 | 6,343 | bench `test=workload` |
+| transform cycles | 288 | 288 | 288 | bench `test=workload` |
+| core_clk insertion, slow corner | 3.0 ns | 1.92 ns | 2.13 ns | `make clock-tree` |
+| core_clk skew, every sink | 0.6 ns | 0.58 ns | 0.57 ns | `make clock-tree` |
+| memory clock lead, slow corner | 0.3 to 0.4 ns | 0.31 to 0.39 ns | 0.22 ns at table0 and table2 (open) | `make clock-tree` |
+| static IR drop | 3% | 0.07% (0.80 mV) | 0.08% (0.94 mV) | sign-off |
+| power, eight-user workload | | 33.8 mW | 40.2 mW | sign-off |
+| cells | about 32,000 | 31,489 | 39,224 | synthesis |
+| utilization of the scan netlist | 50% (final: near 54%) | 50.01% | 63.7% placed, 63.5% routed | `make check-floorplan` |
+| outline | die 2,001.12 x 1,330.56 um | same | same | sign-off goals |
+| pins | identical in both | 243 | 243, equal | `make compare-pins` |
+| signal layers | Metal1 to Metal5 | Metal1 to Metal5 | Metal1 to Metal5 | sign-off |
+| global route overflow | none | 2 tracks on 2 edges | 2 tracks on 2 edges | flow |
+| DRC, LVS, antennas | clean | clean | clean | sign-off |
+| coverage, lines and branches | 90% | 99.3%, 97.7% | 99.5%, 98.4% | sign-off |
+| mutants, all and control | 26 of 30, 14 of 20 | 29, 17 | 29, 15 | sign-off |
+| derotator error against an exact rotation | | | -49.5 dB worst, -55.0 dB rms | model tests |
+| output window against an unblocked MMSE | -20 dB (two paths, either order) | -24.3 dB, -25.4 dB | same | model tests |
+| scan chains | 8, one clock each | 8 shift through | 8 shift through | `make scan-shift` |
+| control outputs known after reset | | known | known | `make reset-x` |
 
 Timing is at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners with extracted
 parasitics, 5% derates and the clock uncertainties, in both modes. The design is one level, so no
 flat timing across a hierarchy is needed. The DRC deck runs without the kit's extra rules
 (`[decks] extra_rules = false`), as a release of this size does.
 
+## Open items
+
+These stand in `signoff/pending` or are known weaknesses:
+
+- The final revision's own clock tree check fails on two memories: table0 and table2 lead their
+  registers by 0.218 and 0.220 ns at the slow corner against 0.3 to 0.4 ns (`final_clock_leads`).
+  Its tree has no early net near their clock pins. Setup and hold still pass at sign-off. The
+  final revision is therefore not signed off by the project's own rule, though sign-off passes.
+- The final revision fills 63.7% of the outline against the requirements' near 54%, because the
+  per-user offset words alone take about 40,000 um2 (review finding D7).
+- Global route ends with 2 tracks over the adjusted capacity on 2 edges in each revision, with free
+  tracks left. Detailed routing is clean.
+- Hold margins in the shift mode are small (+0.024 ns in the final revision, from scan_en into a
+  table), because the flow repairs hold in the func mode only.
+- Two model tests are kept as listed misses (strict expected failures): a single path at delay 31
+  lies outside the output window's exact range of delays 0 to 20 (-10.5 dB against -35 dB), and the
+  workload case gives -35.8 dB against its -36 dB limit between the fixed-point and floating-point
+  model, because user 1's weights saturate at 16 bits in a deep fade on both antennas.
+- The weights saturate whenever sigma2 is below 4,096 and both antennas fade at the same bins.
+  Paths of nearly equal strength give -7.3 dB against the unblocked equalizer (see the
+  specification, Output window).
+- The release of core_rst_n must be placed just after a sample (integration notes). The block
+  cannot see a release that breaks the rule. A late first synchronizer stage is not simulated.
+- A disabled user's tap burst takes its block's update, so the next header waits one block.
+- Two mutants of the final revision's start-phase unit survive because no port can show them
+  (verification description).
+- The east column beside the tables is 244 um, below the plan's 250 um, and band X sits one point
+  over 65% local density. Both are accepted in the frozen outline (review findings F1 and F2).
+
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): function, arithmetic, memories, schedule, clocks,
-  resets, scan, floorplan, clock tree and power grid, and the RTL freeze
+  resets, scan, floorplan, clock tree, power grid, the final revision's derotation and the RTL freeze
 - [doc/interface.rst](doc/interface.rst): ports, stream formats, register map and the outcome of
   requests that meet
-- [doc/integration.rst](doc/integration.rst): notes for the chip's integration and the hand-off views
+- [doc/integration.rst](doc/integration.rst): notes for the chip's integration of either revision
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the runs that cover them
 - [doc/verification.rst](doc/verification.rst): the testbench, the model's cases, coverage and mutants
 - [runs/index.rst](runs/index.rst): the table of runs and their records
@@ -75,7 +113,7 @@ flat timing across a hierarchy is needed. The DRC deck runs without the kit's ex
 | flow/ | the layout stages, in OpenROAD's commands |
 | scripts/ | the project's own checks and small generators |
 | tools/ | synthesis, the tools' command lines and versions (see tools/README.rst) |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configurations, the locked limits and the pending list |
 
 ## Tools
 
@@ -103,12 +141,13 @@ of the base floorplan database with its layer and rectangles, so make builds the
 first when the final needs it. The macros are placed by the same script in both.
 
 `make signoff` builds both revisions from synthesis to GDS, runs the whole sign-off on each (results
-in build/signoff/fde-base and build/signoff/fde-final), then the own checks on each (floorplan, scan
-shift, reset from X, clock tree), and compares every pin of the two routed layouts. `make signoff
-REVISION=final` takes one revision alone and leaves the comparison out. `make handoff` writes the
-hand-off views of each revision from its final layout to build/handoff/base and
-build/handoff/final, and compares the pins of the two LEF abstracts. `THREADS` (default 4) sets the
-thread count of every stage.
+in build/signoff/fde-base and build/signoff/fde-final), lists the worst paths, runs the own checks on
+each (floorplan, scan shift, reset from X, clock tree) and compares every pin of the two routed
+layouts. Every check runs, and the target fails at the end if any did. `make signoff
+REVISION=final` takes one revision alone and leaves the comparison out. `make handoff`, after `make
+signoff`, writes the hand-off views of each revision from its final layout and sign-off's
+extraction to build/handoff/base and build/handoff/final, and compares the pins of the two LEF
+abstracts. `THREADS` (default 4) sets the thread count of every stage.
 
 ## Test
 
@@ -120,27 +159,3 @@ runs the model's tests, `signoff run signoff/fde.toml --only lock,design,bench,c
 `signoff run signoff/fde-final.toml --only lock,design,bench`, the base flow through placement with
 the floorplan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the
 placed design. `.ci/run` installs what these use and calls it.
-
-## Open items
-
-- The locked limits give a planned size of 64,000 cells, while the requirements plan about 32,000;
-  listed in signoff/pending.
-- The east column beside the tables is 244 um, below the plan's 250 um, and band X sits one point
-  over the plan's 65% local density. Both are accepted in the frozen outline (review findings F1
-  and F2).
-- Two margins are small: the shift-mode hold slack from scan_en (+0.042 ns), which the flow's hold
-  repair in the func mode does not see, and the core_clk skew over every sink (0.58 of 0.6 ns).
-- The final revision (carrier derotation) is specified (effective time, phase and offset words,
-  review case S4) and its flow is in place, but its RTL is not, so its layout equals the base's.
-  Its logic has no planned place at 65% density yet (F5). Its sign-off configuration still allows
-  ahb_hwdata bits 8 to 31 to be unread, which the OFFSET registers will read.
-- Two model tests are kept as listed misses (strict expected failures): a single path at delay 31
-  lies outside the output window's exact range of delays 0 to 20 (-10.5 dB against -35 dB), and the
-  workload case gives -35.8 dB against its -36 dB limit between the fixed-point and floating-point
-  model, because user 1's weights saturate at 16 bits in a deep fade on both antennas.
-- The weights saturate whenever sigma2 is below 4,096 and both antennas fade at the same bins; the
-  accuracy limits hold only the single-path and decaying channels, and paths of nearly equal
-  strength give -7.3 dB against the unblocked equalizer (see the specification, Output window).
-- The release of core_rst_n must be placed just after a sample (integration notes); the block
-  cannot see a release that breaks the rule. A late first synchronizer stage is not simulated.
-- A disabled user's tap burst takes its block's update, so the next header waits one block.
