@@ -32,8 +32,9 @@ at 65%, the density that the bands are sized for.
 
 The placer spread the new logic over the east column, which reached 55 to 72% in every 50 um of its
 height, with the offset words beside the banks and tables and the derotator by the output stage.
-Global route of both revisions ended with 2 tracks over the adjusted capacity on 2 gcell edges, with
-free tracks left, and detailed routing was clean. The slew ECO found no memory input above 0.45 ns
+Global route ended with tracks over the adjusted capacity, each with free tracks left: 2 on 2 gcell
+edges in the base revision, and in the final revision 13 on 13 edges at the first route and 11 on
+11 edges after the repair's reroute. Detailed routing was clean in both. The slew ECO found no memory input above 0.45 ns
 in either revision (worst 0.378 ns in the final revision), after the repair had buffered 20.
 
 First sign-off of the final revision: electrical

@@ -47,7 +47,7 @@ e1a1221 holds in runs/signoff.csv, then the own checks of `make signoff`.
 | outline | die 2,001.12 x 1,330.56 um | same | same | sign-off goals |
 | pins | identical in both | 243 | 243, equal | `make compare-pins` |
 | signal layers | Metal1 to Metal5 | Metal1 to Metal5 | Metal1 to Metal5 | sign-off |
-| global route overflow | none | 2 tracks on 2 edges | 2 tracks on 2 edges | flow |
+| global route overflow | none | 2 tracks on 2 edges | 11 tracks on 11 edges | flow |
 | DRC, LVS, antennas | clean | clean | clean | sign-off |
 | coverage, lines and branches | 90% | 99.3%, 97.7% | 99.5%, 98.4% | sign-off |
 | mutants, all and control | 26 of 30, 14 of 20 | 29, 17 | 29, 15 | sign-off |
@@ -71,8 +71,9 @@ These stand in `signoff/pending` or are known weaknesses:
   final revision is therefore not signed off by the project's own rule, though sign-off passes.
 - The final revision fills 63.7% of the outline against the requirements' near 54%, because the
   per-user offset words alone take about 40,000 um2 (review finding D7).
-- Global route ends with 2 tracks over the adjusted capacity on 2 edges in each revision, with free
-  tracks left. Detailed routing is clean.
+- Global route ends with tracks over the adjusted capacity, each with free tracks left: 2 on 2 edges
+  in the base revision and 11 on 11 edges in the final revision (13 before the repair's reroute).
+  Detailed routing is clean in both.
 - Hold margins in the shift mode are small (+0.024 ns in the final revision, from scan_en into a
   table), because the flow repairs hold in the func mode only.
 - Two model tests are kept as listed misses (strict expected failures): a single path at delay 31
