@@ -21,6 +21,17 @@ second_signoff       sign-off      +0.328    0.0         +0.072    12          0
 third_signoff        global route  +0.392    0.0         +0.102    0           n/a    n/a
 third_signoff        routed        +0.564    0.0         +0.073    0           0      529,112 um2
 third_signoff        sign-off      +0.486    0.0         +0.042    0           0      529,112 um2
+base, both_signoff   placement     +0.341    0.0         not run   n/a         n/a    n/a
+base, both_signoff   global route  +0.146    0.0         +0.105    2           n/a    n/a
+base, both_signoff   routed        +0.467    0.0         +0.088    2           0      n/a
+base, both_signoff   sign-off      +0.335    0.0         +0.071    2           0      528,090 um2
+final, first         sign-off      met       0.0         met       2           0      fails electrical
+final, both_signoff  placement     +0.297    0.0         not run   n/a         n/a    n/a
+final, both_signoff  global route  +0.232    0.0         +0.100    11          n/a    n/a
+final, both_signoff  routed        +0.591    0.0         -0.007    11          0      n/a
+final, both_signoff  sign-off      +0.394    0.0         +0.024    11          0      664,921 um2
+base, release_1_0    sign-off      +0.335    0.0         +0.071    2           0      528,090 um2
+final, release_1_0   sign-off      +0.394    0.0         +0.024    11          0      664,921 um2
 ===================  ============  ========  ==========  ========  ==========  =====  ==============
 
 Figures marked * are the synthesis estimate. Timing is at the slow corner with ideal clocks up to
@@ -47,5 +58,10 @@ the fourth layout, the cell area is that of the standard cells alone.
 - ``third_signoff.rst``: the memory inputs buffered in the repair after the clock tree, global route
   without overflow at the channel mouths, the worst paths of each mode and the outline estimate
   (F4): SIGNOFF PASS.
+- ``final_signoff.rst`` (both_signoff in the table): the final revision's size, placement, its
+  first sign-off failing electrical on a scan enable branch and the repair that fixed it, and
+  SIGNOFF PASS for both revisions with their worst paths and own checks. The final revision's
+  clock tree check fails on two memory leads.
+- ``release_1_0.rst``: the release build from a clean clone, the hand-off views and the release runs.
 - ``pin_comparison.rst``: the pins of the base and final revisions compared on the routed layouts and
   the LEF abstracts, and the comparison failing on a pin moved by one track.

@@ -82,3 +82,18 @@ Open points
 - Antenna figures in the LEF are not compared, since the final revision's inputs will drive other
   gates. The abstract's obstructions all cover the whole outline, so the comparison of those at
   the outline takes in every one of them.
+
+With the final RTL
+------------------
+
+Once the derotator was in, the final revision's layout differs from the base's everywhere but the
+pins. In the release build (``release_1_0.rst``), from a clean clone of commit e1a1221::
+
+    pass  243 pins with 312 rectangles
+    PASS: the pins of build/flow/final.def and build/final/flow/final.def are equal
+
+    pass  243 pins with 312 rectangles, size 2001.120 x 1330.560 um, 6 obstructions at the outline
+    PASS: the pins of build/handoff/base/fde.lef and build/handoff/final/fde.lef are equal
+
+The figures of the final revision in ``runs/signoff.csv`` were recorded again from its own layout
+(``final_signoff.rst``).

@@ -16,17 +16,18 @@ selected by the define `FDE_FINAL` in its design file alone.
 |---|---|
 | ![base layout](runs/layout_base.png) | ![final layout](runs/layout_final.png) |
 
-Both revisions give SIGNOFF PASS from the machine's `signoff` command in the frozen outline
-(die 2,001.12 x 1,330.56 um) with every pin equal. The base revision also passes every own check
-and is signed off. The final revision passes every own check but the clock tree check, where two
-memories lead their registers by 0.22 ns against the specification's 0.3 to 0.4 ns. It is
-therefore not signed off by the project's rule, and the item is listed in `signoff/pending`.
+Both revisions give SIGNOFF PASS from the machine's `signoff` command, also with `--release`, in
+the frozen outline (die 2,001.12 x 1,330.56 um) with every pin equal. The base revision also passes
+every own check and is signed off. The final revision passes every own check but the clock tree
+check, where two memories lead their registers by 0.22 ns against the specification's 0.3 to
+0.4 ns. It is therefore not signed off by the project's rule, and the item is listed in
+`signoff/pending`. Both revisions are released as 1.0 with their hand-off views.
 
 ## Targets and results
 
-Figures come from the sign-off of both revisions (runs/final_signoff.rst): each revision rebuilt from
-synthesis at commit 3e5a70e and signed off with `signoff run --record`, whose figures commit
-e1a1221 holds in runs/signoff.csv, then the own checks of `make signoff`.
+Figures come from release 1.0 (runs/release_1_0.rst): a clean clone of commit e1a1221 built with
+`make signoff`, then `signoff run --release` on each revision, all of which give the figures
+recorded in runs/signoff.csv. Own checks are those of `make signoff` in the same build.
 
 | target | limit | fde-base | fde-final | from |
 |---|---|---|---|---|
@@ -90,6 +91,31 @@ These stand in `signoff/pending` or are known weaknesses:
   (verification description).
 - The east column beside the tables is 244 um, below the plan's 250 um, and band X sits one point
   over 65% local density. Both are accepted in the frozen outline (review findings F1 and F2).
+
+## Release 1.0
+
+Release 1.0 is commit e1a1221 and holds both revisions: the RTL with its two design files, the
+testbench, the model and its cases, the constraints of both modes, the flow, the sign-off
+configurations and the documents. `make handoff` writes each revision's GDS, LEF abstract, netlist,
+Liberty and SPEF at the slow and fast corners, and the SDC of each mode.
+
+| revision | `make signoff` | own checks | `signoff run --release` | signed off |
+|---|---|---|---|---|
+| fde-base | SIGNOFF PASS | all pass | SIGNOFF PASS | yes |
+| fde-final | SIGNOFF PASS | clock tree fails (two memory leads) | SIGNOFF PASS | no, `final_clock_leads` open |
+
+The listed misses are the two strict expected failures of the model tests, and the known weaknesses
+are the open items above. To rebuild both revisions from a clean checkout:
+
+```
+git clone <this repository> fde && cd fde
+make signoff THREADS=8        # both revisions to GDS, sign-off, own checks, pin comparison
+make handoff                  # views in build/handoff/base and build/handoff/final
+signoff run signoff/fde.toml --release --out build/signoff/release-base
+signoff run signoff/fde-final.toml --release --out build/signoff/release-final
+```
+
+`make signoff` exits with an error while `final_clock_leads` is open, after running every check.
 
 ## Documents
 
