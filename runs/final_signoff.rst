@@ -152,7 +152,10 @@ pins of the two west tables that arrives early enough: the tap buffers take the 
 that the specification gives. The clock ECO can only delay a memory, and reported "late by 0.132
 ns with no pad to size" for both. Two changes to the tap selection were tried on this layout and
 taken out again: moving a late tap to the earliest net (it was already on it) and moving it
-halfway to its memory, which gained 0.05 ns. The short leads leave setup and hold met at sign-off
+halfway to its memory, which gained 0.05 ns. A probe of the placed tree after the clock tree stage
+then showed why: within 700 um of table0's clock pin (406.7, 1130.4 um) the ungated tree reaches
+1.670 ns at the earliest driver, already after the table's target of 1.632 ns, and the only earlier
+nets (1.264 and 1.406 ns) are gated branches, which a memory clock must not take. The short leads leave setup and hold met at sign-off
 (the table reads are not among the worst paths), so the item stays open in ``signoff/pending`` with
 its figure. A tree with a branch built for the tables, or a trunk tap in band Y, is the fix.
 
