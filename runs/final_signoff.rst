@@ -155,9 +155,19 @@ taken out again: moving a late tap to the earliest net (it was already on it) an
 halfway to its memory, which gained 0.05 ns. A probe of the placed tree after the clock tree stage
 then showed why: within 700 um of table0's clock pin (406.7, 1130.4 um) the ungated tree reaches
 1.670 ns at the earliest driver, already after the table's target of 1.632 ns, and the only earlier
-nets (1.264 and 1.406 ns) are gated branches, which a memory clock must not take. The short leads leave setup and hold met at sign-off
+nets (1.264 and 1.406 ns) are gated branches, which a memory clock must not take.
+
+A third change, tried after the release build in a separate build, let a tap that stays late move
+once to the net that the guess puts earliest at any distance. Both west tables' taps moved to a
+trunk net (``clock_trunk_145362``) and took pads, and after the clock ECO their leads were 0.372
+and 0.380 ns. The skew over every sink then rose to 0.614 ns against 0.6 ns, because the registers
+on that side of the tree arrive up to 0.27 ns after their mean (latest 2.155 ns), and a lead near
+0.35 ns on top of that exceeds the budget. The base revision's layout was unchanged by it (same
+``final.def``). It was not kept. A fix needs both the trunk tap and a smaller lead for these two
+memories (about 0.32 ns in the clock ECO), or a tree that brings the late registers nearer the
+mean. The short leads leave setup and hold met at sign-off
 (the table reads are not among the worst paths), so the item stays open in ``signoff/pending`` with
-its figure. A tree with a branch built for the tables, or a trunk tap in band Y, is the fix.
+its figure.
 
 Not run
 -------
