@@ -68,8 +68,10 @@ These stand in `signoff/pending` or are known weaknesses:
 
 - The final revision's own clock tree check fails on two memories: table0 and table2 lead their
   registers by 0.218 and 0.220 ns at the slow corner against 0.3 to 0.4 ns (`final_clock_leads`).
-  Its tree has no early net near their clock pins. Setup and hold still pass at sign-off. The
-  final revision is therefore not signed off by the project's own rule, though sign-off passes.
+  Its ungated tree reaches their side only after their target. Taps moved to a trunk net met the
+  leads but took the skew over every sink to 0.614 ns (limit 0.6), so that change was not kept.
+  Setup and hold still pass at sign-off. The final revision is therefore not signed off by the
+  project's own rule, though sign-off passes.
 - The final revision fills 63.7% of the outline against the requirements' near 54%, because the
   per-user offset words alone take about 40,000 um2 (review finding D7).
 - Global route ends with tracks over the adjusted capacity, each with free tracks left: 2 on 2 edges
