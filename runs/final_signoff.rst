@@ -172,6 +172,6 @@ its figure.
 Not run
 -------
 
-The equivalence check of the final revision's placed netlist (``make eqcheck REVISION=final``) was
+The equivalence check of the final revision's placed netlist (the Makefile's equivalence target with ``REVISION=final``) was
 not run here, and sign-off's own equivalence check passed on both revisions. The LEF comparison
 ignores antenna figures.

@@ -33,7 +33,7 @@ unknown bit leaves no delay that matches and fails the chain. The file's header 
 and clocks are checked first, and any line that does not parse fails.
 
 A netlist older than the chain file fails before the run, because it may not hold the chains as
-listed. ``build/flow/3_place.v`` is written by ``make eqcheck`` only, and was older than the last
+listed. ``build/flow/3_place.v`` is written by the Makefile's equivalence target only, and was older than the last
 placement at the time of these runs, so the placed netlist was written again from
 ``build/flow/3_place.odb`` into ``build/own/snap/3_place.v`` and checked there::
 
