@@ -186,23 +186,66 @@ dict for {name tap} $taps {
 detailed_placement
 estimate_parasitics -placement
 
-for {set round 0} {$round < 6} {incr round} {
-    set added 0
-    dict for {name tap} $taps {
-        lassign $tap buffer target x y pin net
-        set reached [clock_arrival slow [get_pins $name/$pin]]
-        puts [format "macro tap round %d %-16s target %.3f reached %.3f from %s" $round $name $target $reached $net]
-        set pads [expr {int(floor(($target - $reached) / $pad_delay))}]
-        for {set pad 0} {$pad < $pads} {incr pad} {
-            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [$buffer getName]/A] \
-                -location [lmap value [$buffer getLocation] {ord::dbu_to_microns $value}] \
-                -buffer_name ${name}_clock_pad -net_name ${name}_clock_pad
-            incr added
+proc pad_taps {pass} {
+    for {set round 0} {$round < 6} {incr round} {
+        set added 0
+        dict for {name tap} $::taps {
+            lassign $tap buffer target x y pin net
+            set reached [clock_arrival slow [get_pins $name/$pin]]
+            puts [format "macro tap pass %d round %d %-16s target %.3f reached %.3f from %s" $pass $round $name $target $reached $net]
+            set pads [expr {int(floor(($target - $reached) / $::pad_delay))}]
+            for {set pad 0} {$pad < $pads} {incr pad} {
+                insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [$buffer getName]/A] \
+                    -location [lmap value [$buffer getLocation] {ord::dbu_to_microns $value}] \
+                    -buffer_name ${name}_clock_pad -net_name ${name}_clock_pad
+                incr added
+            }
+        }
+        if {!$added} break
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+pad_taps 0
+
+# late taps
+# A tap that still reaches its memory more than a pad's delay after the target has no net within
+# reach that is early enough, and the clock ECO after routing can only delay a memory. It moves once
+# to the net that the guess puts earliest at any distance, a leg of the trunk, and the pads make up
+# the rest. Such a memory then sets the earliest sink, and the clock ECO aims its lead within the
+# skew budget.
+set moved {}
+set drivers [tree_arrivals]
+dict for {name tap} $taps {
+    lassign $tap buffer target x y pin net
+    set reached [clock_arrival slow [get_pins $name/$pin]]
+    if {$reached - $target <= $pad_delay} continue
+    set earliest ""
+    set earliest_time 1e9
+    dict for {candidate entry} $drivers {
+        lassign $entry time net_x net_y
+        if {[llength [[$block findNet $candidate] getITerms]] > 8} continue
+        set guess [expr {$time + [tap_guess [distance $net_x $net_y $x $y]]}]
+        if {$guess < $earliest_time} {
+            set earliest $candidate
+            set earliest_time $guess
         }
     }
-    if {!$added} break
+    # a late tap took no pads, so its input is still the tree net
+    if {$earliest eq "" || $earliest eq $net || [[[$buffer findITerm A] getNet] getName] ne $net} continue
+    puts [format "macro tap %-16s late by %.3f ns on %s, moved to %s" $name [expr {$reached - $target}] $net $earliest]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [$block findNet $earliest]
+    set driver [$block findInst [lindex [split [dict get $tree_drivers $earliest] /] 0]]
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set taps $name [list $buffer $target $x $y $pin $earliest]
+    lappend moved $name
+}
+if {[llength $moved]} {
     detailed_placement
     estimate_parasitics -placement
+    pad_taps 1
 }
 set_dont_touch [get_cells *_clock_tap*]
 set_dont_touch [get_cells *_clock_pad*]

@@ -15,6 +15,13 @@ set_global_routing_layer_adjustment Metal5 0.15
 # measured as the clock tree check does, against the mean of every core_clk register
 set macro_lead 0.35
 set lead_tolerance 0.03
+# skew budget
+# The skew over every sink is the latest register's arrival less the earliest memory's, so a lead
+# longer than the skew limit less the latest register's delay after the mean breaks it. Where that
+# leaves less than the specification's lead window, the memories are aimed at the middle of what is
+# left, with a tolerance 0.01 ns inside its edges.
+set lead_low 0.30
+set skew_limit 0.60
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -36,6 +43,18 @@ proc register_mean {corner} {
     expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
 }
 
+proc register_latest {corner} {
+    set latest ""
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {[get_full_name $pin] in $::macro_pins} continue
+        set time [clock_arrival $corner $pin]
+        if {$time ne "" && ($latest eq "" || $time > $latest)} {
+            set latest $time
+        }
+    }
+    return $latest
+}
+
 proc report_leads {label} {
     foreach corner {slow fast} {
         set mean [register_mean $corner]
@@ -47,9 +66,14 @@ proc report_leads {label} {
 }
 
 # trim cells
-# Each memory gets one trim cell right before its tap, or, where the memory is late, the pad ahead of
-# the tap is sized up. Every candidate is tried on the extracted wires and the closest kept.
-set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+# Each memory gets a trim cell right before its tap, or, where the memory is late, the pad ahead of
+# the tap is sized. Every candidate is tried on the extracted wires and the closest kept. Where one
+# trim cell does not bring a memory within the tolerance, a second one ahead of it is tried together
+# with it, which gives finer steps than the cells alone. A memory whose cells in place are already
+# the closest, or for which no trim helps, is settled.
+set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+    sg13g2_dlygate4sd3_1}
+set chain_limit 2
 
 proc tap_driver {name} {
     set net [[[[ord::get_db_block] findInst ${name}_clock_tap] findITerm A] getNet]
@@ -61,21 +85,85 @@ proc tap_driver {name} {
     return ""
 }
 
-proc aim {inst pin target bare_miss} {
-    set best ""
-    set best_miss [expr {$bare_miss eq "" ? 1e9 : abs($bare_miss)}]
-    foreach cell $::trim_cells {
-        replace_cell [$inst getName] $cell
-        set miss [expr {abs([clock_arrival slow $pin] - $target)}]
-        if {$miss < $best_miss} {
-            set best $cell
-            set best_miss $miss
+proc driven {inst} {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [[$iterm getInst] getName]
         }
     }
-    if {$best ne ""} {
-        replace_cell [$inst getName] $best
+    return ""
+}
+
+# every combination of trim cells on the named instances, kept at the closest; gives the miss and cells
+proc try_cells {names pin target} {
+    set best_miss 1e9
+    set best {}
+    if {[llength $names] == 1} {
+        foreach cell $::trim_cells {
+            replace_cell [lindex $names 0] $cell
+            set miss [expr {[clock_arrival slow $pin] - $target}]
+            if {abs($miss) < abs($best_miss)} {
+                set best_miss $miss
+                set best [list $cell]
+            }
+        }
+    } else {
+        foreach first $::trim_cells {
+            replace_cell [lindex $names 0] $first
+            foreach second $::trim_cells {
+                replace_cell [lindex $names 1] $second
+                set miss [expr {[clock_arrival slow $pin] - $target}]
+                if {abs($miss) < abs($best_miss)} {
+                    set best_miss $miss
+                    set best [list $first $second]
+                }
+            }
+        }
     }
-    return $best
+    foreach name $names cell $best {
+        replace_cell $name $cell
+    }
+    return [list $best_miss $best]
+}
+
+# a trim cell goes in ahead of the named instance, at its place
+proc insert_trim {memory load} {
+    set anchor [[ord::get_db_block] findInst $load]
+    unset_dont_touch [get_cells $load]
+    set trim [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $load/A] \
+        -location [lmap value [$anchor getLocation] {ord::dbu_to_microns $value}] \
+        -buffer_name ${memory}_clock_trim -net_name ${memory}_clock_trim]
+    # a trim stays free until the round has chosen its cell
+    if {[string match *_clock_tap $load]} {
+        set_dont_touch [get_cells $load]
+    }
+    return [$trim getName]
+}
+
+proc take_out {trim} {
+    set load [driven [[ord::get_db_block] findInst $trim]]
+    unset_dont_touch [get_cells [list $load $trim]]
+    remove_buffers [get_cells $trim]
+    if {[string match *_clock_tap $load]} {
+        set_dont_touch [get_cells $load]
+    }
+}
+
+# the trim cells ahead of a memory's tap, nearest first
+proc trim_chain {name} {
+    set chain {}
+    set inst [tap_driver $name]
+    while {$inst ne "" && [string match *_clock_trim* [$inst getName]]} {
+        lappend chain [$inst getName]
+        set net [[$inst findITerm A] getNet]
+        set inst ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+    }
+    return $chain
 }
 
 proc lock_others {changed} {
@@ -88,52 +176,120 @@ proc lock_others {changed} {
     return $locked
 }
 
-for {set round 0} {$round < 2} {incr round} {
+set settled {}
+for {set round 0} {$round < 4} {incr round} {
     extract_parasitics -for_timing -ext_model_file $rc_rules
     report_leads "round $round"
     set mean [register_mean slow]
+    set latest [register_latest slow]
+    set lead_high [expr {$skew_limit - ($latest - $mean)}]
+    set lead $macro_lead
+    set tolerance $lead_tolerance
+    if {$lead_high < $macro_lead + $lead_tolerance} {
+        set lead [expr {($lead_low + $lead_high) / 2.0}]
+        set tolerance [expr {max(0.0, min($lead_tolerance, ($lead_high - $lead_low) / 2.0 - 0.01))}]
+    }
+    set target [expr {$mean - $lead}]
+    puts [format "clock eco round %d registers mean %.3f latest %.3f, memory lead %.3f ns within %.3f ns (skew allows %.3f)" \
+        $round $mean $latest $lead $tolerance $lead_high]
     set changed {}
     set rewired {}
     global_route -start_incremental
     foreach name $macros {
+        if {$name in $settled} continue
         set pin [get_pins $name/A_CLK]
-        set target [expr {$mean - $macro_lead}]
         set miss [expr {[clock_arrival slow $pin] - $target}]
-        if {abs($miss) <= $lead_tolerance} continue
+        if {abs($miss) <= $tolerance} continue
         set driver [tap_driver $name]
-        set adjustable [regexp {_clock_(trim|pad)} [$driver getName]]
-        set bare_miss ""
-        if {[string match *_clock_trim* [$driver getName]]} {
-            unset_dont_touch [get_cells [$driver getName]]
-            set trim_name [$driver getName]
-            set bare_miss [expr {$miss - [clock_arrival slow $trim_name/X] + [clock_arrival slow $trim_name/A]}]
-        } elseif {$adjustable && $miss > 0} {
-            unset_dont_touch [get_cells [$driver getName]]
+        set driver_name [$driver getName]
+        set before [[$driver getMaster] getName]
+        if {[string match *_clock_pad* $driver_name] && $miss > 0} {
+            # late behind pads: the last pad is sized
+            unset_dont_touch [get_cells $driver_name]
+            lassign [try_cells [list $driver_name] $pin $target] best cells
+            set_dont_touch [get_cells $driver_name]
+            if {$cells eq [list $before]} {
+                lappend settled $name
+                puts [format "clock eco round %d %-16s missed by %+.3f ns, %s stays %s" $round $name $miss $driver_name $before]
+                continue
+            }
+            lappend changed $driver_name
+        } elseif {[string match *_clock_trim* $driver_name]} {
+            # the trims in place are sized together; a chain still early takes one more trim, and the
+            # outermost trim of one still late is taken out
+            set chain [trim_chain $name]
+            set before [lmap trim $chain {[[$block findInst $trim] getMaster] getName}]
+            unset_dont_touch [get_cells $chain]
+            lassign [try_cells $chain $pin $target] best cells
+            set names $chain
+            set outer [lindex $chain end]
+            if {$best < -$tolerance && [llength $chain] < $chain_limit} {
+                set second [insert_trim $name $outer]
+                lassign [try_cells [concat $chain [list $second]] $pin $target] more_best more_cells
+                if {abs($more_best) < abs($best)} {
+                    set best $more_best
+                    set cells $more_cells
+                    lappend names $second
+                } else {
+                    take_out $second
+                    try_cells $chain $pin $target
+                }
+            } elseif {$best > $tolerance} {
+                set bare [expr {$best - [clock_arrival slow $outer/X] + [clock_arrival slow $outer/A]}]
+                if {abs($bare) < abs($best)} {
+                    take_out $outer
+                    set names [lrange $chain 0 end-1]
+                    if {[llength $names]} {
+                        lassign [try_cells $names $pin $target] best cells
+                    } else {
+                        set best $bare
+                        set cells {}
+                    }
+                    puts [format "clock eco round %d %-16s %s taken out" $round $name $outer]
+                }
+            }
+            if {$names eq $chain && $cells eq $before} {
+                set_dont_touch [get_cells $chain]
+                lappend settled $name
+                puts [format "clock eco round %d %-16s missed by %+.3f ns, %s stay %s" $round $name $miss \
+                    [join [lreverse $chain] " and "] [join [lreverse $before] " and "]]
+                continue
+            }
+            if {![llength $names]} {
+                puts [format "clock eco round %d %-16s missed by %+.3f ns, no trim left (estimate %+.3f ns)" $round $name $miss $best]
+                lappend rewired ${name}_clock_tap
+                continue
+            }
+            lappend changed {*}$names
         } elseif {$miss < 0} {
-            set tap [$block findInst ${name}_clock_tap]
-            unset_dont_touch [get_cells ${name}_clock_tap]
-            set driver [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list ${name}_clock_tap/A] \
-                -location [lmap value [$tap getLocation] {ord::dbu_to_microns $value}] \
-                -buffer_name ${name}_clock_trim -net_name ${name}_clock_trim]
-            set_dont_touch [get_cells ${name}_clock_tap]
-            set bare_miss $miss
+            set trim [insert_trim $name ${name}_clock_tap]
+            lassign [try_cells [list $trim] $pin $target] best cells
+            set names [list $trim]
+            if {abs($miss) <= abs($best)} {
+                take_out $trim
+                lappend settled $name
+                puts [format "clock eco round %d %-16s missed by %+.3f ns, no trim helps" $round $name $miss]
+                continue
+            }
+            if {abs($best) > $tolerance} {
+                set second [insert_trim $name $trim]
+                lassign [try_cells [list $trim $second] $pin $target] pair_best pair_cells
+                if {abs($pair_best) < abs($best)} {
+                    set best $pair_best
+                    set cells $pair_cells
+                    lappend names $second
+                } else {
+                    take_out $second
+                    try_cells [list $trim] $pin $target
+                }
+            }
+            lappend changed {*}$names
         } else {
             puts [format "clock eco round %d %-16s late by %.3f ns with no pad to size" $round $name $miss]
             continue
         }
-        set driver_name [$driver getName]
-        set cell [aim $driver $pin $target $bare_miss]
-
-        # a trim that helps less than none is taken out again
-        if {$cell eq ""} {
-            unset_dont_touch [get_cells ${name}_clock_tap]
-            remove_buffers [get_cells $driver_name]
-            set_dont_touch [get_cells ${name}_clock_tap]
-            set cell none
-        } else {
-            lappend changed $driver_name
-        }
-        puts [format "clock eco round %d %-16s missed by %+.3f ns, %s now %s" $round $name $miss $driver_name $cell]
+        puts [format "clock eco round %d %-16s missed by %+.3f ns, %s now %s (estimate %+.3f ns)" $round $name $miss \
+            [join [lreverse $names] " and "] [join [lreverse $cells] " and "] $best]
         lappend rewired ${name}_clock_tap
     }
     if {![llength $rewired]} {

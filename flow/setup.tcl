@@ -125,6 +125,8 @@ proc check_supplies {prefix} {
 }
 
 proc check_legal {report} {
+    # a report left by an earlier run must not stand for this check
+    file delete -force $report
     if {[catch {check_placement -verbose -report_file_name $report} message]} {
         error "illegal placement: $message"
     }
