@@ -210,16 +210,17 @@ pad_taps 0
 
 # late taps
 # A tap that still reaches its memory more than a pad's delay after the target has no net within
-# reach that is early enough, and the clock ECO after routing can only delay a memory. It moves once
-# to the net that the guess puts earliest at any distance, a leg of the trunk, and the pads make up
-# the rest. Such a memory then sets the earliest sink, and the clock ECO aims its lead within the
-# skew budget.
+# reach that is early enough, and the clock ECO after routing can only delay a memory. It moves once,
+# by the same rule with no bound on the distance: to the latest net that the guess puts before the
+# target, or else the earliest. The pads make up the rest.
 set moved {}
 set drivers [tree_arrivals]
 dict for {name tap} $taps {
     lassign $tap buffer target x y pin net
     set reached [clock_arrival slow [get_pins $name/$pin]]
     if {$reached - $target <= $pad_delay} continue
+    set best ""
+    set best_time -1.0
     set earliest ""
     set earliest_time 1e9
     dict for {candidate entry} $drivers {
@@ -230,16 +231,23 @@ dict for {name tap} $taps {
             set earliest $candidate
             set earliest_time $guess
         }
+        if {$guess <= $target && $guess > $best_time} {
+            set best $candidate
+            set best_time $guess
+        }
+    }
+    if {$best eq ""} {
+        set best $earliest
     }
     # a late tap took no pads, so its input is still the tree net
-    if {$earliest eq "" || $earliest eq $net || [[[$buffer findITerm A] getNet] getName] ne $net} continue
-    puts [format "macro tap %-16s late by %.3f ns on %s, moved to %s" $name [expr {$reached - $target}] $net $earliest]
+    if {$best eq "" || $best eq $net || [[[$buffer findITerm A] getNet] getName] ne $net} continue
+    puts [format "macro tap %-16s late by %.3f ns on %s, moved to %s" $name [expr {$reached - $target}] $net $best]
     [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [$block findNet $earliest]
-    set driver [$block findInst [lindex [split [dict get $tree_drivers $earliest] /] 0]]
+    [$buffer findITerm A] connect [$block findNet $best]
+    set driver [$block findInst [lindex [split [dict get $tree_drivers $best] /] 0]]
     $buffer setLocation {*}[$driver getLocation]
     $buffer setPlacementStatus PLACED
-    dict set taps $name [list $buffer $target $x $y $pin $earliest]
+    dict set taps $name [list $buffer $target $x $y $pin $best]
     lappend moved $name
 }
 if {[llength $moved]} {

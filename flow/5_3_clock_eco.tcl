@@ -19,7 +19,7 @@ set lead_tolerance 0.03
 # The skew over every sink is the latest register's arrival less the earliest memory's, so a lead
 # longer than the skew limit less the latest register's delay after the mean breaks it. Where that
 # leaves less than the specification's lead window, the memories are aimed at the middle of what is
-# left, with a tolerance 0.01 ns inside its edges.
+# left, with a tolerance 0.015 ns inside its edges.
 set lead_low 0.30
 set skew_limit 0.60
 set macros {}
@@ -187,7 +187,7 @@ for {set round 0} {$round < 4} {incr round} {
     set tolerance $lead_tolerance
     if {$lead_high < $macro_lead + $lead_tolerance} {
         set lead [expr {($lead_low + $lead_high) / 2.0}]
-        set tolerance [expr {max(0.0, min($lead_tolerance, ($lead_high - $lead_low) / 2.0 - 0.01))}]
+        set tolerance [expr {max(0.0, min($lead_tolerance, ($lead_high - $lead_low) / 2.0 - 0.015))}]
     }
     set target [expr {$mean - $lead}]
     puts [format "clock eco round %d registers mean %.3f latest %.3f, memory lead %.3f ns within %.3f ns (skew allows %.3f)" \
