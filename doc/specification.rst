@@ -827,7 +827,16 @@ repair on their inputs, not by the lead alone.
 
 Each macro has a tap buffer of its own next to a tree net chosen by its
 arrival, with delay buffers in front of it. The tap is aimed at the mean
-register arrival less 0.35 ns.
+register arrival less 0.35 ns. A macro that no tree net within 900 um
+reaches in time takes its tap from the latest net at any distance that does,
+in the final revision the trunk's end for table0 and table2.
+
+After routing, the clock ECO measures every lead on extracted wires and sets
+one or two trim cells before each tap. Where the latest register arrives so
+long after the mean that a 0.35 ns lead would break the skew budget, every
+macro is aimed at the middle of the leads left between 0.3 ns and the skew
+limit. In the final revision the engine's gated branch arrives up to 0.25 ns
+after the mean, so its macros are aimed at about 0.33 ns.
 
 
 Power grid
