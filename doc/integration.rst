@@ -107,8 +107,8 @@ its own drop, so the chip's budget must leave room for both.
 =========== ================= ========= ===============
 revision    IR drop           power     run
 =========== ================= ========= ===============
-fde-base    0.07% (0.80 mV)   33.8 mW   release_1_0
-fde-final   0.08% (0.94 mV)   40.2 mW   release_1_0
+fde-base    0.07% (0.80 mV)   33.8 mW   release_1_1
+fde-final   0.08% (0.94 mV)   40.3 mW   release_1_1
 =========== ================= ========= ===============
 
 
@@ -127,8 +127,8 @@ tree to the block's latency, which the Liberty model gives for each port.
 =========== =============================== ========================= ===============
 revision    core_clk insertion, slow corner core_clk skew, every sink run
 =========== =============================== ========================= ===============
-fde-base    1.92 ns                         0.58 ns                   release_1_0
-fde-final   2.13 ns                         0.57 ns                   release_1_0
+fde-base    1.92 ns                         0.58 ns                   release_1_1
+fde-final   2.15 ns                         0.59 ns                   release_1_1
 =========== =============================== ========================= ===============
 
 fab_rst_n may be released at any time. The block numbers its chips from the
@@ -208,6 +208,6 @@ scan_en is 1.
 =========== ======================== ===============
 revision    flip-flops in the chains run
 =========== ======================== ===============
-fde-base    3,129 (2,979 and 150)    release_1_0
-fde-final   4,146 (3,913 and 233)    release_1_0
+fde-base    3,129 (2,979 and 150)    release_1_1
+fde-final   4,146 (3,913 and 233)    release_1_1
 =========== ======================== ===============

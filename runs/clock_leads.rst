@@ -11,8 +11,9 @@ from the release build's databases.
 Probe of the released layout
 ----------------------------
 
-The clock tree check's loading, with the arrival of every core_clk register and of each clock
-gate's branch, was run on the release build's ``final.def`` (extracted wires, slow corner).
+A probe script, not kept in the repository, loaded the release build's ``final.def`` as the clock
+tree check does (extracted wires, slow corner) and listed the arrival of every core_clk register by
+clock gate, and each gated tree buffer by buffer.
 
 ==========================  =========  ==============  =================  ================
 branch                      registers  mean arrival    range              gate clock from
@@ -52,7 +53,9 @@ Changes
   outer one of a late chain is taken out when that helps. A memory whose cells are already the
   closest is settled. Up to four rounds run, each on extracted wires with an incremental reroute.
 - The placement check in every stage now deletes its report before checking, so that a report
-  left by a failed earlier run is not read as a failure.
+  left by a failed earlier run is not read as a failure. On the base revision's routed database it
+  was seen to pass with a stale report present and to fail (DPL-0033) once a pad was moved onto
+  its tap buffer.
 
 Runs
 ----
@@ -149,8 +152,8 @@ Worst paths of the final revision (``make worst-paths``)::
 
 The worst setup path is still the engine's twiddle product, launched from a register behind the
 engine's late gated branch. The equivalence check of the final revision's placed netlist against
-its RTL (``make eqcheck REVISION=final``) ran in this session and found the two equivalent, with
-scan_en held at 0 and both resets asserted at the start.
+its RTL (``make eqcheck REVISION=final``) was run on the placement that runs A to F start from,
+and found the two equivalent, with scan_en held at 0 and both resets asserted at the start.
 
 Open
 ----

@@ -167,11 +167,11 @@ on that side of the tree arrive up to 0.27 ns after their mean (latest 2.155 ns)
 memories (about 0.32 ns in the clock ECO), or a tree that brings the late registers nearer the
 mean. The short leads leave setup and hold met at sign-off
 (the table reads are not among the worst paths), so the item stays open in ``signoff/pending`` with
-its figure.
+its figure. It was closed later by the runs in the clock_leads record.
 
 Not run
 -------
 
 The equivalence check of the final revision's placed netlist (the Makefile's equivalence target with ``REVISION=final``) was
-not run here, and sign-off's own equivalence check passed on both revisions. The LEF comparison
+not run here (it was run later, see the clock_leads record), and sign-off's own equivalence check passed on both revisions. The LEF comparison
 ignores antenna figures.

@@ -34,6 +34,8 @@ base, release_1_0    sign-off      +0.335    0.0         +0.071    2           0
 final, release_1_0   sign-off      +0.394    0.0         +0.024    11          0      664,921 um2
 base, clock_leads    sign-off      +0.335    0.0         +0.071    2           0      528,090 um2
 final, clock_leads   sign-off      +0.322    0.0         +0.046    1           0      664,348 um2
+base, release_1_1    sign-off      +0.335    0.0         +0.071    2           0      528,090 um2
+final, release_1_1   sign-off      +0.322    0.0         +0.046    1           0      664,348 um2
 ===================  ============  ========  ==========  ========  ==========  =====  ==============
 
 Figures marked * are the synthesis estimate. Timing is at the slow corner with ideal clocks up to
@@ -69,5 +71,7 @@ the fourth layout, the cell area is that of the standard cells alone.
   late taps moved to the trunk's end, the clock ECO aimed inside the skew budget with chained trim
   cells, the runs that failed on the way, and SIGNOFF PASS for both revisions with every own check
   passing.
+- ``release_1_1.rst``: release 1.1 from a clean clone: both revisions signed off with every own
+  check passing, the hand-off views and the release runs.
 - ``pin_comparison.rst``: the pins of the base and final revisions compared on the routed layouts and
   the LEF abstracts, and the comparison failing on a pin moved by one track.

@@ -17,38 +17,36 @@ selected by the define `FDE_FINAL` in its design file alone.
 | ![base layout](runs/layout_base.png) | ![final layout](runs/layout_final.png) |
 
 Both revisions give SIGNOFF PASS from the machine's `signoff` command, also with `--release`, in
-the frozen outline (die 2,001.12 x 1,330.56 um) with every pin equal. The base revision also passes
-every own check and is signed off. The final revision passes every own check but the clock tree
-check, where two memories lead their registers by 0.22 ns against the specification's 0.3 to
-0.4 ns. It is therefore not signed off by the project's rule, and the item is listed in
-`signoff/pending`. Both revisions are released as 1.0 with their hand-off views.
+the frozen outline (die 2,001.12 x 1,330.56 um) with every pin equal, and both pass every own check
+(floorplan, scan shift, reset from X, clock tree, pin comparison). Both are signed off and released
+as 1.1 with their hand-off views.
 
 ## Targets and results
 
-Figures come from release 1.0 (runs/release_1_0.rst): a clean clone of commit e1a1221 built with
+Figures come from release 1.1 (runs/release_1_1.rst): a clean clone of commit b30779b built with
 `make signoff`, then `signoff run --release` on each revision, all of which give the figures
 recorded in runs/signoff.csv. Own checks are those of `make signoff` in the same build.
 
 | target | limit | fde-base | fde-final | from |
 |---|---|---|---|---|
 | verdict of `signoff run` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
-| core clock, setup at the slow corner | 8.695 ns | +0.335 ns | +0.394 ns | sign-off |
-| hold, fast corner, both modes | 0 | +0.071 ns | +0.024 ns (shift) | sign-off |
+| core clock, setup at the slow corner | 8.695 ns | +0.335 ns | +0.322 ns | sign-off |
+| hold, fast corner, both modes | 0 | +0.071 ns (shift) | +0.046 ns (both) | sign-off |
 | fabric clock | 10 ns | met | met | sign-off |
-| scan shift clocks | 40 ns | +6.86 ns | +3.50 ns | sign-off |
+| scan shift clocks | 40 ns | +6.86 ns | +3.51 ns | sign-off |
 | block cycles, eight users and an update | 6,708 | 6,343 | 6,343 | bench `test=workload` |
 | transform cycles | 288 | 288 | 288 | bench `test=workload` |
-| core_clk insertion, slow corner | 3.0 ns | 1.92 ns | 2.13 ns | `make clock-tree` |
-| core_clk skew, every sink | 0.6 ns | 0.58 ns | 0.57 ns | `make clock-tree` |
-| memory clock lead, slow corner | 0.3 to 0.4 ns | 0.31 to 0.39 ns | 0.22 ns at table0 and table2 (open) | `make clock-tree` |
+| core_clk insertion, slow corner | 3.0 ns | 1.92 ns | 2.15 ns | `make clock-tree` |
+| core_clk skew, every sink | 0.6 ns | 0.580 ns | 0.589 ns | `make clock-tree` |
+| memory clock lead, slow corner | 0.3 to 0.4 ns | 0.305 to 0.386 ns | 0.312 to 0.342 ns | `make clock-tree` |
 | static IR drop | 3% | 0.07% (0.80 mV) | 0.08% (0.94 mV) | sign-off |
-| power, eight-user workload | | 33.8 mW | 40.2 mW | sign-off |
+| power, eight-user workload | | 33.8 mW | 40.3 mW | sign-off |
 | cells | about 32,000 | 31,489 | 39,224 | synthesis |
 | utilization of the scan netlist | 50% (final: near 54%) | 50.01% | 63.7% placed, 63.5% routed | `make check-floorplan` |
 | outline | die 2,001.12 x 1,330.56 um | same | same | sign-off goals |
 | pins | identical in both | 243 | 243, equal | `make compare-pins` |
 | signal layers | Metal1 to Metal5 | Metal1 to Metal5 | Metal1 to Metal5 | sign-off |
-| global route overflow | none | 2 tracks on 2 edges | 11 tracks on 11 edges | flow |
+| global route overflow | none | 2 tracks on 2 edges | 1 track on 1 edge | flow |
 | DRC, LVS, antennas | clean | clean | clean | sign-off |
 | coverage, lines and branches | 90% | 99.3%, 97.7% | 99.5%, 98.4% | sign-off |
 | mutants, all and control | 26 of 30, 14 of 20 | 29, 17 | 29, 15 | sign-off |
@@ -66,19 +64,19 @@ flat timing across a hierarchy is needed. The DRC deck runs without the kit's ex
 
 These stand in `signoff/pending` or are known weaknesses:
 
-- The final revision's own clock tree check fails on two memories: table0 and table2 lead their
-  registers by 0.218 and 0.220 ns at the slow corner against 0.3 to 0.4 ns (`final_clock_leads`).
-  Its ungated tree reaches their side only after their target. Taps moved to a trunk net met the
-  leads but took the skew over every sink to 0.614 ns (limit 0.6), so that change was not kept.
-  Setup and hold still pass at sign-off. The final revision is therefore not signed off by the
-  project's own rule, though sign-off passes.
+- The final revision's skew over every sink is 0.589 ns against 0.6 ns. The engine's gated branch
+  arrives up to 0.246 ns after the mean register, which leaves the memory leads a window of 0.300
+  to 0.353 ns under the skew limit, and the clock ECO aims them at its middle (runs/clock_leads.rst).
+  table0 and table2 take their clock from the trunk's end through five pads and a tap wire of
+  about 1 mm. A better-balanced engine tree would widen the window.
 - The final revision fills 63.7% of the outline against the requirements' near 54%, because the
   per-user offset words alone take about 40,000 um2 (review finding D7).
 - Global route ends with tracks over the adjusted capacity, each with free tracks left: 2 on 2 edges
-  in the base revision and 11 on 11 edges in the final revision (13 before the repair's reroute).
+  in the base revision and 1 on 1 edge in the final revision (12 before the repair's reroute).
   Detailed routing is clean in both.
-- Hold margins in the shift mode are small (+0.024 ns in the final revision, from scan_en into a
-  table), because the flow repairs hold in the func mode only.
+- Hold margins at the fast corner are small: +0.046 ns in the final revision (capture registers into
+  the ring memory, in both modes) and +0.071 ns in the base revision (scan_en in the shift mode). The
+  flow repairs hold in the func mode only.
 - Two model tests are kept as listed misses (strict expected failures): a single path at delay 31
   lies outside the output window's exact range of delays 0 to 20 (-10.5 dB against -35 dB), and the
   workload case gives -35.8 dB against its -36 dB limit between the fixed-point and floating-point
@@ -94,30 +92,34 @@ These stand in `signoff/pending` or are known weaknesses:
 - The east column beside the tables is 244 um, below the plan's 250 um, and band X sits one point
   over 65% local density. Both are accepted in the frozen outline (review findings F1 and F2).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit e1a1221 and holds both revisions: the RTL with its two design files, the
+Release 1.1 is commit b30779b and holds both revisions: the RTL with its two design files, the
 testbench, the model and its cases, the constraints of both modes, the flow, the sign-off
 configurations and the documents. `make handoff` writes each revision's GDS, LEF abstract, netlist,
-Liberty and SPEF at the slow and fast corners, and the SDC of each mode.
+Liberty and SPEF at the slow and fast corners, and the SDC of each mode. It replaces release 1.0
+(commit e1a1221, runs/release_1_0.rst), in which the final revision's clock tree check failed on
+two memory leads. The RTL, the outline and the pins are those of release 1.0. The final revision's
+clock tree and clock ECO changed, and the base revision differs only in the names and wires of its
+clock ECO's trim cells, with the same sign-off figures.
 
 | revision | `make signoff` | own checks | `signoff run --release` | signed off |
 |---|---|---|---|---|
 | fde-base | SIGNOFF PASS | all pass | SIGNOFF PASS | yes |
-| fde-final | SIGNOFF PASS | clock tree fails (two memory leads) | SIGNOFF PASS | no, `final_clock_leads` open |
+| fde-final | SIGNOFF PASS | all pass | SIGNOFF PASS | yes |
 
 The listed misses are the two strict expected failures of the model tests, and the known weaknesses
 are the open items above. To rebuild both revisions from a clean checkout:
 
 ```
 git clone <this repository> fde && cd fde
-make signoff THREADS=8        # both revisions to GDS, sign-off, own checks, pin comparison
+make signoff THREADS=7        # both revisions to GDS, sign-off, own checks, pin comparison
 make handoff                  # views in build/handoff/base and build/handoff/final
 signoff run signoff/fde.toml --release --out build/signoff/release-base
 signoff run signoff/fde-final.toml --release --out build/signoff/release-final
 ```
 
-`make signoff` exits with an error while `final_clock_leads` is open, after running every check.
+The layouts repeat exactly at a fixed thread count; the release was built with 7.
 
 ## Documents
 
