@@ -152,8 +152,9 @@ Worst paths of the final revision (``make worst-paths``)::
 
 The worst setup path is still the engine's twiddle product, launched from a register behind the
 engine's late gated branch. The equivalence check of the final revision's placed netlist against
-its RTL (``make eqcheck REVISION=final``) was run on the placement that runs A to F start from,
-and found the two equivalent, with scan_en held at 0 and both resets asserted at the start.
+its RTL (the Makefile's equivalence target with ``REVISION=final``) was run on the placement that
+runs A to F start from, and found the two equivalent, with scan_en held at 0 and both resets
+asserted at the start.
 
 Open
 ----
