@@ -163,6 +163,38 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/def_to_gds.py
 	    -- $(CELL_GDS) > $(LOG_DIR)/gds.log 2>&1 || { tail -5 $(LOG_DIR)/gds.log; exit 1; }
 	@tail -1 $(LOG_DIR)/gds.log
 
+# functional ECO of release 1.2, which is release 1.3
+# The patches in eco/ apply to a copy of the RTL and the testbench, which is synthesized for each
+# revision. The ECO stages bring the changed logic into the routed release 1.2 database, whose
+# scripts and RTL stay as they are, so that the stages above still rebuild it.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BUILD := build/eco/$(REVISION)
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_FILES := $(sort $(wildcard rtl/*.sv)) tb/fde_tb.sv
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
+ECO_START := $(BUILD)/6_1_fill.odb
+ECO_ENV := RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports LOG_DIR=$(ECO_BUILD)/logs ECO_START=$(ECO_START) \
+    ECO_PATCH=$(ECO_BUILD)/patch.tcl
+
+$(eval $(call stamp,eco_source,,$(ECO_PATCHES) $(ECO_FILES),))
+$(ECO_SOURCE)/patched.sha256: $(STAMPS)/eco_source.sha256
+	@test -n "$(ECO_PATCHES)" || { echo "no patches in eco/"; exit 1; }
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp --parents $(ECO_FILES) $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 -F0 -N -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
+	@cd $(ECO_SOURCE) && sha256sum $(ECO_FILES) > patched.sha256.new && mv patched.sha256.new patched.sha256
+
+$(eval $(call stamp,eco_synth,$(ECO_SOURCE)/patched.sha256,$(SDC_FILE) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(LIB_FILES) $(ADDITIONAL_LEFS) $(RTL_DEFINES)))
+$(ECO_NETLIST): $(STAMPS)/eco_synth.sha256
+	@mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(synth_command) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
+
+.PHONY: eco-source eco-synth eco-patch eco
+eco-source: $(ECO_SOURCE)/patched.sha256
+eco-synth: $(ECO_NETLIST)
+
 # hand-off views: LEF abstract, Liberty at the slow and fast corners, netlist, SPEF, SDC and GDS,
 # each timing view from a session with that corner's libraries alone, and all from the final layout
 HANDOFF := build/handoff/$(REVISION)

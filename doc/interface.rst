@@ -131,9 +131,14 @@ header with user >= USERS                           taken, discarded, error coun
 header with user < USERS, weight unit busy or no    held (tap_ready low) until a block
 block start                                         takes on the update
 header taken by a block                             starts the burst
-header of a disabled user (USER_EN bit clear)       held and taken on like any other;
-                                                    the weights are computed but do
+header of a disabled user (USER_EN bit clear),      held and taken on like any other;
+release 1.2                                         the weights are computed but do
                                                     not become valid
+header of a disabled user (USER_EN bit clear),      taken and discarded, no error
+release 1.3                                         counted; its taps are tap beats
+                                                    outside a burst
+held header whose user is disabled before a block   taken and discarded, no error
+claims it, release 1.3                              counted
 tap with the expected user and index                taken, written to the banks
 tap with another user or index, or a header         the burst is abandoned and an error
                                                     counted; a header stays held, a tap
@@ -143,7 +148,9 @@ of the user's combine                               counted
 =================================================== =====================================
 
 A header is held while the scheduler has not yet reached the end of a
-block's spectrum copy. A header that arrives during a burst of another user
+block's spectrum copy. In release 1.3 the USER_EN bits are read in each cycle
+that a header is held, until a block claims it (see the specification, Tap
+framing). A header that arrives during a burst of another user
 abandons that burst. The stream must deliver the 33 beats within the user's
 combine (256 cycles from the header). A slower stream delays the block by up
 to TAP_LIMIT cycles.

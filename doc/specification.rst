@@ -388,11 +388,45 @@ beat carries its type, the user number and, for taps, the tap index.
   A header that abandons an update stays at the head of the stream.
 * An abandoned update leaves v's old weights in place and is counted as an
   error. The block skips v's channel transforms and copy.
-* A header of a disabled user (its USER_EN bit clear) is taken on like any
-  other. Its channel is transformed and its weights are written into its
-  table rows, but they do not become valid, so its chips are not sent. Its
-  burst takes the block's update, and the next header waits for the next
-  block. A user enabled after its update has completed needs a new burst.
+* A header of a disabled user (its USER_EN bit clear) follows the rule of the
+  release, given below.
+
+A disabled user's header
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 1.2, a header of a disabled user is taken on like any other. Its
+channel is transformed and its weights are written into its table rows, but
+they do not become valid, so its chips are not sent. Its burst takes the
+block's update, and the next header waits for the next block. A user enabled
+after its update has completed needs a new burst.
+
+In release 1.3, a header is judged in every cycle in which it is at the head
+of the stream, against the USER_EN bits of the control set that the core
+holds in that cycle.
+
+* A header whose user is disabled is taken and discarded in that cycle.
+  No error is counted, because disabling a user is normal operation. Its 32
+  taps then arrive as tap beats outside a burst and are discarded too. The
+  user's weights, valid flag and table rows are unchanged, no channel
+  transform runs for it, and in the final revision its offset words stay as
+  they are.
+* A header that is held while its user is enabled is discarded in the
+  first cycle in which the user is disabled.
+* A block claims the header at the head when its spectrum copy ends and the
+  header's user is enabled. From then until the update starts, which can
+  wait for the output unit to free port A, the header is no longer judged.
+  An enable cleared in that window, or in the cycle the update starts,
+  gives the release 1.2 outcome: the update runs and its weights do not
+  become valid.
+* A user that is enabled after its header was discarded waits for its next
+  burst. An enable that reaches the core in the cycle in which the header is
+  judged takes effect in that cycle.
+* A header that abandons a burst stays at the head, as before, and is judged
+  in the next cycle like any other. If its user is disabled it is discarded
+  then.
+
+With every user disabled, every header is discarded, every tap beat is taken
+at once, and no block takes an update.
 
 Capture and overrun
 ~~~~~~~~~~~~~~~~~~~
