@@ -6,9 +6,9 @@ SIMULATOR ?= poppy
 synth_command = $(SYNTH_TOOL) tools/synth.tcl
 stage_command = $(PNR_TOOL) -exit flow/$(1).tcl
 reference_command = $(SYNTH_TOOL) ref --top $(DESIGN_NAME) --remove-port scan_out $(addprefix --lib ,$(LIB_FILES)) $(addprefix -D ,$(RTL_DEFINES)) \
-    --findings $(EQUIVALENCE_DIR)/work/findings.txt -o $(EQUIVALENCE_DIR)/work/reference.v $(SOURCE_FILES)
+    --findings $(EQUIVALENCE_DIR)/work/findings.txt -o $(EQUIVALENCE_DIR)/work/reference.v $(EQUIVALENCE_SOURCES)
 equivalence_job = python3 tools/eqcheck_job.py $(EQUIVALENCE_DIR) $(EQUIVALENCE_DIR)/work/reference.v $(1) \
-    $(SYNTH_DIR)/stages $(DESIGN_NAME) $(LIB_FILES)
+    $(EQUIVALENCE_STAGES) $(DESIGN_NAME) $(LIB_FILES)
 equivalence_command = cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_TOOL) --config job.yaml
 tool_versions = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIVALENCE_TOOL) --version; $(SIMULATOR) --version
 check_command = $(PNR_TOOL) -exit scripts/check_floorplan.tcl
