@@ -135,10 +135,13 @@ header of a disabled user (USER_EN bit clear),      held and taken on like any o
 release 1.2                                         the weights are computed but do
                                                     not become valid
 header of a disabled user (USER_EN bit clear),      taken and discarded, no error
-release 1.3                                         counted; its taps are tap beats
+release 1.3, core enabled                           counted; its taps are tap beats
                                                     outside a burst
 held header whose user is disabled before a block   taken and discarded, no error
-claims it, release 1.3                              counted
+takes it on, release 1.3                            counted
+header whose user is disabled in the cycle after    the update runs as in release 1.2
+a block takes it on, release 1.3
+any header while the core is disabled, release 1.3  held, as in release 1.2
 tap with the expected user and index                taken, written to the banks
 tap with another user or index, or a header         the burst is abandoned and an error
                                                     counted; a header stays held, a tap
@@ -149,8 +152,8 @@ of the user's combine                               counted
 
 A header is held while the scheduler has not yet reached the end of a
 block's spectrum copy. In release 1.3 the USER_EN bits are read in each cycle
-that a header is held, until a block claims it (see the specification, Tap
-framing). A header that arrives during a burst of another user
+that a header is held while the core is enabled, until a block takes it on
+(see the specification, Tap framing). A header that arrives during a burst of another user
 abandons that burst. The stream must deliver the 33 beats within the user's
 combine (256 cycles from the header). A slower stream delays the block by up
 to TAP_LIMIT cycles.

@@ -401,8 +401,8 @@ block's update, and the next header waits for the next block. A user enabled
 after its update has completed needs a new burst.
 
 In release 1.3, a header is judged in every cycle in which it is at the head
-of the stream, against the USER_EN bits of the control set that the core
-holds in that cycle.
+of the stream and the core is enabled, against the USER_EN bits of the
+control set that the core holds in that cycle.
 
 * A header whose user is disabled is taken and discarded in that cycle.
   No error is counted, because disabling a user is normal operation. Its 32
@@ -412,12 +412,18 @@ holds in that cycle.
   they are.
 * A header that is held while its user is enabled is discarded in the
   first cycle in which the user is disabled.
-* A block claims the header at the head when its spectrum copy ends and the
-  header's user is enabled. From then until the update starts, which can
-  wait for the output unit to free port A, the header is no longer judged.
-  An enable cleared in that window, or in the cycle the update starts,
-  gives the release 1.2 outcome: the update runs and its weights do not
-  become valid.
+* A block takes on the header at the head in the cycle in which its
+  spectrum copy ends, if the header's user is enabled and the weight unit is
+  idle. The update starts in the next cycle, in which the header is not
+  judged. An enable cleared in that cycle gives the release 1.2 outcome: the
+  update runs, and its weights become valid only if the user is enabled
+  again when the weight unit completes them.
+* While the core is disabled (CTRL enable clear at the core), headers are
+  held as in release 1.2 and none is discarded. After a core reset the
+  control set reads 0 until the register file sends it again, so a header
+  that arrives in those cycles is held and judged against the set that is
+  sent. After a fabric reset the core receives the reset set and is
+  disabled, so headers are held until software enables it again.
 * A user that is enabled after its header was discarded waits for its next
   burst. An enable that reaches the core in the cycle in which the header is
   judged takes effect in that cycle.
@@ -425,8 +431,9 @@ holds in that cycle.
   in the next cycle like any other. If its user is disabled it is discarded
   then.
 
-With every user disabled, every header is discarded, every tap beat is taken
-at once, and no block takes an update.
+With every user disabled and the core enabled, every header is discarded and
+every tap beat is taken at once. No block takes an update, except one taken
+on in the cycle before the enables reach the core.
 
 Capture and overrun
 ~~~~~~~~~~~~~~~~~~~
@@ -639,7 +646,11 @@ next update. STATUS bits 23:16 show, for each user, that a staged word has
 reached the core and has not yet been taken on. A new word written while the
 bit is set replaces the waiting one, so software must write a user's word
 after the user's previous update has been taken on (its bit clear) and before
-the header of the update that the word belongs to. A staged word stays after
+the header of the update that the word belongs to. In release 1.3 a header
+of a disabled user is discarded and takes no word, so the word written for
+that burst stays waiting and its bit stays set. Software that enables the
+user again must write the word of the user's next burst over it, even while
+the bit is set. A staged word stays after
 it is taken on, so an update taken on without a new word, after an abandoned
 one for instance, is paired with it again.
 
