@@ -141,7 +141,8 @@ held header whose user is disabled before a block   taken and discarded, no erro
 takes it on, release 1.3                            counted
 header whose user is disabled in the cycle after    the update runs as in release 1.2
 a block takes it on, release 1.3
-any header while the core is disabled, release 1.3  held, as in release 1.2
+header of a disabled user while the core is         held, and not taken on by a block
+disabled, release 1.3                               that is still running
 tap with the expected user and index                taken, written to the banks
 tap with another user or index, or a header         the burst is abandoned and an error
                                                     counted; a header stays held, a tap
@@ -151,10 +152,11 @@ of the user's combine                               counted
 =================================================== =====================================
 
 A header is held while the scheduler has not yet reached the end of a
-block's spectrum copy. In release 1.3 the USER_EN bits are read in each cycle
-that a header is held while the core is enabled, until a block takes it on
-(see the specification, Tap framing). A header that arrives during a burst of another user
-abandons that burst. The stream must deliver the 33 beats within the user's
+block's spectrum copy. In release 1.3 the USER_EN bits are read in each
+cycle that a header is held while the core is enabled, until a block takes
+it on (see the specification, Tap framing). A header that arrives during a
+burst of another user abandons that burst, in either release and whether
+the core is enabled or not. The stream must deliver the 33 beats within the user's
 combine (256 cycles from the header). A slower stream delays the block by up
 to TAP_LIMIT cycles.
 

@@ -418,8 +418,9 @@ control set that the core holds in that cycle.
   judged. An enable cleared in that cycle gives the release 1.2 outcome: the
   update runs, and its weights become valid only if the user is enabled
   again when the weight unit completes them.
-* While the core is disabled (CTRL enable clear at the core), headers are
-  held as in release 1.2 and none is discarded. After a core reset the
+* While the core is disabled (CTRL enable clear at the core), no header is
+  discarded. A disabled user's header is then held, and a block that is
+  still running does not take it on. After a core reset the
   control set reads 0 until the register file sends it again, so a header
   that arrives in those cycles is held and judged against the set that is
   sent. After a fabric reset the core receives the reset set and is
