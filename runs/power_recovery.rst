@@ -65,7 +65,7 @@ and clock gating section lists every gated group and its enable. The final revis
 The base revision's synthesized netlist is byte for byte that of release 1.1: synthesis of commit
 cf6e663 and of every later RTL change gave the SHA-256
 ``6550058a285ebd9a2a71ae1b43828671a8688947d7d0117af1659b6944ff0de0`` for ``build/flow/synth/fde.v``,
-as the release 1.1 build does. The final revision's netlist went from 39,224 to 37,876 cells.
+as the release 1.1 build does. The final revision's netlist went from 39,224 to 37,866 cells.
 
 The equivalence check of the final revision's placed netlist against its RTL (the Makefile's
 ``equivalence`` target, scan_en held at 0) ended::
