@@ -65,13 +65,18 @@ EQUIVALENCE_DIR = $(realpath build)/$(patsubst build/%,%,$(BUILD))/equivalence
 
 include tools/tools.mk
 
-# continuous integration: the model's checks, the bench, coverage and mutants on the RTL, the flow
-# through placement with its floorplan check, equivalence of the placed netlist, and the constraints
-# judged on the placed design in every mode and corner
+# continuous integration: the model's checks, the bench, coverage and mutants on the RTL, the bench
+# and mutants on each revision's patched RTL, the flow through placement with its floorplan check,
+# equivalence of the placed netlist, and the constraints judged on the placed design in every mode
+# and corner
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 	signoff run signoff/fde-final.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-final
+	$(MAKE) REVISION=base eco-source
+	$(MAKE) REVISION=final eco-source
+	signoff run signoff/fde-base-eco.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-base-eco
+	signoff run signoff/fde-final-eco.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-final-eco
 	$(MAKE) place check-floorplan equivalence
 	signoff run signoff/fde.toml --early $(BUILD)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
@@ -194,44 +199,96 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.sha256
 .PHONY: eco-source eco-synth eco-patch eco
 eco-source: $(ECO_SOURCE)/patched.sha256
 eco-synth: $(ECO_NETLIST)
+eco-patch: $(ECO_BUILD)/patch.tcl
+eco: $(ECO_BUILD)/final.gds
+
+# logical patch from the release 1.2 netlist to the patched one, with scan held off
+# The patch is only taken when the tool ends on a PASS line.
+$(eval $(call stamp,eco_patch,$(BUILD)/final.def $(ECO_NETLIST),scripts/eco_patch.py $(BUILD)/final.v,$(LIB_FILES)))
+$(ECO_BUILD)/patch.tcl: $(STAMPS)/eco_patch.sha256
+	@mkdir -p $(ECO_BUILD)/logs
+	$(PYTHON) scripts/eco_patch.py --old $(BUILD)/final.v --new $(ECO_NETLIST) $(addprefix --liberty ,$(LIB_FILES)) \
+	    --hold scan_en=0 --hold scan_mode=0 --patch $@ --report $(ECO_BUILD)/patch.rpt > $(ECO_BUILD)/logs/patch.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/patch.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/logs/patch.log | grep -q '^PASS' || { tail -20 $(ECO_BUILD)/logs/patch.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/logs/patch.log
+
+# ECO stages on the routed release 1.2 database: name, files read, file written
+define eco_stage
+$(eval $(call stamp,$(1),$(2),flow/$(1).tcl $(SETUP) $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(LIB_FILES) $(FAST_LIB_FILES)))
+$(3): $(STAMPS)/$(1).sha256
+	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
+	$(ECO_ENV) $$(call stage_command,$(1)) > $(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(ECO_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call eco_stage,8_1_eco,$(ECO_START) $(ECO_BUILD)/patch.tcl,$(ECO_BUILD)/8_1_eco.odb))
+$(eval $(call eco_stage,8_2_eco_final,$(ECO_BUILD)/8_1_eco.odb,$(ECO_BUILD)/final.def))
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/def_to_gds.py
+	$(PYTHON) flow/def_to_gds.py $< $@ $(PLATFORM_DIR)/sg13g2.map $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    -- $(CELL_GDS) > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -5 $(ECO_BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/logs/gds.log
+
+# ECO=1 points sign-off, the own checks, the hand-off views and the equivalence target at the ECO
+# layout of REVISION, and ECO=0 at release 1.2's
+ECO ?= 0
+ifeq ($(ECO),1)
+LAYOUT := $(ECO_BUILD)
+SIGNOFF_CONFIG := signoff/fde-$(REVISION)-eco.toml
+SIGNOFF_NAME := fde-$(REVISION)-eco
+else ifeq ($(ECO),0)
+LAYOUT := $(BUILD)
+SIGNOFF_NAME := fde-$(REVISION)
+else
+$(error ECO is 0 or 1, not '$(ECO)')
+endif
 
 # hand-off views: LEF abstract, Liberty at the slow and fast corners, netlist, SPEF, SDC and GDS,
 # each timing view from a session with that corner's libraries alone, and all from the final layout
-HANDOFF := build/handoff/$(REVISION)
+HANDOFF := build/handoff/$(patsubst fde-%,%,$(SIGNOFF_NAME))
 handoff:
 	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision handoff-revision || exit 1; done
-	$(if $(filter base,$(REVISIONS)),$(if $(filter final,$(REVISIONS)),$(MAKE) compare-abstracts))
+	$(if $(filter base,$(REVISIONS)),$(if $(filter final,$(REVISIONS)),$(MAKE) ECO=$(ECO) compare-abstracts))
 
 # sign-off of the same layout must have run first, because its extraction gives the parasitics
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
-handoff-revision: $(BUILD)/final.gds
+handoff-revision: $(LAYOUT)/final.gds
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(LOG_DIR)
-	@test $(call SIGNOFF_SPEF,slow_1p08V_125C) -nt $(BUILD)/final.def && test $(call SIGNOFF_SPEF,fast_1p32V_m40C) -nt $(BUILD)/final.def \
-	    || { echo "no sign-off extraction of $(BUILD)/final.def in $(SIGNOFF_OUT): run make signoff first"; exit 1; }
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=slow HANDOFF_SPEF=$(call SIGNOFF_SPEF,slow_1p08V_125C) $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_slow.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_slow.log; exit 1; }
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=fast HANDOFF_SPEF=$(call SIGNOFF_SPEF,fast_1p32V_m40C) LIB_FILES="$(FAST_LIB_FILES)" $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_fast.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_fast.log; exit 1; }
-	cp $(BUILD)/final.gds $(HANDOFF)/fde.gds
+	@test $(call SIGNOFF_SPEF,slow_1p08V_125C) -nt $(LAYOUT)/final.def && test $(call SIGNOFF_SPEF,fast_1p32V_m40C) -nt $(LAYOUT)/final.def \
+	    || { echo "no sign-off extraction of $(LAYOUT)/final.def in $(SIGNOFF_OUT): run make signoff first"; exit 1; }
+	RESULTS_DIR=$(LAYOUT) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=slow HANDOFF_SPEF=$(call SIGNOFF_SPEF,slow_1p08V_125C) $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_slow.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_slow.log; exit 1; }
+	RESULTS_DIR=$(LAYOUT) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=fast HANDOFF_SPEF=$(call SIGNOFF_SPEF,fast_1p32V_m40C) LIB_FILES="$(FAST_LIB_FILES)" $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_fast.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_fast.log; exit 1; }
+	cp $(LAYOUT)/final.gds $(HANDOFF)/fde.gds
 	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(HANDOFF)/
 	@ls $(HANDOFF)
 
 # sign-off of the whole layout from synthesis on, then the project's own checks
 # Every check runs even when an earlier one fails, and the target fails at the end naming them all.
-SIGNOFF_OUT := build/signoff/fde-$(REVISION)
+# Release 1.2 is signed off first and its ECO, release 1.3, after it, since the ECO starts from the
+# release 1.2 layout and its frozen check compares the two.
+SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
 OWN_CHECKS := scan-shift reset-x clock-tree
+BOTH_REVISIONS := $(and $(filter base,$(REVISIONS)),$(filter final,$(REVISIONS)))
 signoff:
 	@failed=""; \
-	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision signoff-revision || failed="$$failed fde-$$revision"; done; \
-	$(if $(filter base,$(REVISIONS)),$(if $(filter final,$(REVISIONS)),$(MAKE) compare-pins || failed="$$failed compare-pins";)) \
+	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision ECO=0 signoff-revision || failed="$$failed fde-$$revision"; done; \
+	$(if $(BOTH_REVISIONS),$(MAKE) compare-pins || failed="$$failed compare-pins";) \
+	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision ECO=1 signoff-revision || failed="$$failed fde-$$revision-eco"; done; \
+	$(if $(BOTH_REVISIONS),$(MAKE) compare-pins PIN_DIR=build/pins/eco BASE_PINS=build/eco/base/final.def FINAL_PINS=build/eco/final/final.def || failed="$$failed compare-pins-eco";) \
+	for revision in $(REVISIONS); do \
+	    $(MAKE) compare-pins PIN_DIR=build/pins/$$revision-eco BASE_PINS=build/$$([ $$revision = base ] && echo flow || echo final/flow)/final.def \
+	        FINAL_PINS=build/eco/$$revision/final.def || failed="$$failed compare-pins-$$revision-eco"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
-signoff-revision: $(BUILD)/final.gds
+signoff-revision: $(LAYOUT)/final.gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
 	$(MAKE) worst-paths SIGNOFF_OUT=$(SIGNOFF_OUT) || failed="$$failed worst-paths"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
-	CHECK_DESIGN=$(BUILD)/final.def $(MAKE) check-floorplan || failed="$$failed check-floorplan-routed"; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "fde-$(REVISION) failed:$$failed"; exit 1; fi
+	CHECK_DESIGN=$(LAYOUT)/final.def $(MAKE) check-floorplan || failed="$$failed check-floorplan-routed"; \
+	for check in $(OWN_CHECKS); do $(MAKE) ECO=$(ECO) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "$(SIGNOFF_NAME) failed:$$failed"; exit 1; fi
 
 # the five worst setup and hold paths of each mode, read from sign-off's own path reports
 worst-paths:
@@ -242,28 +299,44 @@ check-floorplan: $(BUILD)/3_place.odb
 	UTILIZATION_CEILING=$(UTILIZATION_CEILING) $(check_command) > $(LOG_DIR)/check_floorplan.log 2>&1 || { cat $(LOG_DIR)/check_floorplan.log; exit 1; }
 	@tail -3 $(LOG_DIR)/check_floorplan.log
 
-# pins of the two revisions, from the routed layouts that sign-off reads and from the LEF abstracts
-PIN_DIR := build/pins
+# pins of two routed layouts that sign-off reads (the two revisions by default), and of the LEF
+# abstracts
+PIN_DIR ?= build/pins
 BASE_PINS ?= $(BASE_BUILD)/final.def
 FINAL_PINS ?= build/final/flow/final.def
 compare-pins:
 	@rm -rf $(PIN_DIR) && mkdir -p $(PIN_DIR)
-	$(call own_check,compare_pins,PIN_DESIGN=$(BASE_PINS) PIN_LIST=$(PIN_DIR)/base.txt $(pin_list_command) && \
+	$(call own_check,compare_pins_$(subst /,_,$(patsubst build/%,%,$(PIN_DIR))),PIN_DESIGN=$(BASE_PINS) PIN_LIST=$(PIN_DIR)/base.txt $(pin_list_command) && \
 	    PIN_DESIGN=$(FINAL_PINS) PIN_LIST=$(PIN_DIR)/final.txt $(pin_list_command) && \
 	    python3 scripts/compare_pins.py $(PIN_DIR)/base.txt $(PIN_DIR)/final.txt)
 
-BASE_ABSTRACT ?= build/handoff/base/fde.lef
-FINAL_ABSTRACT ?= build/handoff/final/fde.lef
+ABSTRACT_SUFFIX := $(if $(filter 1,$(ECO)),-eco)
+BASE_ABSTRACT ?= build/handoff/base$(ABSTRACT_SUFFIX)/fde.lef
+FINAL_ABSTRACT ?= build/handoff/final$(ABSTRACT_SUFFIX)/fde.lef
 compare-abstracts:
-	$(call own_check,compare_abstracts,python3 scripts/compare_pins.py $(BASE_ABSTRACT) $(FINAL_ABSTRACT))
+	$(call own_check,compare_abstracts$(ABSTRACT_SUFFIX),python3 scripts/compare_pins.py $(BASE_ABSTRACT) $(FINAL_ABSTRACT))
 
-# equivalence of the placed netlist, scan held off, against the RTL
+# equivalence, scan held off: the placed netlist against the RTL, or with ECO=1 the ECO layout's
+# netlist against the patched RTL
+ifeq ($(ECO),1)
+EQUIVALENCE_DIR = $(realpath build)/eco/$(REVISION)/equivalence
+EQUIVALENCE_SOURCES := $(ECO_RTL_FILES)
+EQUIVALENCE_STAGES := $(ECO_SYNTH_DIR)/stages
+equivalence: $(ECO_BUILD)/final.def $(ECO_NETLIST)
+	@mkdir -p $(EQUIVALENCE_DIR)/work
+	$(reference_command) > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -5 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+	$(call equivalence_job,$(ECO_BUILD)/final.v)
+	$(equivalence_command)
+else
+EQUIVALENCE_SOURCES := $(SOURCE_FILES)
+EQUIVALENCE_STAGES := $(SYNTH_DIR)/stages
 equivalence: $(BUILD)/3_place.odb $(SYNTH_NETLIST_FILES)
 	@mkdir -p $(EQUIVALENCE_DIR)/work
 	$(call stage_command,write_netlist) > $(LOG_DIR)/write_netlist.log 2>&1 || { tail -5 $(LOG_DIR)/write_netlist.log; exit 1; }
 	$(reference_command) > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -5 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
 	$(call equivalence_job,$(BUILD)/3_place.v)
 	$(equivalence_command)
+endif
 
 images: $(BUILD)/final.def $(BUILD)/5_1_grt.odb
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/images.tcl > $(LOG_DIR)/images.log 2>&1 || { tail -5 $(LOG_DIR)/images.log; exit 1; }
@@ -278,10 +351,17 @@ clean:
 # own checks
 # The scan shift and the reset run take the placed netlist until the final one exists, and the
 # clock tree check the latest database after the tree. A check passes only on exit 0 with a PASS line.
+# An ECO layout keeps release 1.2's scan chains, since it adds no flip-flop.
+ifeq ($(ECO),1)
+OWN := $(ECO_BUILD)/own
+NETLIST ?= $(ECO_BUILD)/final.v
+CLOCK_TREE_DESIGN ?= $(ECO_BUILD)/final.def
+else
 OWN := $(patsubst %/flow,%/own,$(BUILD))
 NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/3_place.v)
-SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 CLOCK_TREE_DESIGN ?= $(firstword $(wildcard $(BUILD)/final.def $(BUILD)/4_2_cts_repair.odb) $(BUILD)/4_1_cts.odb)
+endif
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SIM_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
     $(addprefix $(KIT)/sg13g2_sram/verilog/,$(addsuffix .v,$(MACROS)) \
     RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)

@@ -15,6 +15,8 @@ workload = "test=workload"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["_29217_", "_29381_", "_56828_"]
+reason = "the logical patch removes the gates that drove the old tap_ready, header waiting and head_valid_q next-state terms, which it replaces with new ones"
 
 # the ECO's own targets: no start cell moved, and timing and power within a small step of release 1.2
 [[goal]]

@@ -15,6 +15,8 @@ workload = "test=workload"
 [frozen]
 start = "build/final/flow/final.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["_34493_", "_38017_"]
+reason = "the logical patch removes the gates that drove the old tap_ready and header waiting terms, which it replaces with new ones"
 
 # the ECO's own targets: no start cell moved, and timing and power within a small step of release 1.2
 [[goal]]
