@@ -65,22 +65,29 @@ EQUIVALENCE_DIR = $(realpath build)/$(patsubst build/%,%,$(BUILD))/equivalence
 
 include tools/tools.mk
 
-# continuous integration: the model's checks, the bench, coverage and mutants on the RTL, the bench
-# and mutants on each revision's patched RTL, the flow through placement with its floorplan check,
-# equivalence of the placed netlist, and the constraints judged on the placed design in every mode
-# and corner
+# continuous integration: the model's checks, then three groups side by side: the bench, coverage
+# and mutants on the RTL; the bench and mutants on each revision's patched RTL; and the flow through
+# placement with its floorplan check, equivalence of the placed netlist, and the constraints judged
+# on the placed design in every mode and corner
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	$(MAKE) -j 3 ci-function ci-eco ci-flow
+
+ci-function:
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 	signoff run signoff/fde-final.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-final
-	$(MAKE) REVISION=base eco-source
-	$(MAKE) REVISION=final eco-source
+
+ci-eco:
+	$(MAKE) -j 1 REVISION=base eco-source
+	$(MAKE) -j 1 REVISION=final eco-source
 	signoff run signoff/fde-base-eco.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-base-eco
 	signoff run signoff/fde-final-eco.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-final-eco
-	$(MAKE) place check-floorplan equivalence
+
+ci-flow:
+	$(MAKE) -j 1 place check-floorplan equivalence
 	signoff run signoff/fde.toml --early $(BUILD)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
-.PHONY: handoff handoff-revision ci synth outline floorplan pdn place cts grt route clock-eco fill final gds signoff signoff-revision worst-paths \
+.PHONY: handoff handoff-revision ci ci-function ci-eco ci-flow synth outline floorplan pdn place cts grt route clock-eco fill final gds signoff signoff-revision worst-paths \
     check-floorplan compare-pins compare-abstracts images equivalence versions clean FORCE
 .DELETE_ON_ERROR:
 
