@@ -78,7 +78,7 @@
    "+test=offsets",
    "+test=offset_update",
    "+test=offset_overrun",
-   "+test=offset_reset",
+   "+test=offset_reset,offset_disabled",
    "+test=backpressure",
    "+test=overrun",
    "+test=tap_errors",

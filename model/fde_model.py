@@ -300,10 +300,20 @@ def block_samples(samples, block):
     return [pair[0] for pair in pairs], [pair[1] for pair in pairs]
 
 
-def schedule(case):
+RELEASES = ("1.2", "1.3")
+
+
+def schedule(case, release="1.2"):
+    # Release 1.2 takes a disabled user's burst on in its block like any other. Release 1.3 drops
+    # its header at the head of the stream, so the burst takes no block, gives no weights and
+    # pairs no offset word, and another burst may name the same block.
+    assert release in RELEASES
+    bursts = case.bursts
+    if release == "1.3":
+        bursts = [burst for burst in bursts if case.users_enabled >> burst.user & 1]
     taken = {}
     last = -1
-    for burst in case.bursts:
+    for burst in bursts:
         assert burst.block > last, "one update a block"
         taken[burst.block] = burst
         last = burst.block
@@ -343,19 +353,19 @@ class OffsetWords:
             self.in_use[update.user] = self.pending
 
 
-def offset_schedule(case):
+def offset_schedule(case, release="1.2"):
     # the schedule with the offset word in use for each user of a block
     words = OffsetWords(case)
-    for block, users, update in schedule(case):
+    for block, users, update in schedule(case, release):
         words.take_on(block, update)
         yield block, users, update, {user: words.in_use[user] for user in users}
         words.complete(update)
 
 
-def run(case):
+def run(case, release="1.2"):
     user_weights = {}
     outputs = []
-    for block, users, update, in_use in offset_schedule(case):
+    for block, users, update, in_use in offset_schedule(case, release):
         antenna0, antenna1 = block_samples(case.samples, block)
         r0 = antenna_spectrum(antenna0)
         r1 = antenna_spectrum(antenna1)
@@ -434,11 +444,11 @@ def ideal_derotation(word, block):
     return np.exp(-2j * np.pi * turns)
 
 
-def run_float(case):
+def run_float(case, release="1.2"):
     import numpy as np
     user_weights = {}
     outputs = []
-    for block, users, update, in_use in offset_schedule(case):
+    for block, users, update, in_use in offset_schedule(case, release):
         antennas = block_samples(case.samples, block)
         spectra = [np.fft.fft(8 * to_complex(s)) for s in antennas]
         for user in users:
@@ -674,10 +684,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", action="store_true")
     parser.add_argument("--case")
+    parser.add_argument("--release", choices=RELEASES, default="1.2", help="framing of a disabled user's burst")
     parser.add_argument("--cases", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     args = parser.parse_args()
     if args.case:
-        for word in chip_words(run(read_case(args.case))):
+        for word in chip_words(run(read_case(args.case), args.release)):
             print("%08x" % word)
     if args.report:
         sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))

@@ -185,6 +185,34 @@ def test_schedule_order():
     assert order[17] == list(range(8))
 
 
+def test_disabled_burst_by_release():
+    # user 1 is disabled, and its burst names the block of user 2's
+    bursts = [fde.Burst(0, 0, 0, None), fde.Burst(2, 1, 0, None), fde.Burst(2, 2, 0, None)]
+    case = fde.Case([], bursts, 0b101, 5)
+    with pytest.raises(AssertionError):
+        list(fde.schedule(case))
+    updates = {block: update.user for block, _, update in fde.schedule(case, "1.3") if update is not None}
+    assert updates == {0: 0, 2: 2}
+    order = {block: users for block, users, _ in fde.schedule(case, "1.3")}
+    assert order[2] == [0] and order[3] == [0, 2]
+    # in a block of its own the burst is taken on in release 1.2 and sends nothing
+    case.bursts[1].block = 1
+    assert [update.user for _, _, update in fde.schedule(case) if update is not None] == [0, 1, 2]
+    assert {block: users for block, users, _ in fde.schedule(case)} == order
+
+
+def test_disabled_burst_costs_no_block():
+    case, _, _ = make_cases.CASES["short"]()
+    chips = fde.chip_words(fde.run(case))
+    assert fde.chip_words(fde.run(case, "1.3")) == chips
+    spare = min(u for u in range(fde.USERS) if not case.users_enabled >> u & 1)
+    extra = case.bursts[1]
+    case.bursts.insert(1, fde.Burst(extra.block, spare, extra.sigma2, case.bursts[0].taps))
+    assert fde.chip_words(fde.run(case, "1.3")) == chips
+    with pytest.raises(AssertionError):
+        fde.run(case)
+
+
 # case files
 
 @pytest.mark.parametrize("name", sorted(make_cases.CASES))
