@@ -197,7 +197,9 @@ $(ECO_SOURCE)/patched.sha256: $(STAMPS)/eco_source.sha256
 	@for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 -F0 -N -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
 	@cd $(ECO_SOURCE) && sha256sum $(ECO_FILES) > patched.sha256.new && mv patched.sha256.new patched.sha256
 
-$(eval $(call stamp,eco_synth,$(ECO_SOURCE)/patched.sha256,$(SDC_FILE) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(LIB_FILES) $(ADDITIONAL_LEFS) $(RTL_DEFINES)))
+# synthesis follows the patched RTL alone, not the patched testbench
+$(eval $(call stamp,eco_synth,,$(ECO_RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(LIB_FILES) $(ADDITIONAL_LEFS) $(RTL_DEFINES)))
+$(STAMPS)/eco_synth.sha256: | $(ECO_SOURCE)/patched.sha256
 $(ECO_NETLIST): $(STAMPS)/eco_synth.sha256
 	@mkdir -p $(ECO_SYNTH_DIR)
 	SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(synth_command) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
@@ -345,9 +347,14 @@ equivalence: $(BUILD)/3_place.odb $(SYNTH_NETLIST_FILES)
 	$(equivalence_command)
 endif
 
-images: $(BUILD)/final.def $(BUILD)/5_1_grt.odb
-	QT_QPA_PLATFORM=offscreen openroad -exit flow/images.tcl > $(LOG_DIR)/images.log 2>&1 || { tail -5 $(LOG_DIR)/images.log; exit 1; }
+# the layout picture, and for release 1.2 the congestion map of its global route
+images: $(LAYOUT)/final.def $(if $(filter 0,$(ECO)),$(BUILD)/5_1_grt.odb)
+	@mkdir -p $(LAYOUT)/reports $(LAYOUT)/logs
+	RESULTS_DIR=$(LAYOUT) REPORTS_DIR=$(LAYOUT)/reports QT_QPA_PLATFORM=offscreen openroad -exit flow/images.tcl \
+	    > $(LAYOUT)/logs/images.log 2>&1 || { tail -5 $(LAYOUT)/logs/images.log; exit 1; }
+ifeq ($(ECO),0)
 	python3 scripts/congestion_map.py $(BUILD)/5_1_grt.def $(REPORTS_DIR)/5_congestion.rpt $(REPORTS_DIR)/congestion.png $(ADDITIONAL_LEFS)
+endif
 
 versions:
 	@$(tool_versions)
