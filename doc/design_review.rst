@@ -368,3 +368,111 @@ The plan was changed for every finding before the RTL was written.
      - open: 1,015 flip-flops and 112,000 um2, 63.7% of the outline against the requirements'
        54%; held to 65% by the floorplan check. In release 1.2 the clock gates removed the words'
        hold multiplexers, and the measured figure is 62.3% (``runs/power_recovery.rst``)
+
+
+Review of the release 1.3 ECO
+-----------------------------
+
+Release 1.3 discards a disabled user's tap burst at its header (specification, Tap framing). The
+change was reviewed before any layout work by a reviewer who had no part in it and got the
+requirements, the new specification text and the RTL patch. The review worked the enable changing
+as a header arrives, while it is held and in the take-on cycle, a disabled header after each kind
+of abandon, a header in the first cycles after each reset, every user disabled and the final
+revision's offset word of a disabled user, in simulations of the patched RTL beside the reading.
+The patch and the specification were changed for every finding before the layout ECO. The bench
+runs named here are those of the release 1.3 testbench, which is a patch in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 18 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - E1
+     - USER_EN = 0x01 and CTRL enable are written, then the core is reset while a user 0 header is
+       offered. The header reaches the head as tap_ready rises, five cycles before the register
+       file's set sent again reaches the core. In those cycles the core's USER_EN reads 0, so the
+       first patch discarded an enabled user's header and the user missed its update.
+     - serious
+     - A header is judged only while the core is enabled. CTRL enable arrives with USER_EN in the
+       same control set, so after a core reset the header waits for the set sent again.
+     - ``test=disabled_after_reset`` (an enabled user's header offered as the core reset ends is
+       taken on by block 0; a disabled one is held until the set arrives, then discarded)
+     - fixed, run passes; fails with the enable term removed
+   * - E2
+     - The first patch let the scheduler hold a claimed header while the update waited for port A.
+       SPECTRUM only launches with port A free, and nothing takes it before the copy ends, so the
+       update always starts in the next cycle and the claim signal never rose. A mutant of it
+       survives, and the specification described a window that cannot occur.
+     - serious
+     - The claim signal is removed. A block takes the header on in the cycle its spectrum copy
+       ends, and the update starts in the next cycle, in which the header is not judged.
+     - ``test=enable_claimed`` (USER_EN cleared and set at each lead around the take-on cycle)
+     - fixed, run passes
+   * - E3
+     - No bench run told the two releases apart: ``test=tap_disabled`` passed on both RTLs, and a
+       mutant that discards a header in its take-on cycle, abandoning the next burst, would
+       survive.
+     - serious
+     - The release 1.3 testbench in ``eco/`` changes ``test=tap_disabled`` and adds seven runs
+       (verification description, Release 1.3 runs).
+     - every release 1.3 run; each new or changed run fails on the release 1.2 RTL
+     - fixed, runs pass
+   * - E4
+     - The weight unit is still busy when a block's spectrum copy ends, so an enabled header is not
+       taken on and is still judged. The first text said that the header was claimed at the end of
+       the copy.
+     - minor
+     - The specification names the weight unit's condition.
+     - ``test=enable_held`` (the enable cleared under a held header)
+     - fixed in the text, run passes
+   * - E5
+     - USER_EN[u] is cleared in the take-on cycle and set again before the weight unit completes.
+       The weights then become valid, where the first text said that they never do.
+     - minor
+     - The specification says the weights become valid if the user is enabled again when the
+       weight unit completes them.
+     - ``test=enable_claimed`` (enabled again while the update runs)
+     - fixed in the text, run passes
+   * - E6
+     - With every user disabled a block still takes on one update, when the enables reach the
+       core in the cycle after the take-on.
+     - minor
+     - The specification states this exception.
+     - ``test=all_disabled``
+     - fixed in the text, run passes
+   * - E7
+     - In the final revision, software writes OFFSETu for a burst of a disabled user. The header is
+       discarded and the word stays waiting with its STATUS bit set. Following the old rule, the
+       software writes no new word once it enables the user, and the next burst is paired with the
+       old word's reference chip, 55 degrees off at a step of 1,000.
+     - minor
+     - The specification and the integration notes tell software to write the next burst's word
+       over the waiting one, even while the bit is set.
+     - ``test=offset_disabled`` (final revision)
+     - fixed in the text, run passes
+   * - E8
+     - CTRL enable is cleared while a block runs, and a disabled user's header then arrives. It is
+       held, because no header is discarded while the core is disabled, and the running block
+       does not take it on. The text said that headers were held as in release 1.2, where the
+       block would take it on.
+     - minor
+     - The specification and the beat table say that the header is held and not taken on, and
+       that a header still abandons a burst while the core is disabled.
+     - not run as a case of its own
+     - fixed in the text
+   * - E9
+     - Cases worked without a fault: a disabled header after an abandon by a header, by a tap out
+       of order and by the TAP_LIMIT deadline counts one error, at the abandon; a beat accepted in
+       a discard cycle is never written, since a discard needs the burst over; the error counter,
+       the weight unit, the combine and the offset words change only from an update start.
+     - none needed
+     - None needed.
+     - ``test=disabled_after_abandon`` (abandons by a header and by a tap out of order; the
+       deadline is not run with a disabled header), ``test=tap_disabled_mixed``,
+       ``test=offset_disabled``
+     - runs pass

@@ -25,6 +25,21 @@ fde-final   each user's chips are also derotated by that user's carrier
             and STATUS bits 23:16 show words waiting; ID reads revision 2
 =========== ===================================================================
 
+Release 1.3 is a functional ECO of release 1.2 in both revisions, made on
+the release 1.2 layouts. Its one change at the ports is the tap stream's rule
+for a disabled user's header (interface description, Tap stream). Release
+1.2 holds such a header and takes its burst into a block's update, which
+delays every later user's new weights by a block. Release 1.3 takes the
+header and discards it without an error while the core is enabled. Ports,
+pins, outline, register map, timing budgets and every other outcome are the
+same in both releases, so the chip changes nothing but the view files, and
+the estimator's software changes only as Estimator software below says.
+
+The ECO moved no cell of release 1.2. It added cells in free sites beside
+their loads and routed their nets again on every layer that they use.
+Release 1.2 holds no spare cells, so a metal-only change of these layouts
+is not possible, and a later ECO will again change the base layers.
+
 The final revision is the one to instantiate once its link results are
 approved. Until then the base revision takes its place without any change
 to the chip. With every offset word at zero the final revision's chips equal
@@ -37,8 +52,10 @@ Views
 
 Each revision is delivered as GDS, a LEF abstract, the netlist, Liberty
 timing models and SPEF at the slow and fast corners, and the SDC of each
-mode. ``make handoff`` writes them to ``build/handoff/base`` and
-``build/handoff/final``, each from the final layout that sign-off judged and
+mode. ``make handoff`` writes release 1.2's to ``build/handoff/base`` and
+``build/handoff/final``, and ``make handoff ECO=1`` writes release 1.3's to
+``build/handoff/base-eco`` and ``build/handoff/final-eco``, each from the
+final layout that sign-off judged and
 with sign-off's own extraction of that layout at each corner, so
 ``make signoff`` must run first. Each corner's Liberty model is written in a
 session that has loaded that corner's libraries alone, because with both
@@ -48,9 +65,11 @@ The timing models include the ten SRAM macros through the kit's slow and
 fast Liberty views of them. Those views are the kit's own models of the
 macros, not an abstract, and no figure here rests on a typical-only model.
 The LEF abstract blocks each layer that the block occupies over the whole
-core, apart from the pins. The flow compares every pin of the two routed layouts and of
-the two LEF abstracts by name, direction, layer and rectangle, and the final
-revision's floorplan copies every pin from the base floorplan.
+core, apart from the pins. The flow compares every pin of the two routed
+layouts of each release, of each ECO layout and its release 1.2 layout, and
+of the two LEF abstracts of each release, by name, direction, layer and
+rectangle. The final revision's floorplan copies every pin from the base
+floorplan.
 
 
 Placement and pins
@@ -107,8 +126,8 @@ its own drop, so the chip's budget must leave room for both.
 =========== ================= ========= ===============
 revision    IR drop           power     run
 =========== ================= ========= ===============
-fde-base    0.04% (0.52 mV)   34.4 mW   release_1_2
-fde-final   0.07% (0.80 mV)   36.4 mW   release_1_2
+fde-base    0.04% (0.52 mV)   34.4 mW   release_1_3
+fde-final   0.07% (0.80 mV)   36.4 mW   release_1_3
 =========== ================= ========= ===============
 
 
@@ -131,8 +150,8 @@ as its test enable, so every register is clocked while scan_en is 1.
 =========== =============================== ========================= ===============
 revision    core_clk insertion, slow corner core_clk skew, every sink run
 =========== =============================== ========================= ===============
-fde-base    1.94 ns                         0.48 ns                   release_1_2
-fde-final   2.18 ns                         0.50 ns                   release_1_2
+fde-base    1.94 ns                         0.48 ns                   release_1_3
+fde-final   2.18 ns                         0.50 ns                   release_1_3
 =========== =============================== ========================= ===============
 
 fab_rst_n may be released at any time. The block numbers its chips from the
@@ -173,6 +192,11 @@ load. The SDC of each mode in the hand-off views states these as set.
 Estimator software
 ------------------
 
+In release 1.3 the estimator may go on sending a disabled user's bursts, as
+it sends every user's in every slot, because they cost no block. A user
+must be enabled at the core before its header reaches the head of the tap
+stream, or that burst is discarded and the user waits for the next one.
+
 The channel estimator must place each user's 32-tap window so that every
 path lies in taps 0 to 20, because the block equalizes exactly only what
 reaches at most 12 chips back and 20 chips forward within a block. Each
@@ -185,6 +209,10 @@ the step per chip and the estimate's reference chip, numbered from the core
 reset) once a slot, with these rules:
 
 * Write the word before the header of the taps that it belongs to.
+* In release 1.3 a disabled user's header is discarded and takes no word, so
+  the word written for it stays waiting with its STATUS bit set. When the
+  user is enabled again, write the word of its next burst over it, even
+  while the bit is set.
 * Write it only after the user's previous update has been taken on, when
   STATUS bit 16 + u is clear. A word written while the bit is set replaces
   the waiting one.
@@ -212,6 +240,6 @@ scan_en is 1.
 =========== ======================== ===============
 revision    flip-flops in the chains run
 =========== ======================== ===============
-fde-base    3,129 (2,979 and 150)    release_1_2
-fde-final   4,146 (3,913 and 233)    release_1_2
+fde-base    3,129 (2,979 and 150)    release_1_3
+fde-final   4,146 (3,913 and 233)    release_1_3
 =========== ======================== ===============

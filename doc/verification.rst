@@ -638,6 +638,162 @@ phase of the user being read out, and no other start phase is formed between
 a user's combine and its output. Such a mutant would therefore change no
 output and would only cost power.
 
+Release 1.3
+-----------
+
+Release 1.3 discards a disabled user's header (specification, Tap framing).
+Its testbench is ``tb/fde_tb.sv`` with the patch ``eco/tb.patch``, which make
+applies to a copy in ``build/eco/REVISION/source/``. Every run of release 1.2
+is kept. The release 1.3 runs are repeated by::
+
+    make eco-source REVISION=base
+    signoff run signoff/fde-base-eco.toml --only design,bench
+    make eco-source REVISION=final
+    signoff run signoff/fde-final-eco.toml --only design,bench
+
+``test=tap_disabled`` keeps its case and its checks, and each burst of the
+disabled user now goes just ahead of the next enabled user's burst and names
+that burst's block. In release 1.2 the disabled burst took that block's
+update and pushed every later update back by a block, so the run failed
+there. It passed on the release 1.3 RTL before the change as well, because
+the workload case sends each burst in a block of its own, and so it could not
+tell the two rules apart.
+
+Sign-off runs at most twelve runs of a design file, so in the base revision's
+design file the seven disabled-user runs form one run
+(``+test=tap_disabled,tap_disabled_mixed,...``), which takes them in turn and
+fails if any fails. The final revision's design file runs offset_disabled
+after offset_reset, and its extra bench holds the seven base runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 52 20
+
+   * - run
+     - case
+     - what it checks
+     - review finding
+   * - ``test=tap_disabled``
+     - workload
+     - User 0 disabled, each of its bursts sent just ahead of the next
+       enabled burst and naming its block. Every tap beat is taken, user 0
+       sends no chip and its weights never become valid, and every other
+       user's chips match the model in every block.
+     - E3
+   * - ``test=tap_disabled_mixed``
+     - workload
+     - Two users disabled. One's bursts follow the next burst at once and
+       reach the head during its taps step, the other's go just ahead of
+       the next burst. STATUS is polled under traffic for errors and valid
+       flags, and every enabled user's chips match the model at the blocks
+       that it gives without the disabled bursts.
+     - E3, E9
+   * - ``test=enable_held``
+     - short
+     - The enable is cleared about 150 cycles after a header reaches the
+       head, long before the take-on. The header is discarded and its taps
+       are taken. The other user's burst, which names the same block, is
+       taken on in that block, and the user sends nothing until its next
+       burst after it is enabled again.
+     - E4
+   * - ``test=enable_claimed``
+     - short
+     - USER_EN is cleared or set by a write that reaches the core at each
+       lead from several cycles before to after the take-on cycle, with
+       the header at the head and with it reaching the head in that cycle.
+       A clear up to the take-on cycle discards the header, a clear after
+       it gives an update whose weights do not become valid, and a set that
+       reaches the core by the cycle in which the header is judged lets the
+       block take it on. The run
+       fails unless both outcomes occur in each direction and a clear lands
+       in the take-on cycle itself.
+     - E2, E5
+   * - ``test=disabled_after_abandon``
+     - short
+     - A burst cut after ten taps, so that a disabled user's header
+       abandons it, and a burst with a tap out of order followed by that
+       header, each then followed by an enabled burst. TAP_ERRORS counts one
+       error for each abandon, the disabled header is discarded, and the
+       enabled burst is taken on in the next block.
+     - E9
+   * - ``test=disabled_after_reset``
+     - short
+     - A disabled user's header offered as a core reset ends, with the core
+       reset alone and under traffic. It is taken into the head at once,
+       held until the register file's control set reaches the core (at most
+       40 cycles), then discarded with its taps. Then an enabled user's
+       header offered as a core reset ends waits for block 0, and every chip
+       after the reset matches the model.
+     - E1
+   * - ``test=all_disabled``
+     - workload
+     - Every user disabled while every burst arrives, then a burst of each
+       user back to back. tap_ready is never low with a beat waiting, no
+       chip is sent, no error is counted, and BLOCK_CYCLES shows that no
+       block took an update.
+     - E6
+   * - ``test=offset_disabled`` (final revision)
+     - derotation
+     - A disabled user's offset word is written over AHB-Lite with another
+       user's. Through the disabled user's discarded burst its STATUS bit
+       stays set, while the other user's word is taken on. Once the user is
+       enabled, its next burst takes the word on, and its chips from the
+       block after that update are derotated with it.
+     - E7
+
+Each of these runs fails on the release 1.2 RTL with the release 1.3 bench,
+which shows that it tells the two rules apart. Run with the release 1.2 RTL
+in place of the patched copy, tap_disabled, tap_disabled_mixed and
+disabled_after_reset stopped after 20 errors, enable_held and all_disabled
+gave 5, enable_claimed and disabled_after_abandon 4, and offset_disabled 3.
+Every release 1.2 run passes on both RTLs with the release 1.3 bench.
+
+No mutant of the sign-off draw falls in the changed terms, so each was also
+changed by hand in a copy of the patched base RTL and run with the seven
+disabled-user runs, and each was caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - change to the patched RTL
+     - failure
+     - run
+   * - the core's enable dropped from the discard condition (the first
+       patch's fault E1)
+     - 20 errors, an enabled user's chips missing after the core reset
+     - disabled_after_reset
+   * - the update start dropped from the discard condition, so that a
+       header is discarded in the cycle its update starts
+     - 5 errors, tap 0 taken a cycle early and the burst abandoned
+     - enable_claimed
+   * - the user's enable dropped from the header's waiting flag
+     - 8 errors, a disabled header taken on and TAP_ERRORS 1
+     - enable_claimed
+   * - a discarded header counted as an error
+     - 2 errors, TAP_ERRORS 2 and the error flag set
+     - tap_disabled
+
+Coverage and mutants of release 1.3 come from the ECO configurations'
+sign-off runs that recorded their figures (``signoff run
+signoff/fde-base-eco.toml --record`` and the same for the final revision, run
+record ``release_1_3``):
+
+=========== ============= ============== ========
+measure     base          final          bar
+=========== ============= ============== ========
+lines       99.3%         99.5%          90%
+branches    97.7%         98.4%          90%
+mutants     29 of 30      29 of 30       26 of 30
+control     17 of 20      17 of 20       14 of 20
+=========== ============= ============== ========
+
+The survivors are those of release 1.2 at the patched RTL's line numbers:
+21 (base) or 25 (final) in the whole draw, and 97, 98 and 107 (base) or 108
+(final) in the control draw, with the reasons given under Mutants and under
+Coverage and mutants of the final revision. Mutants 2 and 19 (base) or 22
+(final) were set aside by rule.
+
 Not covered
 -----------
 
