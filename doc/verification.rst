@@ -797,6 +797,13 @@ Coverage and mutants of the final revision. Mutants 2 and 19 (base) or 22
 Not covered
 -----------
 
+* Release 1.3: a USER_EN clear in the take-on cycle with the user kept
+  disabled until its update completes is not checked, because
+  enable_claimed enables the user again while the update runs. A disabled
+  user's burst that reaches the head while the weight unit is busy, a burst
+  abandoned by the TAP_LIMIT deadline and followed by a disabled header, and
+  a disabled user's header while the core is disabled in mid-block are not
+  simulated.
 * A header with user >= USERS cannot be sent while USERS = 8, because the
   user field has 3 bits. Its rejection and error count are not simulated.
 * USERS = 6 and 7 are not simulated, because the bench may not override

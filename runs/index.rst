@@ -43,6 +43,10 @@ base, power_recovery         sign-off      +0.506    0.0         +0.042    1    
 final, power_recovery        sign-off      +0.110    0.0         +0.058    1           0      655,022 um2
 base, release_1_2            sign-off      +0.506    0.0         +0.042    1           0      529,215 um2
 final, release_1_2           sign-off      +0.110    0.0         +0.058    1           0      655,022 um2
+base, release_1_3            ECO routed    +0.568    0.0         +0.050    n/a         0      529,725 um2
+final, release_1_3           ECO routed    +0.276    0.0         +0.066    n/a         0      655,338 um2
+base, release_1_3            sign-off      +0.508    0.0         +0.042    n/a         0      529,725 um2
+final, release_1_3           sign-off      +0.110    0.0         +0.057    n/a         0      655,338 um2
 ===========================  ============  ========  ==========  ========  ==========  =====  ==============
 
 Figures marked * are the synthesis estimate. Timing is at the slow corner with ideal clocks up to
@@ -86,5 +90,10 @@ the fourth layout, the cell area is that of the standard cells alone.
 - ``release_1_2.rst``: release 1.2 from a clean clone: both revisions signed off with every own
   check passing, the final revision's power goal met, the hand-off views and the release runs, with
   figures against release 1.1.
+- ``release_1_3.rst``: release 1.3, the functional ECO of release 1.2 in both revisions: the
+  cause, the patch, the cones brought into the routed release 1.2 layouts with the cells added,
+  removed and resized and the nets rerouted, the frozen check, figures against release 1.2, the
+  clean-clone build with its release runs, and what failed on the way. The ECO rows of the table
+  give no global route overflow, because the stage routes only the touched nets incrementally.
 - ``pin_comparison.rst``: the pins of the base and final revisions compared on the routed layouts and
   the LEF abstracts, and the comparison failing on a pin moved by one track.
