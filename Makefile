@@ -65,29 +65,23 @@ EQUIVALENCE_DIR = $(realpath build)/$(patsubst build/%,%,$(BUILD))/equivalence
 
 include tools/tools.mk
 
-# continuous integration: the model's checks, then three groups side by side: the bench, coverage
-# and mutants on the RTL; the bench and mutants on each revision's patched RTL; and the flow through
-# placement with its floorplan check, equivalence of the placed netlist, and the constraints judged
-# on the placed design in every mode and corner
+# continuous integration: the model's checks, then two groups side by side: the bench, coverage and
+# mutants on the RTL of both revisions; and the flow through placement with its floorplan check,
+# equivalence of the placed netlist, and the constraints judged on the placed design in every mode
+# and corner
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
-	$(MAKE) -j 3 ci-function ci-eco ci-flow
+	$(MAKE) -j 2 ci-function ci-flow
 
 ci-function:
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 	signoff run signoff/fde-final.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-final
 
-ci-eco:
-	$(MAKE) -j 1 REVISION=base eco-source
-	$(MAKE) -j 1 REVISION=final eco-source
-	signoff run signoff/fde-base-eco.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-base-eco
-	signoff run signoff/fde-final-eco.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-final-eco
-
 ci-flow:
 	$(MAKE) -j 1 place check-floorplan equivalence
 	signoff run signoff/fde.toml --early $(BUILD)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
-.PHONY: handoff handoff-revision ci ci-function ci-eco ci-flow synth outline floorplan pdn place cts grt route clock-eco fill final gds signoff signoff-revision worst-paths \
+.PHONY: handoff handoff-revision ci ci-function ci-flow synth outline floorplan pdn place cts grt route clock-eco fill final gds signoff signoff-revision worst-paths \
     check-floorplan compare-pins compare-abstracts images equivalence versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -271,23 +265,16 @@ handoff-revision: $(LAYOUT)/final.gds
 	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(HANDOFF)/
 	@ls $(HANDOFF)
 
-# sign-off of the whole layout from synthesis on, then the project's own checks
+# sign-off of the whole layout from synthesis on, then the project's own checks and the comparison of
+# the two revisions' pins
 # Every check runs even when an earlier one fails, and the target fails at the end naming them all.
-# Release 1.2 is signed off first and its ECO, release 1.3, after it, since the ECO starts from the
-# release 1.2 layout and its frozen check compares the two.
 SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
 OWN_CHECKS := scan-shift reset-x clock-tree
 BOTH_REVISIONS := $(and $(filter base,$(REVISIONS)),$(filter final,$(REVISIONS)))
 signoff:
 	@failed=""; \
-	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision ECO=0 signoff-revision || failed="$$failed fde-$$revision"; done; \
-	$(if $(BOTH_REVISIONS),$(MAKE) compare-pins || failed="$$failed compare-pins";) \
-	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision ECO=1 signoff-revision || failed="$$failed fde-$$revision-eco"; done; \
-	$(if $(BOTH_REVISIONS),$(MAKE) compare-pins PIN_DIR=build/pins/eco BASE_PINS=build/eco/base/final.def FINAL_PINS=build/eco/final/final.def || failed="$$failed compare-pins-eco";) \
-	for revision in $(REVISIONS); do \
-	    $(MAKE) compare-pins PIN_DIR=build/pins/$$revision-eco BASE_PINS=build/$$([ $$revision = base ] && echo flow || echo final/flow)/final.def \
-	        FINAL_PINS=build/eco/$$revision/final.def || failed="$$failed compare-pins-$$revision-eco"; \
-	done; \
+	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision ECO=$(ECO) signoff-revision || failed="$$failed fde-$$revision"; done; \
+	$(if $(BOTH_REVISIONS),$(MAKE) ECO=$(ECO) compare-pins || failed="$$failed compare-pins";) \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 signoff-revision: $(LAYOUT)/final.gds

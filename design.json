@@ -77,7 +77,7 @@
    "+test=core_reset",
    "+test=fab_reset",
    "+test=user_toggle",
-   "+test=tap_disabled",
+   "+test=tap_disabled,tap_disabled_mixed,enable_held,enable_claimed,disabled_after_abandon,disabled_after_reset,all_disabled",
    "+test=reset_release"
   ]
  },

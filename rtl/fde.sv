@@ -370,6 +370,8 @@ module fde
     .tap_data     (tap_data),
     .tap_ready    (tap_ready),
     .tap_limit    (control.tap_limit),
+    .enable       (control.enable),
+    .user_en      (control.user_en),
     .hdr_waiting  (hdr_waiting),
     .hdr_user     (hdr_user),
     .update_start (update_start),

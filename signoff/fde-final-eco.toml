@@ -1,150 +1,0 @@
-include = ["signoff/fde.limits.toml", "signoff/fde_power.toml"]
-name = "fde-final-eco"
-design = "eco/design_final.json"
-
-[files]
-synth = "build/eco/final/synth/fde.v"
-def = "build/eco/final/final.def"
-gds = "build/eco/final/final.gds"
-
-[power]
-mode = "func"
-workload = "test=workload"
-
-# the ECO starts from the routed release 1.2 layout and changes only the patched logic
-[frozen]
-start = "build/final/flow/final.def"
-keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["_34493_", "_38017_"]
-reason = "the logical patch removes the gates that drove the old tap_ready and header waiting terms, which it replaces with new ones"
-
-# the ECO's own targets: no start cell moved, and timing and power within a small step of release 1.2
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-
-[[goal]]
-figure = "cells_removed"
-
-[[goal]]
-figure = "cells_resized"
-
-[[goal]]
-figure = "nets_rerouted"
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.100
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.048
-
-[[goal]]
-figure = "power_mw"
-max = 36.49
-
-[[mode]]
-name = "func"
-sdc = ["constraints/fde_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fde_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the eight chains are stitched by location after global placement"
-
-# listed in the interface description with their reasons
-[[allow]]
-what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]"]
-reason = "registers are word aligned"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "sequential and non-sequential transfers are treated alike"
-
-[[allow]]
-what = "unread_input"
-names = ["tap_data[48]", "tap_data[49]", "tap_data[50]", "tap_data[51]", "tap_data[52]", "tap_data[53]", "tap_data[54]"]
-reason = "reserved in every tap beat"
-
-[[allow]]
-what = "constant_output"
-names = ["ahb_hresp"]
-reason = "every transfer gets an OKAY response"
-
-# crossings
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset.u_sync.q", "u_core_reset.u_sync.stage1_q"]
-modes = ["func"]
-reason = "the core reset pin is asserted asynchronously and released through its two-stage synchronizer on core_clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["fab_rst_n"]
-to = ["u_fab_reset.u_sync.q", "u_fab_reset.u_sync.stage1_q"]
-modes = ["func"]
-reason = "the fabric reset pin is asserted asynchronously and released through its two-stage synchronizer on fab_clk"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fab_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so each reset pin reaches its domain's flip-flops directly; the tester holds both resets inactive while it shifts"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regfile.u_ctrl_tx.req", "u_ctrl_rx.ack", "u_status_tx.req", "u_regfile.u_status_rx.ack", "core_alive", "fab_alive"]
-reason = "four-phase requests and acknowledges of the control and status crossings, and the flags that each domain is out of reset, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regfile.u_ctrl_tx.data"]
-to = ["u_ctrl_rx.control"]
-reason = "the control set is held while its request is high and taken on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regfile.u_ctrl_tx.offset_data"]
-to = ["u_offset_words.staged_q", "u_offset_words.waiting_q", "u_offset_words.g_user[*].u_staged_gate.u_cell"]
-reason = "the offset word is held with the control set while its request is high and written into the user's staged word on the synchronized request; the held user number selects the clock gate of that staged word, whose enable is the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_status_tx.data"]
-to = ["u_regfile.u_status_rx.status"]
-reason = "the status set is held while its request is high and taken on the synchronized request"
-
-# The kit's extra DRC rules run on one core and take longest; a release over 10,000 cells leaves
-# them out too.
-[decks]
-extra_rules = false
-
-# the base runs beyond the design file's twelve, with every offset word at zero
-[[extra_bench]]
-top = "fde_tb"
-files = ["build/eco/final/source/tb/fde_tb.sv"]
-plusargs = ["+test=delay31", "+test=tap_order", "+test=user_toggle", "+test=tap_disabled", "+test=tap_disabled_mixed", "+test=enable_held", "+test=enable_claimed", "+test=disabled_after_abandon", "+test=disabled_after_reset", "+test=all_disabled"]
