@@ -7,6 +7,7 @@
   "rtl/fde_butterfly.sv",
   "rtl/fde_capture.sv",
   "rtl/fde_clock_gate.sv",
+  "rtl/fde_metal_step.sv",
   "rtl/fde_combiner.sv",
   "rtl/fde_copy.sv",
   "rtl/fde_ctrl_rx.sv",

@@ -47,6 +47,8 @@ module fde_regfile
   localparam logic [3:0] CYCLES = 4'd9;
   localparam logic [3:0] UNMAPPED = 4'd15;
 
+  localparam logic [1:0] RELEASE = 2'd2;
+
   logic [3:0] index;
   logic       core_side;
   logic       accept;
@@ -242,10 +244,16 @@ module fde_regfile
     .status  (status)
   );
 
+  logic [1:0] metal_step;
+
+  fde_metal_step u_metal_step (
+    .step (metal_step)
+  );
+
   // read data
   always_comb begin
     case (index_q)
-      ID:         ahb_hrdata = {16'h0FDE, REVISION, 4'h0, 4'(USERS)};
+      ID:         ahb_hrdata = {16'h0FDE, REVISION, RELEASE, metal_step, 4'(USERS)};
       CTRL:       ahb_hrdata = 32'(enable_q);
       USER_EN:    ahb_hrdata = 32'(user_en_q);
       TAP_LIMIT:  ahb_hrdata = 32'(tap_limit_q);
