@@ -381,28 +381,21 @@ beat carries its type, the user number and, for taps, the tap index.
 * A header naming a user at or above ``USERS`` is discarded and counted as an
   error.
 * A valid header is held at the head of the stream (tap_ready low) until a
-  block takes on the update.
+  block takes on the update, unless its user is disabled (its USER_EN bit
+  clear), as given below.
 * During the update the beats are taken as they come. A tap out of order, a
   beat of another user or a header abandons the update. So does a burst whose
   last tap has not arrived ``TAP_LIMIT`` cycles after the end of v's combine.
   A header that abandons an update stays at the head of the stream.
 * An abandoned update leaves v's old weights in place and is counted as an
   error. The block skips v's channel transforms and copy.
-* A header of a disabled user (its USER_EN bit clear) follows the rule of the
-  release, given below.
 
 A disabled user's header
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-In release 1.2, a header of a disabled user is taken on like any other. Its
-channel is transformed and its weights are written into its table rows, but
-they do not become valid, so its chips are not sent. Its burst takes the
-block's update, and the next header waits for the next block. A user enabled
-after its update has completed needs a new burst.
-
-In release 1.3, a header is judged in every cycle in which it is at the head
-of the stream and the core is enabled, against the USER_EN bits of the
-control set that the core holds in that cycle.
+A header is judged in every cycle in which it is at the head of the stream
+and the core is enabled, against the USER_EN bits of the control set that the
+core holds in that cycle.
 
 * A header whose user is disabled is taken and discarded in that cycle.
   No error is counted, because disabling a user is normal operation. Its 32
@@ -415,7 +408,7 @@ control set that the core holds in that cycle.
 * A block takes on the header at the head in the cycle in which its
   spectrum copy ends, if the header's user is enabled and the weight unit is
   idle. The update starts in the next cycle, in which the header is not
-  judged. An enable cleared in that cycle gives the release 1.2 outcome: the
+  judged. An enable cleared in that cycle does not stop the update. The
   update runs, and its weights become valid only if the user is enabled
   again when the weight unit completes them.
 * While the core is disabled (CTRL enable clear at the core), no header is
@@ -428,9 +421,9 @@ control set that the core holds in that cycle.
 * A user that is enabled after its header was discarded waits for its next
   burst. An enable that reaches the core in the cycle in which the header is
   judged takes effect in that cycle.
-* A header that abandons a burst stays at the head, as before, and is judged
-  in the next cycle like any other. If its user is disabled it is discarded
-  then.
+* A header that abandons a burst stays at the head and is judged in the
+  next cycle like any other, so it is discarded then if its user is
+  disabled.
 
 With every user disabled and the core enabled, every header is discarded and
 every tap beat is taken at once. No block takes an update, except one taken
@@ -647,13 +640,12 @@ next update. STATUS bits 23:16 show, for each user, that a staged word has
 reached the core and has not yet been taken on. A new word written while the
 bit is set replaces the waiting one, so software must write a user's word
 after the user's previous update has been taken on (its bit clear) and before
-the header of the update that the word belongs to. In release 1.3 a header
-of a disabled user is discarded and takes no word, so the word written for
-that burst stays waiting and its bit stays set. Software that enables the
-user again must write the word of the user's next burst over it, even while
-the bit is set. A staged word stays after
-it is taken on, so an update taken on without a new word, after an abandoned
-one for instance, is paired with it again.
+the header of the update that the word belongs to. A header of a disabled
+user is discarded and takes no word, so the word written for that burst stays
+waiting and its bit stays set. Software that enables the user again must write
+the word of the user's next burst over it, even while the bit is set. A staged
+word stays after it is taken on, so an update taken on without a new word,
+after an abandoned one for instance, is paired with it again.
 
 A core reset clears the staged, pending and in-use words and the status bits,
 and nothing is sent again. Chips are then numbered afresh, so a reference
