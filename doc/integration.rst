@@ -19,26 +19,24 @@ between them.
 revision    use
 =========== ===================================================================
 fde-base    equalized chips as they leave the inverse transform; OFFSETu reads
-            0 and ignores writes; ID reads revision 1
+            0 and ignores writes; ID reads 0x0FDE0188 (revision 1)
 fde-final   each user's chips are also derotated by that user's carrier
             offset; OFFSET0 to OFFSET7 are written by the estimator's software
-            and STATUS bits 23:16 show words waiting; ID reads revision 2
+            and STATUS bits 23:16 show words waiting; ID reads 0x0FDE0288
+            (revision 2)
 =========== ===================================================================
 
-Release 1.3 is a functional ECO of release 1.2 in both revisions, made on
-the release 1.2 layouts. Its one change at the ports is the tap stream's rule
-for a disabled user's header (interface description, Tap stream). Release
-1.2 holds such a header and takes its burst into a block's update, which
-delays every later user's new weights by a block. Release 1.3 takes the
-header and discards it without an error while the core is enabled. Ports,
-pins, outline, register map, timing budgets and every other outcome are the
-same in both releases, so the chip changes nothing but the view files, and
-the estimator's software changes only as Estimator software below says.
+Both ID values are those of release 2.0 with USERS = 8. Bits 7:6 (RELEASE)
+read 2, and bits 5:4 (METAL_STEP) read 0 until a metal-only change flips them
+(interface description, Register port).
 
-The ECO moved no cell of release 1.2. It added cells in free sites beside
-their loads and routed their nets again on every layer that they use.
-Release 1.2 holds no spare cells, so a metal-only change of these layouts
-is not possible, and a later ECO will again change the base layers.
+Release 2.0 lays out both revisions anew in the outline and with the pins of
+release 1.3. Its RTL takes release 1.3's rule for a disabled user's header
+(specification, Tap framing), which is, with the ID fields, its one change at
+the ports since release 1.2. Ports, pins, outline, the rest of the register
+map and the timing budgets are those of the earlier releases, so the chip
+changes nothing but the view files. Software for a release 1.x part follows
+Earlier releases below.
 
 The final revision is the one to instantiate once its link results are
 approved. Until then the base revision takes its place without any change
@@ -192,10 +190,10 @@ load. The SDC of each mode in the hand-off views states these as set.
 Estimator software
 ------------------
 
-In release 1.3 the estimator may go on sending a disabled user's bursts, as
-it sends every user's in every slot, because they cost no block. A user
-must be enabled at the core before its header reaches the head of the tap
-stream, or that burst is discarded and the user waits for the next one.
+The estimator may go on sending a disabled user's bursts, as it sends every
+user's in every slot, because they cost no block. A user must be enabled at
+the core before its header reaches the head of the tap stream, or that burst
+is discarded and the user waits for the next one.
 
 The channel estimator must place each user's 32-tap window so that every
 path lies in taps 0 to 20, because the block equalizes exactly only what
@@ -209,10 +207,10 @@ the step per chip and the estimate's reference chip, numbered from the core
 reset) once a slot, with these rules:
 
 * Write the word before the header of the taps that it belongs to.
-* In release 1.3 a disabled user's header is discarded and takes no word, so
-  the word written for it stays waiting with its STATUS bit set. When the
-  user is enabled again, write the word of its next burst over it, even
-  while the bit is set.
+* A disabled user's header is discarded and takes no word, so the word
+  written for it stays waiting with its STATUS bit set. When the user is
+  enabled again, write the word of its next burst over it, even while the
+  bit is set.
 * Write it only after the user's previous update has been taken on, when
   STATUS bit 16 + u is clear. A word written while the bit is set replaces
   the waiting one.
@@ -224,6 +222,103 @@ reset) once a slot, with these rules:
 
 An OFFSETu write is held like the other core-side writes, about 12 fab_clk
 cycles, and up to about 26 after a reset of either side.
+
+
+Earlier releases
+----------------
+
+Release 1.2 (commit f4bc39a) is the signed-off layout of both revisions.
+Release 1.3 (commit 70c18dd) is a functional ECO of it in both revisions,
+made on the routed release 1.2 layouts with no cell moved. The ECO added
+cells in free sites beside their loads and routed their nets again on every
+layer that they use. Neither release holds spare cells, so a release 1.x
+layout cannot take a metal-only change.
+
+The two releases differ in what becomes of a header of a disabled user (its
+USER_EN bit clear at the core) and so, in the final revision, of the offset
+word written for its burst. Release 2.0 follows release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - case
+     - release 1.2
+     - release 1.3
+   * - header of a disabled user at the head, core enabled
+     - held, and taken on by the next block like any other. Its channel is
+       transformed and its weights are written into its table rows, but they
+       do not become valid
+     - taken and discarded in that cycle, without an error. The user's
+       weights, valid flag, table rows and offset words are unchanged
+   * - the 32 taps of that burst
+     - the block's update
+     - tap beats outside a burst, discarded
+   * - cost to the other users
+     - the burst takes the block's update, so every later user's new
+       weights wait a block
+     - none
+   * - held header whose user is disabled before the take-on
+     - taken on, and the weights become valid only if the user is enabled
+       again when the weight unit completes them
+     - discarded in the first cycle in which the user is disabled
+   * - user enabled again after its header reached the head
+     - the update makes the user valid if the enable comes before the
+       update completes. Enabled later, the user needs a new burst
+     - a discarded header is lost, and the user waits for its next burst
+   * - header of a disabled user while the core is disabled
+     - held, and taken on by a block that is still running
+     - held, and not taken on by a running block
+   * - offset word written for a disabled user's burst (final revision)
+     - paired at the take-on, so STATUS bit 16 + u clears, and the next word
+       is written once the bit is clear, as for any user
+     - not paired. It stays waiting with its bit set, and once the user is
+       enabled again the word of its next burst is written over it, even
+       while the bit is set
+
+Telling the releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ID bits 7:4 read 0 on every release 1.x part, so RELEASE reads 0 there and 2
+on release 2.0 (Revisions). With USERS = 8 the ID reads:
+
+=========== ============ ============
+revision    release 1.2  release 1.3
+=========== ============ ============
+fde-base    0x0FDE0108   0x0FDE0108
+fde-final   0x0FDE0208   0x0FDE0208
+=========== ============ ============
+
+Release 1.2 and 1.3 read the same ID, so the block cannot tell them apart.
+Software for a release 1.x part must learn its release from outside the
+block, or follow the rules below, which hold on both.
+
+Rules for either 1.x release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The releases part only where a header of a disabled user reaches the head of
+the tap stream. Software that keeps every such header out of the stream gets
+the same outcome from both:
+
+* Enable a user before its offset word and its header are sent, and send
+  neither while the user is disabled. Once the USER_EN write has completed
+  the enable is at the core, because a core-side write is held until the
+  core acknowledges it.
+* Clear a user's enable only after the user's last header has been taken on.
+  In the final revision STATUS bit 16 + u shows it, because the bit that the
+  header's own word set clears at the take-on.
+
+The offset words then follow one rule on both releases. Each word is written
+after the user's bit is clear and before the header that it belongs to, and
+no word is ever written over a waiting one. The estimator gives up release
+1.3's freedom to send a disabled user's bursts, which on release 1.2 cost a
+block's update each.
+
+The base revision shows no take-on in STATUS, so there a cleared enable can
+still catch a waiting header. Only the timing of the later users' updates and
+the burst from which the user's weights come then differ, as the table above
+gives. Software that takes a user's chips only once its weights-valid bit
+(STATUS bit 8 + u) is set works on both releases.
 
 
 Scan
