@@ -476,3 +476,80 @@ runs named here are those of the release 1.3 testbench, which is a patch in ``ec
        deadline is not run with a disabled header), ``test=tap_disabled_mixed``,
        ``test=offset_disabled``
      - runs pass
+
+
+Review of release 1.3 for release 2.0
+-------------------------------------
+
+Release 1.3's documents, run records and figures were read against the requirements for release
+2.0. Each finding below has a change of release 2.0 as its fix, and the last column names the release
+2.0 run that is to cover it. Release 2.0 is not built yet, so the table gives no outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A driver reads ID on a release 1.2 part and on a release 1.3 part and gets the same word
+       (0x0FDE0108 in the base revision, 0x0FDE0208 in the final), though the tap rule and the
+       offset-word rule differ between them (integration notes, Earlier releases). It cannot choose
+       the rule. In the final revision, release 1.2's word rule on a release 1.3 part pairs a user
+       enabled again with its old reference chip (E7), and release 1.3's rule on a release 1.2 part
+       can replace the word of a header still waiting (D1).
+     - serious
+     - ID gains RELEASE (bits 7:6), which reads 2 on release 2.0 and 0 on every release 1.x part,
+       and METAL_STEP (bits 5:4), which reads 0 and is driven by tie cells so that a metal-only
+       change can flip it. The integration notes give the rules of both 1.x releases and those
+       that hold on both.
+     - release 2.0 bench run ``test=ahb`` (ID check) in both revisions
+   * - V2
+     - Neither revision holds a spare cell, so no change after tapeout can be metal-only. The
+       release 1.3 ECO added 48 cells (base) and 33 (final) in free sites and changed the base
+       layers.
+     - serious
+     - Spare cell groups over every standard-cell region, with their inputs tied, kept in place by
+       repair and fill.
+     - the floorplan check (spare cell figures) in both revisions
+   * - V3
+     - Global route of release 1.2, which release 1.3 kept, ends 1 track over the adjusted capacity
+       on 1 edge in both revisions, where the project's target is no overflow. Detailed routing is
+       clean.
+     - minor
+     - The overflow is removed at its cause in the release 2.0 layout.
+     - release 2.0 global route report of both revisions
+   * - V4
+     - The flow repairs hold in the func mode only. Shift-mode hold at the fast corner passes
+       without repair, at +0.042 ns in the base revision, so a new layout can lose it.
+     - minor
+     - Hold repair in both modes, with its buffers kept off setup-critical nets.
+     - release 2.0 sign-off, hold at the fast corner in both modes
+   * - V5
+     - The final revision's worst setup path is the combiner's multiply from ``spectrum_word[3]``,
+       whose launching register is clocked 0.25 ns after its capturing one in the balanced tree.
+       Its slack at the slow corner is +0.110 ns, against +0.322 ns in release 1.1.
+     - minor
+     - The late launch is removed in the clock tree or in the placement.
+     - release 2.0 sign-off's setup figure and path report of the final revision
+   * - V6
+     - Four cases of the disabled-user rule are listed as not run: a burst abandoned by the
+       TAP_LIMIT deadline and followed by a disabled header, a disabled header while the core is
+       disabled in mid-block (E8), a disabled burst at the head while the weight unit is busy, and
+       an enable cleared in the take-on cycle with the user kept disabled until its update
+       completes. A fault confined to one of these cases would pass the bench.
+     - minor
+     - A bench run for each case, checked against the outcome that the specification gives in
+       Tap framing.
+     - four release 2.0 bench runs, one for each case
+   * - V7
+     - CI's time on an idle machine has not been measured since the ECO groups were added. Its one
+       run took 59 min 51 s on a machine that was building release 1.3, and the requirements aim
+       at 20 minutes.
+     - minor
+     - CI returns to two groups, since the ECO groups leave with release 1.3's configurations, and
+       its time is measured on an idle machine.
+     - release 2.0 CI run on an idle machine
