@@ -2,26 +2,25 @@ DESIGN_NAME := fde
 THREADS ?= 4
 
 # revisions
-# Both are built by the same scripts in the same outline. The final revision takes the base
-# revision's outline settings and the pins of its floorplan.
+# Both are built by the same scripts in the same outline, with the pins of its list. The final
+# revision takes the base revision's outline settings.
 REVISION ?= base
 BASE_BUILD := build/flow
 ifeq ($(REVISION),base)
 DESIGN_FILE := design.json
 BUILD := $(BASE_BUILD)
 SIGNOFF_CONFIG := signoff/fde.toml
-FLOORPLAN_PINS :=
 UTILIZATION_CEILING :=
 else ifeq ($(REVISION),final)
 DESIGN_FILE := design_final.json
 BUILD := build/final/flow
 SIGNOFF_CONFIG := signoff/fde-final.toml
-FLOORPLAN_PINS := $(BUILD)/base_pins.txt
 # the final revision's logic must fit the base outline at the 65% density that the bands are sized for
 UTILIZATION_CEILING := 65.0
 else
 $(error REVISION is base or final, not '$(REVISION)')
 endif
+FLOORPLAN_PINS := flow/pins.txt
 # make signoff and make handoff take both revisions, unless one is named on the command line
 REVISIONS := $(if $(filter command line,$(origin REVISION)),$(REVISION),base final)
 
@@ -81,7 +80,7 @@ ci-flow:
 	$(MAKE) -j 1 place check-floorplan equivalence
 	signoff run signoff/fde.toml --early $(BUILD)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
-.PHONY: handoff handoff-revision ci ci-function ci-flow synth outline floorplan pdn place cts grt route clock-eco fill final gds signoff signoff-revision worst-paths \
+.PHONY: handoff handoff-revision layout-def ci ci-function ci-flow synth outline floorplan pdn place cts grt route clock-eco fill final gds signoff signoff-revision worst-paths \
     check-floorplan compare-pins compare-abstracts images equivalence versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -133,17 +132,12 @@ endef
 ifeq ($(REVISION),base)
 $(eval $(call stage,outline,,$(SYNTH_NETLIST_FILES) $(SYNTH_UNITS_NETLIST),$(BUILD)/outline.tcl,))
 else
-$(BASE_BUILD)/outline.tcl $(BASE_BUILD)/1_floorplan.odb: FORCE
+$(BASE_BUILD)/outline.tcl: FORCE
 	$(MAKE) REVISION=base $@
 
 $(BUILD)/outline.tcl: $(BASE_BUILD)/outline.tcl
 	@mkdir -p $(@D)
 	cp $< $@
-
-$(FLOORPLAN_PINS): $(BASE_BUILD)/1_floorplan.odb
-	@mkdir -p $(@D) $(LOG_DIR)
-	PIN_DESIGN=$< PIN_LIST=$@ $(pin_list_command) > $(LOG_DIR)/base_pins.log 2>&1 || { tail -5 $(LOG_DIR)/base_pins.log; exit 1; }
-	@tail -1 $(LOG_DIR)/base_pins.log
 endif
 $(eval $(call stage,1_floorplan,,$(BUILD)/outline.tcl $(SYNTH_NETLIST_FILES) $(FLOORPLAN_PINS),$(BUILD)/1_floorplan.odb,$(SDC_FILE)))
 $(eval $(call stage,2_pdn,,$(BUILD)/1_floorplan.odb,$(BUILD)/2_pdn.odb,))
@@ -275,7 +269,14 @@ signoff:
 	@failed=""; \
 	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision ECO=$(ECO) signoff-revision || failed="$$failed fde-$$revision"; done; \
 	$(if $(BOTH_REVISIONS),$(MAKE) ECO=$(ECO) compare-pins || failed="$$failed compare-pins";) \
+	for revision in $(REVISIONS); do \
+	    $(MAKE) REVISION=$$revision ECO=$(ECO) compare-pins PIN_DIR=build/pins/$$revision-outline BASE_PINS=$(FLOORPLAN_PINS) \
+	        FINAL_PINS=$$($(MAKE) -s --no-print-directory REVISION=$$revision ECO=$(ECO) layout-def) || failed="$$failed compare-pins-$$revision-outline"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+
+layout-def:
+	@echo $(LAYOUT)/final.def
 
 signoff-revision: $(LAYOUT)/final.gds
 	@failed=""; \
@@ -295,15 +296,16 @@ check-floorplan: $(BUILD)/3_place.odb
 	UTILIZATION_CEILING=$(UTILIZATION_CEILING) $(check_command) > $(LOG_DIR)/check_floorplan.log 2>&1 || { cat $(LOG_DIR)/check_floorplan.log; exit 1; }
 	@tail -3 $(LOG_DIR)/check_floorplan.log
 
-# pins of two routed layouts that sign-off reads (the two revisions by default), and of the LEF
-# abstracts
+# pins of two routed layouts that sign-off reads (the two revisions by default), of a layout and the
+# outline's pin list, and of the LEF abstracts
 PIN_DIR ?= build/pins
 BASE_PINS ?= $(BASE_BUILD)/final.def
 FINAL_PINS ?= build/final/flow/final.def
+pin_list = $(if $(filter %.txt,$(1)),cp $(1) $(2),PIN_DESIGN=$(1) PIN_LIST=$(2) $(pin_list_command))
 compare-pins:
 	@rm -rf $(PIN_DIR) && mkdir -p $(PIN_DIR)
-	$(call own_check,compare_pins_$(subst /,_,$(patsubst build/%,%,$(PIN_DIR))),PIN_DESIGN=$(BASE_PINS) PIN_LIST=$(PIN_DIR)/base.txt $(pin_list_command) && \
-	    PIN_DESIGN=$(FINAL_PINS) PIN_LIST=$(PIN_DIR)/final.txt $(pin_list_command) && \
+	$(call own_check,compare_pins_$(subst /,_,$(patsubst build/%,%,$(PIN_DIR))),$(call pin_list,$(BASE_PINS),$(PIN_DIR)/base.txt) && \
+	    $(call pin_list,$(FINAL_PINS),$(PIN_DIR)/final.txt) && \
 	    python3 scripts/compare_pins.py $(PIN_DIR)/base.txt $(PIN_DIR)/final.txt)
 
 ABSTRACT_SUFFIX := $(if $(filter 1,$(ECO)),-eco)

@@ -109,57 +109,48 @@ foreach inst [$block getInsts] {
 }
 
 # pins
-proc edge_span {band {clearance 0.0}} {
-    lassign [dict get $::band_span $band] lower upper
-    format %.2f-%.2f [expr {$::core_y0 + $lower + $clearance}] [expr {$::core_y0 + $upper}]
+# Both revisions take every signal pin from the list of the frozen outline, with its layer and
+# rectangles as they are, so that the pins never differ between revisions or releases. The supply
+# pins in the list come with the grid.
+set channel [open $::env(FLOORPLAN_PINS)]
+set bpin ""
+while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign [regexp -all -inline {\S+} $line] kind name direction use status
+    switch $kind {
+        units {
+            if {$name != [$block getDefUnits]} {
+                error "the pin list is in $name units a micron, the block in [$block getDefUnits]"
+            }
+        }
+        pin {
+            set bpin ""
+            if {$use in {POWER GROUND}} continue
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "the pin list names $name, which the netlist lacks"
+            }
+            if {[$bterm getIoType] ne $direction} {
+                error "$name is [$bterm getIoType] in the netlist and $direction in the pin list"
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            $bpin setPlacementStatus $status
+        }
+        rect {
+            if {$bpin eq ""} continue
+            lassign [regexp -all -inline {\S+} $line] kind layer x0 y0 x1 y1
+            odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1
+        }
+        default {
+            error "cannot read the pin list line '$line'"
+        }
+    }
 }
-# A revision that shares the base outline takes every pin from the list of the base floorplan,
-# with its layer and rectangles as they are, so that the pins never differ between revisions.
-if {[info exists ::env(FLOORPLAN_PINS)] && $::env(FLOORPLAN_PINS) ne ""} {
-    set channel [open $::env(FLOORPLAN_PINS)]
-    while {[gets $channel line] >= 0} {
-        lassign [regexp -all -inline {\S+} $line] kind name direction use status
-        switch $kind {
-            design {}
-            units {
-                if {$name != [$block getDefUnits]} {
-                    error "the pin list is in $name units a micron, the block in [$block getDefUnits]"
-                }
-            }
-            pin {
-                set bterm [$block findBTerm $name]
-                if {$bterm eq "NULL"} {
-                    error "the pin list names $name, which the netlist lacks"
-                }
-                if {[$bterm getIoType] ne $direction} {
-                    error "$name is [$bterm getIoType] in the netlist and $direction in the pin list"
-                }
-                set bpin [odb::dbBPin_create $bterm]
-                $bpin setPlacementStatus $status
-            }
-            rect {
-                lassign [regexp -all -inline {\S+} $line] kind layer x0 y0 x1 y1
-                odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1
-            }
-            default {
-                error "cannot read the pin list line '$line'"
-            }
-        }
+close $channel
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        error "[$bterm getName] is not in the pin list"
     }
-    close $channel
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
-            error "[$bterm getName] is not in the pin list"
-        }
-    }
-} else {
-    place_pin -pin_name core_clk -layer Metal3 -location [list 0 [expr {$core_y0 + 2.1}]] -force_to_die_boundary
-    set_io_pin_constraint -pin_names {core_rst_n smp_valid smp_data[*]} -region left:[edge_span Z 4.0]
-    set_io_pin_constraint -pin_names {tap_valid tap_data[*] tap_ready} -region left:[edge_span X]
-    set_io_pin_constraint -pin_names {chip_valid chip_data[*] chip_ready} -region right:[edge_span X]
-    set_io_pin_constraint -pin_names {fab_clk fab_rst_n ahb_* scan_*} \
-        -region top:[format %.2f-%.2f [expr {$core_x0 + $east_x0}] [expr {$die_width - 20.0}]]
-    place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
 }
 
 write_stage 1_floorplan

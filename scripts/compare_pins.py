@@ -11,7 +11,7 @@ def read_pin_list(path):
     design = path
     for number, line in enumerate(open(path), 1):
         words = line.split()
-        if not words:
+        if not words or words[0].startswith("#"):
             continue
         if words[0] == "design" and len(words) == 2:
             design = words[1]
