@@ -4,6 +4,8 @@ EQUIVALENCE_TOOL ?= eqcheck
 SIMULATOR ?= poppy
 
 synth_command = $(SYNTH_TOOL) tools/synth.tcl
+# the layout scripts call the procedures of the hooks for what the tool does with its own commands
+export FLOW_HOOKS := tools/hooks.tcl
 stage_command = $(PNR_TOOL) -exit flow/$(1).tcl
 reference_command = $(SYNTH_TOOL) ref --top $(DESIGN_NAME) --remove-port scan_out $(addprefix --lib ,$(LIB_FILES)) $(addprefix -D ,$(RTL_DEFINES)) \
     --findings $(EQUIVALENCE_DIR)/work/findings.txt -o $(EQUIVALENCE_DIR)/work/reference.v $(EQUIVALENCE_SOURCES)
