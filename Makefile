@@ -44,6 +44,7 @@ export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
     $(foreach macro,$(MACROS),$(call view,lib/$(macro)_fast_1p32V_m55C.lib,sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib))
 export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export SDC_FILE := constraints/fde_func.sdc
+export SHIFT_SDC_FILE := constraints/fde_shift.sdc
 export RTL_FILES RTL_DEFINES FLOORPLAN_PINS
 export SYNTH_DIR := $(BUILD)/synth
 export SYNTH_NETLIST_FILES := $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -108,7 +109,7 @@ $(STAMPS)/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-SETUP := flow/setup.tcl
+SETUP := flow/setup.tcl $(FLOW_HOOKS)
 
 $(eval $(call stamp,synth,,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(LIB_FILES) $(ADDITIONAL_LEFS) $(RTL_DEFINES)))
 $(SYNTH_NETLIST_FILES): $(STAMPS)/synth.sha256
@@ -146,11 +147,11 @@ $(eval $(call stage,3_2_global_place,,$(BUILD)/3_1_scan_swap.odb,$(BUILD)/3_2_gl
 $(eval $(call stage,3_3_scan_stitch,,$(BUILD)/3_2_global_place.odb,$(BUILD)/3_3_scan_stitch.odb,))
 $(eval $(call stage,3_4_detail_place,,$(BUILD)/3_3_scan_stitch.odb,$(BUILD)/3_place.odb,$(SDC_FILE)))
 $(eval $(call stage,4_1_cts,,$(BUILD)/3_place.odb,$(BUILD)/4_1_cts.odb,$(SDC_FILE)))
-$(eval $(call stage,4_2_cts_repair,,$(BUILD)/4_1_cts.odb,$(BUILD)/4_2_cts_repair.odb,$(SDC_FILE)))
-$(eval $(call stage,5_1_global_route,,$(BUILD)/4_2_cts_repair.odb,$(BUILD)/5_1_grt.odb,$(SDC_FILE)))
-$(eval $(call stage,5_2_detail_route,,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb,$(SDC_FILE)))
+$(eval $(call stage,4_2_cts_repair,,$(BUILD)/4_1_cts.odb,$(BUILD)/4_2_cts_repair.odb,$(SDC_FILE) $(SHIFT_SDC_FILE)))
+$(eval $(call stage,5_1_global_route,,$(BUILD)/4_2_cts_repair.odb,$(BUILD)/5_1_grt.odb,$(SDC_FILE) $(SHIFT_SDC_FILE)))
+$(eval $(call stage,5_2_detail_route,,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb,$(SDC_FILE) $(SHIFT_SDC_FILE)))
 $(eval $(call stage,5_3_clock_eco,,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_clock_eco.odb,$(SDC_FILE)))
-$(eval $(call stage,5_4_slew_eco,,$(BUILD)/5_3_clock_eco.odb,$(BUILD)/5_4_slew_eco.odb,$(SDC_FILE)))
+$(eval $(call stage,5_4_slew_eco,,$(BUILD)/5_3_clock_eco.odb,$(BUILD)/5_4_slew_eco.odb,$(SDC_FILE) $(SHIFT_SDC_FILE)))
 $(eval $(call stage,6_1_fill,,$(BUILD)/5_4_slew_eco.odb,$(BUILD)/6_1_fill.odb,))
 $(eval $(call stage,6_2_final,,$(BUILD)/6_1_fill.odb,$(BUILD)/final.def,$(SDC_FILE)))
 

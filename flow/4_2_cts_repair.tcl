@@ -1,4 +1,5 @@
 set corners {slow fast}
+set modes {func shift}
 source [file dirname [info script]]/setup.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 
@@ -20,11 +21,13 @@ repair_design -cap_margin 12
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 
-# setup, then hold
-# hold into the memories needs a margin at the fast corner, as their Liberty hold times are optimistic
+# setup, then hold in both modes
+# Hold into the memories needs a margin at the fast corner, as their Liberty hold times are
+# optimistic. No hold buffer may take a path's setup slack under 0.3 ns, so that they stay off the
+# paths that setup repair works on.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.3
 
 # memory inputs
 # Repair holds the nets into the memories only to their Liberty limit (0.595 ns), and it leaves the

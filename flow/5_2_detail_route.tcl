@@ -1,4 +1,5 @@
 set corners {slow fast}
+set modes {func shift}
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 load_stage 5_1_grt
@@ -24,12 +25,13 @@ puts "antenna violations: $antenna_count"
 global_connect
 
 # setup on the routes
-# Sign-off read the final revision's worst path 0.21 ns below the routed estimate here, after the
-# clock ECO and with its slow corner's larger capacitance, so the routed design is repaired on its
-# extracted wires to that margin before the clock ECO.
-repair_routed_timing -setup_margin 0.21 -hold_margin 0.05 \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance, which the extraction here
+# can't scale. In release 1.3 it read the final revision's worst path, a multiply in the combiner
+# with long nets behind one-size gates, 0.166 ns below the routed estimate here, and the vias at the
+# technology LEF's resistance take 0.022 ns of that. The routed design is repaired on its extracted
+# wires to 0.40 ns before the clock ECO, so that sign-off reads 0.25 ns there, and hold in both
+# modes to 0.05 ns.
+repair_routed 0.40 0.05 $::env(PLATFORM_DIR)/rcx_patterns.rules $::env(MAX_ROUTING_LAYER)
 set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/5_antenna.rpt]
 puts "antenna violations after the routed repair: $antenna_count"
 if {$antenna_count > 0} {
@@ -39,6 +41,6 @@ global_connect
 
 write_stage 5_2_route
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_timing $::env(REPORTS_DIR)/5_route_timing
 report_hold $::env(REPORTS_DIR)/5_route_timing

@@ -213,7 +213,7 @@ set settled {}
 set last_state {}
 set rounds 4
 for {set round 0} {$round < $rounds} {incr round} {
-    extract_parasitics -for_timing -ext_model_file $rc_rules
+    extract_for_timing $rc_rules
     report_leads "round $round"
     set mean [register_mean slow]
     set latest [register_latest slow]
@@ -448,7 +448,7 @@ if {$markers > 0} {
 
 write_stage 5_3_clock_eco
 
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_for_timing $rc_rules
 report_leads final
 report_timing $::env(REPORTS_DIR)/5_3_timing
 report_hold $::env(REPORTS_DIR)/5_3_timing

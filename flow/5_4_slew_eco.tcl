@@ -1,4 +1,5 @@
 set corners {slow fast}
+set modes {func shift}
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 load_stage 5_3_clock_eco
@@ -15,9 +16,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 # The clock ECO delays memories that came early, which takes their read paths closer to the period.
 # The routed design is repaired once more on extracted wires, to the same margin as after detailed
 # routing, before the memory inputs are checked.
-repair_routed_timing -setup_margin 0.21 -hold_margin 0.05 \
-    -extract_args [list -ext_model_file $rc_rules] \
-    -route_args [list -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+repair_routed 0.40 0.05 $rc_rules $::env(MAX_ROUTING_LAYER)
 set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/5_4_antenna.rpt]
 puts "antenna violations after the routed repair: $antenna_count"
 if {$antenna_count > 0} {
@@ -56,7 +55,7 @@ proc slow_pins {target} {
     return $found
 }
 
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_for_timing $rc_rules
 set worst [lindex [lsort -real -decreasing -index 1 [slow_pins 0.0]] 0]
 puts [format "slew eco: worst memory input %s %.3f ns" {*}$worst]
 set slow [slow_pins $slew_pick]
@@ -137,7 +136,7 @@ if {$markers > 0} {
     error "the slew buffers left $markers router markers, see $::env(REPORTS_DIR)/5_4_route_drc.rpt"
 }
 
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_for_timing $rc_rules
 set left [slow_pins $slew_target]
 foreach entry $left {
     puts [format "slew eco left %-32s %.3f ns" {*}$entry]

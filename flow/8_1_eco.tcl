@@ -483,7 +483,7 @@ foreach name $touched {
 close $out
 
 # timing on the extracted wires
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_for_timing $rc_rules
 report_timing $::env(REPORTS_DIR)/8_1_timing
 report_hold $::env(REPORTS_DIR)/8_1_timing
 set out [open $::env(REPORTS_DIR)/8_1_new_cells.rpt w]

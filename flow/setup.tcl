@@ -5,6 +5,7 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
+source $::env(FLOW_HOOKS)
 # a stage that sets corners first times the fast corner too
 if {[info exists corners]} {
     define_corners {*}$corners
@@ -20,13 +21,24 @@ if {[info exists corners]} {
     }
 }
 
+# The platform's RC script below sets every via at a tenth of the technology LEF's resistance, and
+# sign-off's extraction keeps the LEF's, so the LEF's values are kept here and set again after it.
+set via_ohms {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+        dict set via_ohms [$layer getName] [$layer getResistance]
+    }
+}
+
 proc load_stage {name} {
     read_db $::env(RESULTS_DIR)/$name.odb
     read_constraints
 }
 
 # constraints
-# every query in the SDC must find something, so a renamed port or pin stops the flow here
+# Every query in the SDC must find something, so a renamed port or pin stops the flow here. A stage
+# that sets modes times the shift mode too, at both corners, so that its hold repair covers the
+# scan enable, the reset pins and the clock gates in their test setting.
 proc read_constraints {} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {
@@ -44,7 +56,19 @@ proc read_constraints {} {
             uplevel 1 [list strict_QUERY {*}$args]
         }]
     }
-    set failed [catch {read_sdc $::env(SDC_FILE)} message]
+    set failed [catch {
+        if {[info exists ::modes]} {
+            set_mode func
+        }
+        read_sdc $::env(SDC_FILE)
+        if {[info exists ::modes] && "shift" in $::modes} {
+            set_mode shift
+            read_sdc $::env(SHIFT_SDC_FILE)
+            define_scene shift_slow -mode shift -liberty $::env(LIB_FILES)
+            define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+            set_mode func
+        }
+    } message]
     foreach query $queries {
         rename $query {}
         rename strict_$query $query
@@ -53,6 +77,9 @@ proc read_constraints {} {
         error $message
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
+    dict for {layer ohms} $::via_ohms {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
     # estimates follow the extraction rules that the routed layout is timed with
     set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }

@@ -37,6 +37,13 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
+source $::env(FLOW_HOOKS)
+set via_ohms {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+        dict set via_ohms [$layer getName] [$layer getResistance]
+    }
+}
 
 # design and parasitics
 if {[file extension $design] eq ".def"} {
@@ -48,6 +55,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+# the vias keep the technology LEF's resistance, as in the layout stages
+dict for {layer ohms} $via_ohms {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+}
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -56,7 +67,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
     set parasitics "extracted from the routing"
 } else {
     estimate_parasitics -placement

@@ -11,10 +11,31 @@ gds = "build/final/flow/final.gds"
 mode = "func"
 workload = "test=workload"
 
-# the project's own goal for the power recovery of release 1.2, on the workload above
+# release 2.0's own targets beside the specification's: no worse than release 1.3 in timing, hold
+# in both modes, power within 0.1 mW of release 1.3 on the workload above, and its throughput
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.110
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.057
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.057
+
 [[goal]]
 figure = "power_mw"
-max = 37.0
+max = 36.49
+
+[[goal]]
+figure = "bench_block_cycles"
+max = 6343
+
+[[goal]]
+figure = "bench_transform_cycles"
+max = 288
 
 [[mode]]
 name = "func"

@@ -11,6 +11,32 @@ gds = "build/flow/final.gds"
 mode = "func"
 workload = "test=workload"
 
+# release 2.0's own targets beside the specification's: no worse than release 1.3 in timing, hold
+# in both modes, power within 0.1 mW of release 1.3 on the workload above, and its throughput
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.508
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.042
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.042
+
+[[goal]]
+figure = "power_mw"
+max = 34.52
+
+[[goal]]
+figure = "bench_block_cycles"
+max = 6343
+
+[[goal]]
+figure = "bench_transform_cycles"
+max = 288
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fde_func.sdc"]
