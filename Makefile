@@ -164,9 +164,9 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/def_to_gds.py
 	    -- $(CELL_GDS) > $(LOG_DIR)/gds.log 2>&1 || { tail -5 $(LOG_DIR)/gds.log; exit 1; }
 	@tail -1 $(LOG_DIR)/gds.log
 
-# functional ECO of release 1.2, which is release 1.3
+# functional ECO of a signed-off release
 # The patches in eco/ apply to a copy of the RTL and the testbench, which is synthesized for each
-# revision. The ECO stages bring the changed logic into the routed release 1.2 database, whose
+# revision. The ECO stages bring the changed logic into the routed database of the release, whose
 # scripts and RTL stay as they are, so that the stages above still rebuild it.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_BUILD := build/eco/$(REVISION)
@@ -200,7 +200,7 @@ eco-synth: $(ECO_NETLIST)
 eco-patch: $(ECO_BUILD)/patch.tcl
 eco: $(ECO_BUILD)/final.gds
 
-# logical patch from the release 1.2 netlist to the patched one, with scan held off
+# logical patch from the release's netlist to the patched one, with scan held off
 # The patch is only taken when the tool ends on a PASS line.
 $(eval $(call stamp,eco_patch,$(BUILD)/final.def $(ECO_NETLIST),scripts/eco_patch.py $(BUILD)/final.v,$(LIB_FILES)))
 $(ECO_BUILD)/patch.tcl: $(STAMPS)/eco_patch.sha256
@@ -211,7 +211,7 @@ $(ECO_BUILD)/patch.tcl: $(STAMPS)/eco_patch.sha256
 	@tail -1 $(ECO_BUILD)/logs/patch.log | grep -q '^PASS' || { tail -20 $(ECO_BUILD)/logs/patch.log; exit 1; }
 	@tail -1 $(ECO_BUILD)/logs/patch.log
 
-# ECO stages on the routed release 1.2 database: name, files read, file written
+# ECO stages on the release's routed database: name, files read, file written
 define eco_stage
 $(eval $(call stamp,$(1),$(2),flow/$(1).tcl $(SETUP) $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(LIB_FILES) $(FAST_LIB_FILES)))
 $(3): $(STAMPS)/$(1).sha256
@@ -228,7 +228,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/def_to_gds.py
 	@tail -1 $(ECO_BUILD)/logs/gds.log
 
 # ECO=1 points sign-off, the own checks, the hand-off views and the equivalence target at the ECO
-# layout of REVISION, and ECO=0 at release 1.2's
+# layout of REVISION, and ECO=0 at the release's own
 ECO ?= 0
 ifeq ($(ECO),1)
 LAYOUT := $(ECO_BUILD)
@@ -337,7 +337,7 @@ equivalence: $(BUILD)/3_place.odb $(SYNTH_NETLIST_FILES)
 	$(equivalence_command)
 endif
 
-# the layout picture, and for release 1.2 the congestion map of its global route
+# the layout picture, and for a release's own layout the congestion map of its global route
 images: $(LAYOUT)/final.def $(if $(filter 0,$(ECO)),$(BUILD)/5_1_grt.odb)
 	@mkdir -p $(LAYOUT)/reports $(LAYOUT)/logs
 	RESULTS_DIR=$(LAYOUT) REPORTS_DIR=$(LAYOUT)/reports QT_QPA_PLATFORM=offscreen openroad -exit flow/images.tcl \
@@ -355,7 +355,7 @@ clean:
 # own checks
 # The scan shift and the reset run take the placed netlist until the final one exists, and the
 # clock tree check the latest database after the tree. A check passes only on exit 0 with a PASS line.
-# An ECO layout keeps release 1.2's scan chains, since it adds no flip-flop.
+# An ECO layout keeps the release's scan chains, as long as it adds no flip-flop.
 ifeq ($(ECO),1)
 OWN := $(ECO_BUILD)/own
 NETLIST ?= $(ECO_BUILD)/final.v
