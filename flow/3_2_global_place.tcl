@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-load_stage 3_1_scan_swap
+load_stage 3_1_spare_cells
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)

@@ -74,9 +74,10 @@ proc data_source {iterm} {
 }
 
 # scan flops by clock
+# spare flops keep their clock tied and stay out of the chains
 set flops {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[$inst findITerm SCD] eq "NULL" || [string match SPARE_* [$inst getName]]} continue
     set root [clock_root [$inst findITerm CLK]]
     if {![dict exists $chains_per_clock $root]} {
         error "scan flop [$inst getName] is clocked from '$root'"
@@ -172,12 +173,13 @@ foreach entry $chains {
 }
 
 # cells left without a load
+# spare cells and the metal step's open tie cells are held by dont_touch
 set removed 1
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} continue
+        if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master] || [$inst isDoNotTouch]} continue
         set loads 0
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

@@ -61,6 +61,10 @@ proc check_constraints {report} {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops > $report
     set text [read [set channel [open $report]]]
     close $channel
+    # A spare flop's clock pin stays tied until a change takes the flop, so those pins alone may be
+    # unclocked.
+    set spares [regsub -all -line {^\s*SPARE_\w+/CLK\n} $text {} text]
+    regsub "Warning: There are $spares unclocked register/latch pins\\.\n?" $text {} text
     if {[regexp {Warning|unconstrained|unclocked} $text]} {
         puts $text
         error "check_setup found gaps in the constraints, see $report"
