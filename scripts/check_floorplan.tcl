@@ -55,7 +55,8 @@ foreach row [$block getRows] {
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
+    if {[$master isBlock] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]
+        || [string match SPARE_* [$inst getName]]} continue
     set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set base [expr {100.0 * $scan_area / $free_area}]
@@ -340,7 +341,7 @@ set scan_enable_depth 0
 set scan_enable_fanout 0
 foreach inst [$block getInsts] {
     set enable [$inst findITerm SCE]
-    if {$enable eq "NULL" || [$inst findITerm SCD] eq "NULL"} continue
+    if {$enable eq "NULL" || [$inst findITerm SCD] eq "NULL" || [string match SPARE_* [$inst getName]]} continue
     if {[from_port [$enable getNet]] ne "scan_en"} {
         incr loose
     }
@@ -348,6 +349,164 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $chain_faults] == 0}] "chains stitched as listed: [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] {, }] : "all eight"}]"
 verdict [expr {$loose == 0}] "every scan enable comes from scan_en ($loose do not)"
 verdict [expr {$scan_enable_fanout <= 64}] "scan_en is buffered: at most $scan_enable_fanout loads a net, $scan_enable_depth buffers deep"
+
+# spare cells
+# every group holds the same cells, named SPARE_<group>_<kind>_<number>
+set spare_groups 57
+set group_content {
+    sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 4 sg13g2_buf_2 2 sg13g2_inv_1 2 sg13g2_nand2_1 1 sg13g2_nand3_1 1
+    sg13g2_nand4_1 1 sg13g2_nor2_1 1 sg13g2_nor3_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_tielo 6 sg13g2_tiehi 1
+}
+set spare_reach 200.0
+set tie_fanout 8
+set groups {}
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {^SPARE_(\d+)_} [$inst getName] -> group]} continue
+    dict lappend groups $group $inst
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set kind_faults {}
+set totals {}
+dict for {group members} $groups {
+    set content {}
+    foreach inst $members {
+        dict incr content [[$inst getMaster] getName]
+        dict incr totals [[$inst getMaster] getName]
+    }
+    if {[lsort -stride 2 $content] ne [lsort -stride 2 $group_content]} {
+        lappend kind_faults "group $group holds [lsort -stride 2 $content]"
+    }
+}
+set total_faults {}
+dict for {name count} $group_content {
+    set found [expr {[dict exists $totals $name] ? [dict get $totals $name] : 0}]
+    if {$found != $count * $spare_groups} {
+        lappend total_faults "$found $name"
+    }
+}
+verdict [expr {[dict size $groups] == $spare_groups && [llength $kind_faults] == 0 && [llength $total_faults] == 0}] \
+    [format "spare groups %d of %d, each as planned: %s" [dict size $groups] $spare_groups \
+        [expr {[llength $kind_faults] + [llength $total_faults] ? [join [lrange [concat $total_faults $kind_faults] 0 5] {, }] : "yes"}]]
+set totals_text [join [lmap {name count} [lsort -stride 2 $totals] {string cat [regsub {^sg13g2_} $name {}] " " $count}] {, }]
+puts "note  spare cells by kind: $totals_text"
+puts [format "note  spare area %.0f um2, %.2f %% of the scan netlist" $spare_area [expr {100.0 * $spare_area / $scan_area}]]
+
+# distance from every row to the nearest group's centre, on points 10 um apart along each row
+set centres {}
+dict for {group members} $groups {
+    set x0 inf
+    set y0 inf
+    set x1 -inf
+    set y1 -inf
+    foreach inst $members {
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [um [$box xMin]])}]
+        set y0 [expr {min($y0, [um [$box yMin]])}]
+        set x1 [expr {max($x1, [um [$box xMax]])}]
+        set y1 [expr {max($y1, [um [$box yMax]])}]
+    }
+    lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+set farthest 0.0
+set farthest_point {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set count [expr {max(1, int(ceil([um [$box dx]] / 10.0)))}]
+    for {set index 0} {$index <= $count} {incr index} {
+        set x [expr {[um [$box xMin]] + [um [$box dx]] * $index / $count}]
+        set nearest inf
+        foreach centre $centres {
+            lassign $centre cx cy
+            set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_point [list $x $y]
+        }
+    }
+}
+verdict [expr {[llength $centres] && $farthest <= $spare_reach}] [format "largest distance from a row to a spare group %.1f um at (%.1f, %.1f) (at most %.0f)" \
+    $farthest {*}[expr {[llength $farthest_point] ? $farthest_point : {0 0}}] $spare_reach]
+
+# ties and open outputs
+proc driver_cell {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set untied {}
+set loaded {}
+set overloaded {}
+dict for {group members} $groups {
+    foreach inst $members {
+        set tie [string match sg13g2_tie* [[$inst getMaster] getName]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                set driver [expr {$net eq "NULL" ? "" : [driver_cell $net]}]
+                if {$driver eq "" || ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+                    lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+                set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                if {$tie} {
+                    foreach load [$net getITerms] {
+                        if {$load ne $iterm && ![string match SPARE_* [[$load getInst] getName]]} {
+                            lappend loaded "[$inst getName] drives [[$load getInst] getName]"
+                        }
+                    }
+                    if {$loads > $tie_fanout} {
+                        lappend overloaded "[$inst getName] has $loads loads"
+                    }
+                } elseif {$loads > 0} {
+                    lappend loaded "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+                }
+            }
+        }
+    }
+}
+verdict [expr {[llength $untied] == 0}] "every spare input on a tie cell: [expr {[llength $untied] ? "[llength $untied] not, [join [lrange $untied 0 5] {, }]" : "yes"}]"
+verdict [expr {[llength $overloaded] == 0}] "spare tie cells within $tie_fanout loads: [expr {[llength $overloaded] ? [join [lrange $overloaded 0 5] {, }] : "yes"}]"
+verdict [expr {[llength $loaded] == 0}] "every spare output open and every spare tie on spares alone: [expr {[llength $loaded] ? [join [lrange $loaded 0 5] {, }] : "yes"}]"
+
+# metal step pairs
+# each bit's low cell drives the bit, and its high cell abuts it in the same row with its output open
+set metal_step_bits 2
+set pair_faults {}
+set pairs 0
+foreach inst [$block getInsts] {
+    if {![regexp {u_metal_step\.g_bit\\?\[(\d+)\\?\]\.u_low$} [$inst getName] -> bit]} continue
+    incr pairs
+    set high [$block findInst [regsub {u_low$} [$inst getName] u_high]]
+    if {$high eq "NULL"} {
+        lappend pair_faults "bit $bit has no high cell"
+        continue
+    }
+    set low_box [$inst getBBox]
+    set high_box [$high getBBox]
+    if {[$low_box yMin] != [$high_box yMin] || ([$low_box xMax] != [$high_box xMin] && [$high_box xMax] != [$low_box xMin])} {
+        lappend pair_faults "bit $bit's cells do not abut"
+    }
+    set bit_net [[$inst findITerm L_LO] getNet]
+    if {$bit_net eq "NULL" || [llength [$bit_net getITerms]] < 2} {
+        lappend pair_faults "bit $bit's low cell drives nothing"
+    }
+    set high_net [[$high findITerm L_HI] getNet]
+    if {$high_net ne "NULL" && [llength [$high_net getITerms]] + [llength [$high_net getBTerms]] > 1} {
+        lappend pair_faults "bit $bit's high cell drives [$high_net getName]"
+    }
+    puts [format "note  metal step bit %s: low cell at (%.2f, %.2f), high cell at (%.2f, %.2f), bit net %s" $bit \
+        [um [$low_box xMin]] [um [$low_box yMin]] [um [$high_box xMin]] [um [$high_box yMin]] \
+        [expr {$bit_net eq "NULL" ? "none" : [$bit_net getName]}]]
+}
+verdict [expr {$pairs == $metal_step_bits && [llength $pair_faults] == 0}] \
+    "metal step pairs $pairs of $metal_step_bits, abutted, low cell driving the bit: [expr {[llength $pair_faults] ? [join $pair_faults {, }] : "yes"}]"
 
 puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures checks failed"
 if {$failures} {
