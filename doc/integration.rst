@@ -243,3 +243,34 @@ revision    flip-flops in the chains run
 fde-base    3,129 (2,979 and 150)    release_1_3
 fde-final   4,146 (3,913 and 233)    release_1_3
 =========== ======================== ===============
+
+
+Metal-only changes
+------------------
+
+From release 2.0 both revisions hold 57 groups of spare cells, one within
+200 um of every row (specification, Spare cells), so that a later fix can
+keep every base layer of the delivered layout. The chip then orders new metal
+and via masks alone. The GDS, the netlist, the timing models and the SPEF
+change, and the LEF abstract and the pins stay.
+
+A later change takes the spares in the steps of release 1.3's ECO:
+
+* The change is a patch of the RTL and the testbench in ``eco/``, which make
+  applies to a copy and synthesizes. The logical patch is computed from the
+  routed layout's netlist and the patched netlist, as before.
+* The ECO stage (``flow/8_1_eco.tcl``) takes for each new cell of the patch
+  an unused spare of the same function from the nearest group, in place of a
+  new cell, and moves its inputs from the group's tie net to the patch's
+  nets. Buffers for long nets come from the groups along the way. No cell is
+  added, moved or removed, so the fillers stay, and only the touched nets are
+  routed again. The same change moves a bit of the ID register's metal step
+  field from its low tie cell to the high one beside it.
+* The change has its own sign-off configuration, whose ``[frozen]`` table
+  starts from the release's routed layout and keeps ``base_layers``, so that
+  any added, moved or resized cell fails. The spares that the change takes
+  are named by their prefix (``SPARE_*``) under ``except``, with the reason.
+
+The ECO stage's metal-only path is written with the first change that needs
+one. Release 1.3's stage places new cells and routes their nets on every
+layer.
