@@ -878,6 +878,100 @@ core_clk sits at the southwest corner. The samples enter at band Z, the taps
 at band X, the chips leave at band X on the east edge, and the register and
 scan ports sit in the northeast, clear of the tables.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 both revisions hold the same spare cells in the same places,
+so that a later fix can be made in the metal and via layers alone. The spares
+are sized on release 1.3's change, which needed 17 new cells in each revision,
+all of drive strength 1: seven mux2 and ten gates in the base revision (nand2,
+nand3, nand4, nand2b, nand3b, nor2b, nor3, a21o, a21oi and an inverter), and
+seven mux2, four inverters, two a21oi, two nand4, a nand3 and an or4 in the
+final one. Repair then added 31 buffers (base) and 16 (final) on the nine
+control bits that run about 1,800 um from the control set in the northeast to
+the tap input at the west edge, about one buffer in every 400 um of net.
+
+A group holds half of the larger change, kind by kind and rounded up, so that
+the two groups nearest a change of that size can serve it. Gates with an
+inverted input are built from a plain gate and an inverter, and the or4 and
+a21o forms from the o21ai. The gates are of drive strength 1, as the change's
+were. The buffers are of strength 2, because each one stands in for a repair
+buffer on a long net. The flip-flop is the design's own scan register with
+reset.
+
+================ ===== =====================================================
+cell             count use
+================ ===== =====================================================
+sg13g2_mux2_1    4     selects
+sg13g2_inv_1     2     inversions and inverted inputs
+sg13g2_nand2_1   1     nand
+sg13g2_nand3_1   1     nand
+sg13g2_nand4_1   1     nand
+sg13g2_nor2_1    1     nor
+sg13g2_nor3_1    1     nor
+sg13g2_a21oi_1   1     and-or-invert
+sg13g2_o21ai_1   1     or-and-invert, and the or forms
+sg13g2_buf_2     2     long nets
+sg13g2_sdfrbpq_1 1     a new register with reset
+sg13g2_tielo     6     the inputs of the cells above, at most 8 loads each
+sg13g2_tiehi     1     output open, the constant 1 that a change may need
+================ ===== =====================================================
+
+A group is these 23 cells in two rows 36.96 um long (277.6 um2). Every input
+is tied low, so the spare flip-flop holds its reset with its clock pin at 0,
+and every output is left open. The clock tree therefore has no spare sink.
+
+A spare taken for a new cell stands away from where the placer would have
+put that cell, and the change's nets grow by up to twice that distance. Every
+row must lie within 200 um of a group's centre, counted along x and y, so
+that the detour stays within one buffer interval of release 1.3's nets. The
+rows form regions of one extent each: the three bands, the pieces of the east
+column, the strips west of the narrower macros and the pieces of the channel
+between back-to-back macro rows. Taken largest first, each region gets its
+groups on a grid of 200 um, the pitch, unless the groups already placed are
+within 200 um of all its rows.
+
+=============================================== ======
+region                                          groups
+=============================================== ======
+bands Z, X and Y, ten each (one in the channel) 30
+east column and its widening beside the store   21
+strips west of the banks and the ring           4
+channel between back-to-back macro rows         2
+total                                           57
+=============================================== ======
+
+The largest distance from a row to a group's centre is 187.2 um, at the
+south edge of band X. A net that crosses the die along a band passes nine
+groups and takes a buffer from every second one, so each band's buffers serve
+four such nets, and the three bands serve the nine of release 1.3.
+
+The 57 groups hold 1,311 cells and 15,823 um2, 3.4% of the base revision's
+scan netlist (463,784 um2) and 2.7% of the final revision's (578,627 um2).
+They are not counted in the design's cell figures, its utilization or its
+placed utilization. Synthesis does not see them. They are made in the layout
+by a stage of their own after the scan swap, when every register of the
+netlist is final, and before global placement, so that the placer spreads the
+logic around the fixed groups. Each spare cell and tie net is fixed and held
+by dont_touch, so that buffer removal, repair, the clock tree and filler leave
+it in place and connected. Names follow the form SPARE_<group>_<kind>_<n>,
+with groups numbered south to north and then west to east (SPARE_31_nand2_0 is
+tied by SPARE_31_tielo_3 on net SPARE_31_low_3).
+
+The spare flip-flops do not join the scan chains. A chain shifts on its
+clock, and a spare's clock is tied low until a change takes it. A change that
+takes one as a register connects its clock, data and reset, and may stitch it
+into its clock's chain with metal alone, since it is a scan flip-flop.
+
+Each metal step bit of the ID register comes from a pair of tie cells in the
+register file. Its u_low (sg13g2_tielo) drives the bit, and its u_high
+(sg13g2_tiehi) keeps its output open. The same stage places each pair
+abutted and fixed, bit 0 in the top row of the east column and bit 1 in the
+row below, under the middle of the register port pins (x 1,867.20 um), where
+the register file is placed. The bit's load has no place yet at that stage,
+and the placer draws it to the pair. A metal-only change moves a bit from
+u_low to u_high.
+
 
 Clock tree
 ----------
