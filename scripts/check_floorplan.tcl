@@ -389,6 +389,15 @@ dict for {name count} $group_content {
 verdict [expr {[dict size $groups] == $spare_groups && [llength $kind_faults] == 0 && [llength $total_faults] == 0}] \
     [format "spare groups %d of %d, each as planned: %s" [dict size $groups] $spare_groups \
         [expr {[llength $kind_faults] + [llength $total_faults] ? [join [lrange [concat $total_faults $kind_faults] 0 5] {, }] : "yes"}]]
+set loose_spares {}
+dict for {group members} $groups {
+    foreach inst $members {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend loose_spares [$inst getName]
+        }
+    }
+}
+verdict [expr {[llength $loose_spares] == 0}] "spare cells fixed in place: [expr {[llength $loose_spares] ? "[llength $loose_spares] not, [join [lrange $loose_spares 0 5] {, }]" : "all"}]"
 set totals_text [join [lmap {name count} [lsort -stride 2 $totals] {string cat [regsub {^sg13g2_} $name {}] " " $count}] {, }]
 puts "note  spare cells by kind: $totals_text"
 puts [format "note  spare area %.0f um2, %.2f %% of the scan netlist" $spare_area [expr {100.0 * $spare_area / $scan_area}]]
@@ -487,6 +496,9 @@ foreach inst [$block getInsts] {
     if {$high eq "NULL"} {
         lappend pair_faults "bit $bit has no high cell"
         continue
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [$high getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend pair_faults "bit $bit's cells are not fixed"
     }
     set low_box [$inst getBBox]
     set high_box [$high getBBox]
