@@ -89,7 +89,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-set all_sinks [llength [all_registers -clock_pins]]
+# Spare flops keep their clock pins tied until a change takes them, so they are no sinks. One that
+# the tree reached would count as clocked and fail the total.
+set register_pins [lmap pin [all_registers -clock_pins] {get_full_name $pin}]
+set spare_sinks [llength [lsearch -all -glob $register_pins SPARE_*]]
+set all_sinks [expr {[llength $register_pins] - $spare_sinks}]
+puts "note  $spare_sinks spare flip-flops, whose clock pins are not counted as sinks"
 foreach corner {slow fast} {
     set clocked 0
     foreach clock {core_clk fab_clk} {
