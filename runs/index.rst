@@ -47,6 +47,10 @@ base, release_1_3            ECO routed    +0.568    0.0         +0.050    n/a  
 final, release_1_3           ECO routed    +0.276    0.0         +0.066    n/a         0      655,338 um2
 base, release_1_3            sign-off      +0.508    0.0         +0.042    n/a         0      529,725 um2
 final, release_1_3           sign-off      +0.110    0.0         +0.057    n/a         0      655,338 um2
+base, spare_cells            global route  +0.560    0.0         +0.101    0           n/a    n/a
+base, spare_cells            sign-off      +0.480    0.0         +0.048    0           n/a    544,866 um2
+final, spare_cells           global route  -0.092    -0.150      +0.103    2           n/a    n/a
+final, spare_cells           sign-off      +0.084    0.0         +0.035    2           n/a    fails electrical
 ===========================  ============  ========  ==========  ========  ==========  =====  ==============
 
 Figures marked * are the synthesis estimate. Timing is at the slow corner with ideal clocks up to
@@ -95,5 +99,9 @@ the fourth layout, the cell area is that of the standard cells alone.
   removed and resized and the nets rerouted, the frozen check, figures against release 1.2, the
   clean-clone build with its release runs, and what failed on the way. The ECO rows of the table
   give no global route overflow, because the stage routes only the touched nets incrementally.
+- ``spare_cells.rst``: release 2.0's spare cells and metal step pairs in both revisions: the
+  stage's figures, the floorplan check and its failure on an altered layout, the flow and sign-off
+  figures against the same RTL built without spares, and the final revision's one capacitance
+  over its limit.
 - ``pin_comparison.rst``: the pins of the base and final revisions compared on the routed layouts and
   the LEF abstracts, and the comparison failing on a pin moved by one track.
