@@ -884,12 +884,13 @@ Spare cells
 From release 2.0 both revisions hold the same spare cells in the same places,
 so that a later fix can be made in the metal and via layers alone. The spares
 are sized on release 1.3's change, which needed 17 new cells in each revision,
-all of drive strength 1: seven mux2 and ten gates in the base revision (nand2,
-nand3, nand4, nand2b, nand3b, nor2b, nor3, a21o, a21oi and an inverter), and
-seven mux2, four inverters, two a21oi, two nand4, a nand3 and an or4 in the
-final one. Repair then added 31 buffers (base) and 16 (final) on the nine
-control bits that run about 1,800 um from the control set in the northeast to
-the tap input at the west edge, about one buffer in every 400 um of net.
+all of drive strength 1: seven mux2 and ten gates in the base revision (of the
+kinds nand2, nand3, nand4, nand2b, nand3b, nor2b, nor3, a21o, a21oi and
+inverter), and seven mux2, four inverters, two a21oi, two nand4, a nand3 and
+an or4 in the final one. Repair then added 31 buffers (base) and 16 (final) on
+the nine control bits that run about 1,800 um from the control set in the
+northeast to the tap input at the west edge, about one buffer in every 400 um
+of net.
 
 A group holds half of the larger change, kind by kind and rounded up, so that
 the two groups nearest a change of that size can serve it. Gates with an
