@@ -338,11 +338,13 @@ equivalence: $(BUILD)/3_place.odb $(SYNTH_NETLIST_FILES)
 	$(equivalence_command)
 endif
 
-# the layout picture, and for a release's own layout the congestion map of its global route
+# the layout picture, the map of the spare groups, and for a release's own layout the congestion map of
+# its global route
 images: $(LAYOUT)/final.def $(if $(filter 0,$(ECO)),$(BUILD)/5_1_grt.odb)
 	@mkdir -p $(LAYOUT)/reports $(LAYOUT)/logs
 	RESULTS_DIR=$(LAYOUT) REPORTS_DIR=$(LAYOUT)/reports QT_QPA_PLATFORM=offscreen openroad -exit flow/images.tcl \
 	    > $(LAYOUT)/logs/images.log 2>&1 || { tail -5 $(LAYOUT)/logs/images.log; exit 1; }
+	python3 scripts/spare_map.py $(LAYOUT)/final.def $(LAYOUT)/reports/spare_map.png $(SC_LEF) $(ADDITIONAL_LEFS)
 ifeq ($(ECO),0)
 	python3 scripts/congestion_map.py $(BUILD)/5_1_grt.def $(REPORTS_DIR)/5_congestion.rpt $(REPORTS_DIR)/congestion.png $(ADDITIONAL_LEFS)
 endif
