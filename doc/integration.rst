@@ -343,8 +343,9 @@ fde-final   4,146 (3,913 and 233)    release_1_3
 Metal-only changes
 ------------------
 
-From release 2.0 both revisions hold 57 groups of spare cells, and every row
-lies within 200 um of a group (specification, Spare cells), so that a later
+From release 2.0 both revisions hold 55 groups of spare cells, and every row
+outside the central channel lies within 200 um of a group (specification,
+Spare cells), so that a later
 fix can keep every base layer of the delivered layout. The chip then orders new metal
 and via masks alone. The GDS, the netlist, the timing models and the SPEF
 change, and the LEF abstract and the pins stay.

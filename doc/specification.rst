@@ -916,13 +916,19 @@ and every output is left open. The clock tree therefore has no spare sink.
 
 A spare taken for a new cell stands away from where the placer would have
 put that cell, and the change's nets grow by up to twice that distance. Every
-row must lie within 200 um of a group's centre, counted along x and y, so
-that the detour stays within one buffer interval of release 1.3's nets. The
-rows form regions of one extent each: the three bands, the pieces of the east
-column, the strips west of the narrower macros and the pieces of the channel
-between back-to-back macro rows. Taken largest first, each region gets its
-groups on a grid of 200 um, the pitch, unless the groups already placed are
-within 200 um of all its rows.
+row outside the central channel must lie within 200 um of a group's centre,
+counted along x and y, so that the detour stays within one buffer interval of
+release 1.3's nets. The rows form regions of one extent each: the three bands,
+the pieces of the east column and the strips west of the narrower macros.
+Taken largest first, each region gets its groups on a grid of 200 um, the
+pitch, unless the groups already placed are within 200 um of all its rows.
+
+The rows of the central channel between back-to-back macro rows get no group.
+The channel is kept for the clock trunk and the upper levels of the tree
+(see Clock tree). With a group in each of its two pieces, the tree builder
+found no room beside the trunk, and the final revision's registers were
+clocked 0.5 ns later, with 105 more clock buffers and 2 mW more clock power.
+These rows lie up to 322 um from a group.
 
 =============================================== ======
 region                                          groups
@@ -930,8 +936,7 @@ region                                          groups
 bands Z, X and Y, ten each (one in the channel) 30
 east column and its widening beside the store   21
 strips west of the banks and the ring           4
-channel between back-to-back macro rows         2
-total                                           57
+total                                           55
 =============================================== ======
 
 The largest distance from a row to a group's centre is 187.2 um, at the
@@ -939,8 +944,8 @@ south edge of band X. A net that crosses the die along a band passes nine
 groups and takes a buffer from every second one, so each band's buffers serve
 four such nets, and the three bands serve the nine of release 1.3.
 
-The 57 groups hold 1,311 cells and 15,823 um2, 3.4% of the base revision's
-scan netlist (463,784 um2) and 2.7% of the final revision's (578,627 um2).
+The 55 groups hold 1,265 cells and 15,268 um2, 3.3% of the base revision's
+scan netlist (463,784 um2) and 2.6% of the final revision's (578,627 um2).
 They are not counted in the design's cell figures, its utilization or its
 placed utilization. Synthesis does not see them. They are made in the layout
 by a stage of their own after the scan swap, when every register of the

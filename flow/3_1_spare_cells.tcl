@@ -78,11 +78,31 @@ foreach span [lsort -integer -index 2 $spans] {
 }
 lappend regions {*}[dict values $growing]
 
-# points along the middle of every row, 10 um apart and at both ends
+# The central channel is kept for the clock trunk and the upper levels of the tree, which run north
+# through the rows between back-to-back macro rows there. With a group in each of those two pieces,
+# the tree builder found no room beside the trunk, and the final revision's registers came 0.5 ns
+# later, with 105 more clock buffers and 2 mW more clock power. Those rows get no group, and are
+# left out of the reach.
+source $::env(RESULTS_DIR)/outline.tcl
+set channel_x0 [ord::microns_to_dbu [expr {[lindex $core_margin 2] + [lindex $channel 0]}]]
+set channel_x1 [ord::microns_to_dbu [expr {[lindex $core_margin 2] + [lindex $channel 1]}]]
+proc in_channel {x0 x1} {
+    expr {$x0 >= $::channel_x0 && $x1 <= $::channel_x1}
+}
+
+# points along the middle of every row outside the channel, 10 um apart and at both ends
 set step [ord::microns_to_dbu 10.0]
 set points {}
+set channel_points {}
 foreach span $spans {
     lassign $span x0 x1 y0 y1
+    if {[in_channel $x0 $x1]} {
+        set count [expr {max(1, ($x1 - $x0 + $step - 1) / $step)}]
+        for {set index 0} {$index <= $count} {incr index} {
+            lappend channel_points [list [expr {$x0 + ($x1 - $x0) * $index / $count}] [expr {($y0 + $y1) / 2}]]
+        }
+        continue
+    }
     set count [expr {max(1, ($x1 - $x0 + $step - 1) / $step)}]
     for {set index 0} {$index <= $count} {incr index} {
         lappend points [list [expr {$x0 + ($x1 - $x0) * $index / $count}] [expr {($y0 + $y1) / 2}]]
@@ -112,6 +132,7 @@ set places {}
 foreach entry [lsort -integer -decreasing -index 0 $by_area] {
     set region [lindex $entry 1]
     lassign $region x0 x1 y0 y1
+    if {[in_channel $x0 $x1]} continue
     set covered 1
     foreach point $points {
         lassign $point x y
@@ -252,6 +273,10 @@ set worst 0
 foreach point $points {
     set worst [expr {max($worst, [nearest {*}$point $centres])}]
 }
+set channel_worst 0
+foreach point $channel_points {
+    set channel_worst [expr {max($channel_worst, [nearest {*}$point $centres])}]
+}
 set counts {}
 foreach inst $spare_cells {
     dict incr counts [[$inst getMaster] getName]
@@ -261,6 +286,8 @@ puts $out [format "groups %d of %d cells, %.2f um wide, pitch %.0f um" $group_co
     [ord::dbu_to_microns $group_width] [ord::dbu_to_microns $pitch]]
 puts $out [format "largest distance from a row to a group centre %.1f um (reach %.0f um)" [ord::dbu_to_microns $worst] \
     [ord::dbu_to_microns $reach]]
+puts $out [format "largest distance from a row of the central channel to a group centre %.1f um" \
+    [ord::dbu_to_microns $channel_worst]]
 puts $out [format "spare area %.0f um2, %.2f %% of the scan netlist's %.0f um2" [expr {$spare_area / 1e6}] \
     [expr {100.0 * $spare_area / $design_area}] [expr {$design_area / 1e6}]]
 dict for {name count} [lsort -stride 2 $counts] {

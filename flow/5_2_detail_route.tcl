@@ -26,12 +26,14 @@ global_connect
 
 # setup on the routes
 # Sign-off reads the slow corner with 1.12 times the extracted capacitance, which the extraction here
-# can't scale. In release 1.3 it read the final revision's worst path, a multiply in the combiner
-# with long nets behind one-size gates, 0.166 ns below the routed estimate here, and the vias at the
-# technology LEF's resistance take 0.022 ns of that. The routed design is repaired on its extracted
-# wires to 0.40 ns before the clock ECO, so that sign-off reads 0.25 ns there, and hold in both
-# modes to 0.05 ns.
-repair_routed 0.40 0.05 $::env(PLATFORM_DIR)/rcx_patterns.rules $::env(MAX_ROUTING_LAYER)
+# can't scale, and its worst paths read 0.12 to 0.17 ns below the routed estimate here: the final
+# revision's combiner multiply, with long nets behind one-size gates, by 0.166 ns in release 1.3
+# (0.144 ns once the vias had the technology LEF's resistance), and the base revision's twiddle
+# product by 0.118 ns in release 2.0. The routed design is repaired on its extracted wires to
+# 0.65 ns, so that sign-off reads at least the 0.508 ns of release 1.3 in either revision. Hold in
+# both modes is repaired to 0.11 ns, since sign-off read the final revision's fast corner up to
+# 0.027 ns below the estimate here, at a memory input.
+repair_routed 0.65 0.11 $::env(PLATFORM_DIR)/rcx_patterns.rules $::env(MAX_ROUTING_LAYER)
 set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/5_antenna.rpt]
 puts "antenna violations after the routed repair: $antenna_count"
 if {$antenna_count > 0} {

@@ -16,7 +16,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 # The clock ECO delays memories that came early, which takes their read paths closer to the period.
 # The routed design is repaired once more on extracted wires, to the same margin as after detailed
 # routing, before the memory inputs are checked.
-repair_routed 0.40 0.05 $rc_rules $::env(MAX_ROUTING_LAYER)
+repair_routed 0.65 0.11 $rc_rules $::env(MAX_ROUTING_LAYER)
 set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/5_4_antenna.rpt]
 puts "antenna violations after the routed repair: $antenna_count"
 if {$antenna_count > 0} {

@@ -352,7 +352,7 @@ verdict [expr {$scan_enable_fanout <= 64}] "scan_en is buffered: at most $scan_e
 
 # spare cells
 # every group holds the same cells, named SPARE_<group>_<kind>_<number>
-set spare_groups 57
+set spare_groups 55
 set group_content {
     sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 4 sg13g2_buf_2 2 sg13g2_inv_1 2 sg13g2_nand2_1 1 sg13g2_nand3_1 1
     sg13g2_nand4_1 1 sg13g2_nor2_1 1 sg13g2_nor3_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_tielo 6 sg13g2_tiehi 1
@@ -418,10 +418,14 @@ dict for {group members} $groups {
     }
     lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
 }
+# rows of the central channel, which is kept for the clock trunk and its tree, have no group and
+# are left out of the bound
 set farthest 0.0
 set farthest_point {}
+set channel_farthest 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
+    set in_channel [expr {[um [$box xMin]] >= $channel_west && [um [$box xMax]] <= $channel_east}]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     set count [expr {max(1, int(ceil([um [$box dx]] / 10.0)))}]
     for {set index 0} {$index <= $count} {incr index} {
@@ -431,7 +435,9 @@ foreach row [$block getRows] {
             lassign $centre cx cy
             set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
         }
-        if {$nearest > $farthest} {
+        if {$in_channel} {
+            set channel_farthest [expr {max($channel_farthest, $nearest)}]
+        } elseif {$nearest > $farthest} {
             set farthest $nearest
             set farthest_point [list $x $y]
         }
@@ -439,6 +445,20 @@ foreach row [$block getRows] {
 }
 verdict [expr {[llength $centres] && $farthest <= $spare_reach}] [format "largest distance from a row to a spare group %.1f um at (%.1f, %.1f) (at most %.0f)" \
     $farthest {*}[expr {[llength $farthest_point] ? $farthest_point : {0 0}}] $spare_reach]
+puts [format "note  largest distance from a row of the central channel to a spare group %.1f um" $channel_farthest]
+set channel_groups {}
+foreach centre $centres {
+    lassign $centre cx cy
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[um [$box xMin]] >= $channel_west && [um [$box xMax]] <= $channel_east
+            && $cx >= [um [$box xMin]] && $cx <= [um [$box xMax]] && $cy >= [um [$box yMin]] && $cy <= [um [$box yMax]] + 3.78} {
+            lappend channel_groups [format "(%.1f, %.1f)" $cx $cy]
+            break
+        }
+    }
+}
+verdict [expr {[llength $channel_groups] == 0}] "no spare group in the rows of the central channel: [expr {[llength $channel_groups] ? [join $channel_groups {, }] : "none there"}]"
 
 # ties and open outputs
 proc driver_cell {net} {
