@@ -78,7 +78,7 @@
    "+test=core_reset",
    "+test=fab_reset",
    "+test=user_toggle",
-   "+test=tap_disabled,tap_disabled_mixed,enable_held,enable_claimed,disabled_after_abandon,disabled_after_reset,all_disabled",
+   "+test=tap_disabled,tap_disabled_mixed,enable_held,enable_claimed,disabled_after_abandon,disabled_after_reset,all_disabled,disabled_after_limit,disabled_core_off,disabled_weight_busy,enable_take_on",
    "+test=reset_release"
   ]
  },

@@ -116,4 +116,4 @@ extra_rules = false
 [[extra_bench]]
 top = "fde_tb"
 files = ["tb/fde_tb.sv"]
-plusargs = ["+test=delay31", "+test=tap_order", "+test=user_toggle", "+test=tap_disabled", "+test=tap_disabled_mixed", "+test=enable_held", "+test=enable_claimed", "+test=disabled_after_abandon", "+test=disabled_after_reset", "+test=all_disabled"]
+plusargs = ["+test=delay31", "+test=tap_order", "+test=user_toggle", "+test=tap_disabled", "+test=tap_disabled_mixed", "+test=enable_held", "+test=enable_claimed", "+test=disabled_after_abandon", "+test=disabled_after_reset", "+test=all_disabled", "+test=disabled_after_limit", "+test=disabled_core_off", "+test=disabled_weight_busy", "+test=enable_take_on"]
