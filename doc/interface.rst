@@ -212,7 +212,9 @@ any other address completes without wait states.
 address   name        access function
 ========= =========== ====== ==================================================
 0x000     ID          R      31:16 0x0FDE, 15:8 revision (1 base, 2 final),
-                             3:0 USERS
+                             7:6 release (2 on release 2.0, 0 on every
+                             release 1.x), 5:4 metal step (0 on release 2.0,
+                             counts metal-only changes from 0), 3:0 USERS
 0x004     CTRL        RW     0 enable
 0x008     USER_EN     RW     USERS-1:0 user enables (bits at and above USERS
                              read 0)

@@ -601,6 +601,33 @@ phase's done flag keep the free clock, because they change on strobes of other
 groups.
 
 
+Identification
+--------------
+
+The ID register tells software which part it runs on. Its revision field
+reads 1 in the base revision and 2 in the final one. The release field (bits
+7:6) reads 2 on release 2.0, and 0 on every release 1.x part, where these
+bits were unused. The metal step field (bits 5:4) reads 0 on release 2.0 and
+counts the metal-only changes made to the release from 0.
+
+Each metal step bit is driven by a low tie cell, sg13g2_tielo, beside a high
+tie cell, sg13g2_tiehi, whose output is left open. Both are kit cells
+instantiated directly in the wrapper ``fde_metal_step``, as the clock gate
+cell is in its wrapper, and both carry the keep attribute. A metal step moves
+the bit's net from the low cell to the high one with a change of metal and
+vias alone. Synthesis keeps the four cells in each revision under the names
+below, and reads the bits through the ID read multiplexer, not as constants.
+
+========================================= ============
+instance                                  cell
+========================================= ============
+u_regfile.u_metal_step.g_bit[0].u_low     sg13g2_tielo
+u_regfile.u_metal_step.g_bit[0].u_high    sg13g2_tiehi
+u_regfile.u_metal_step.g_bit[1].u_low     sg13g2_tielo
+u_regfile.u_metal_step.g_bit[1].u_high    sg13g2_tiehi
+========================================= ============
+
+
 Final revision: carrier derotation
 ----------------------------------
 
