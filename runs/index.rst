@@ -51,6 +51,18 @@ base, spare_cells            global route  +0.560    0.0         +0.101    0    
 base, spare_cells            sign-off      +0.480    0.0         +0.048    0           n/a    544,866 um2
 final, spare_cells           global route  -0.092    -0.150      +0.103    2           n/a    n/a
 final, spare_cells           sign-off      +0.084    0.0         +0.035    2           n/a    fails electrical
+base, release_2_0 A          trial         +0.594    0.0         +0.055    1           n/a    n/a
+final, release_2_0 A         trial         +0.333    0.0         +0.064    3           n/a    n/a
+base, release_2_0 B          trial         +0.470    0.0         +0.051    3           n/a    n/a
+final, release_2_0 B         trial         +0.279    0.0         +0.040    2           n/a    fails power
+base, release_2_0 C          trial         +0.559    0.0         +0.057    0           n/a    n/a
+final, release_2_0 C         trial         +0.518    0.0         +0.054    3           n/a    fails hold goal
+base, release_2_0 D          global route  +0.154    0.0         +0.095    0           n/a    n/a
+final, release_2_0 D         global route  -0.087    -0.134      +0.092    3           n/a    n/a
+base, release_2_0 D          routed        +0.705    0.0         +0.111    0           0      n/a
+final, release_2_0 D         routed        +0.664    0.0         +0.112    3           0      n/a
+base, release_2_0 D          sign-off      +0.559    0.0         +0.080    0           0      543,059 um2
+final, release_2_0 D         sign-off      +0.517    0.0         +0.083    3           0      671,366 um2
 ===========================  ============  ========  ==========  ========  ==========  =====  ==============
 
 Figures marked * are the synthesis estimate. Timing is at the slow corner with ideal clocks up to
@@ -103,5 +115,10 @@ the fourth layout, the cell area is that of the standard cells alone.
   stage's figures, the floorplan check and its failure on an altered layout, the flow and sign-off
   figures against the same RTL built without spares, and the final revision's one capacitance
   over its limit.
+- ``release_2_0.rst``: release 2.0, both revisions laid out anew with release 1.3's change in the
+  RTL, ID's release and metal step fields, 55 spare groups kept out of the central channel, hold
+  repaired in both modes, the final revision's setup path closed at its cause, and the runs A to D
+  with the failed ones. Trial rows are sign-off's slack, electrical and power checks alone, with the
+  global route's overflowing edges.
 - ``pin_comparison.rst``: the pins of the base and final revisions compared on the routed layouts and
   the LEF abstracts, and the comparison failing on a pin moved by one track.

@@ -115,3 +115,11 @@ Not checked
 * The final revision is not signed off (one capacitance).
 * No metal-only change was made with the spares, so the reach and the buffer count are the plan's
   estimates, not a measured ECO.
+
+Later
+-----
+
+The 57 groups of this record were built on an earlier flow. Built with the flow of release 2.0,
+the two groups in the central channel's rows left the clock tree no room beside the trunk, and
+the final revision's power rose by 2 mW. Release 2.0 holds 55 groups, none in the channel
+(runs/release_2_0.rst).
