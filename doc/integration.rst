@@ -50,10 +50,10 @@ Views
 
 Each revision is delivered as GDS, a LEF abstract, the netlist, Liberty
 timing models and SPEF at the slow and fast corners, and the SDC of each
-mode. ``make handoff`` writes release 1.2's to ``build/handoff/base`` and
-``build/handoff/final``, and ``make handoff ECO=1`` writes release 1.3's to
-``build/handoff/base-eco`` and ``build/handoff/final-eco``, each from the
-final layout that sign-off judged and
+mode. ``make handoff`` writes release 2.0's to ``build/handoff/base`` and
+``build/handoff/final``, and ``make handoff ECO=1`` writes those of a later
+ECO to ``build/handoff/base-eco`` and ``build/handoff/final-eco``, each from
+the final layout that sign-off judged and
 with sign-off's own extraction of that layout at each corner, so
 ``make signoff`` must run first. Each corner's Liberty model is written in a
 session that has loaded that corner's libraries alone, because with both
@@ -124,8 +124,8 @@ its own drop, so the chip's budget must leave room for both.
 =========== ================= ========= ===============
 revision    IR drop           power     run
 =========== ================= ========= ===============
-fde-base    0.04% (0.52 mV)   34.4 mW   release_1_3
-fde-final   0.07% (0.80 mV)   36.4 mW   release_1_3
+fde-base    0.10% (1.19 mV)   34.1 mW   release_2_0
+fde-final   0.05% (0.57 mV)   35.7 mW   release_2_0
 =========== ================= ========= ===============
 
 
@@ -148,8 +148,8 @@ as its test enable, so every register is clocked while scan_en is 1.
 =========== =============================== ========================= ===============
 revision    core_clk insertion, slow corner core_clk skew, every sink run
 =========== =============================== ========================= ===============
-fde-base    1.94 ns                         0.48 ns                   release_1_3
-fde-final   2.18 ns                         0.50 ns                   release_1_3
+fde-base    2.10 ns                         0.45 ns                   release_2_0
+fde-final   2.37 ns                         0.50 ns                   release_2_0
 =========== =============================== ========================= ===============
 
 fab_rst_n may be released at any time. The block numbers its chips from the
@@ -335,8 +335,8 @@ scan_en is 1.
 =========== ======================== ===============
 revision    flip-flops in the chains run
 =========== ======================== ===============
-fde-base    3,129 (2,979 and 150)    release_1_3
-fde-final   4,146 (3,913 and 233)    release_1_3
+fde-base    3,129 (2,979 and 150)    release_2_0
+fde-final   4,146 (3,913 and 233)    release_2_0
 =========== ======================== ===============
 
 
