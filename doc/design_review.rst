@@ -463,8 +463,8 @@ runs named here are those of the release 1.3 testbench, which is a patch in ``ec
      - minor
      - The specification and the beat table say that the header is held and not taken on, and
        that a header still abandons a burst while the core is disabled.
-     - not run as a case of its own
-     - fixed in the text
+     - ``test=disabled_core_off`` (release 2.0)
+     - fixed in the text, run passes
    * - E9
      - Cases worked without a fault: a disabled header after an abandon by a header, by a tap out
        of order and by the TAP_LIMIT deadline counts one error, at the abandon; a beat accepted in
@@ -472,7 +472,7 @@ runs named here are those of the release 1.3 testbench, which is a patch in ``ec
        the weight unit, the combine and the offset words change only from an update start.
      - none needed
      - None needed.
-     - ``test=disabled_after_abandon`` (abandons by a header and by a tap out of order; the
-       deadline is not run with a disabled header), ``test=tap_disabled_mixed``,
+     - ``test=disabled_after_abandon`` (abandons by a header and by a tap out of order),
+       ``test=disabled_after_limit`` (the deadline, release 2.0), ``test=tap_disabled_mixed``,
        ``test=offset_disabled``
      - runs pass

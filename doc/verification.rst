@@ -794,16 +794,135 @@ The survivors are those of release 1.2 at the patched RTL's line numbers:
 Coverage and mutants of the final revision. Mutants 2 and 19 (base) or 22
 (final) were set aside by rule.
 
+Release 2.0
+-----------
+
+Release 2.0 is a functional respin of both revisions. ID gains a release
+field and a metal step field (specification, Identification), and the
+testbench gains four runs for the disabled-user cases that release 1.3 did
+not simulate, among them those of review findings E8 and E9. ``test=ahb``
+checks every field of ID at reset and after a write, each with its own
+message: the code 0x0FDE, the bench's own revision (1 or 2), release 2,
+metal step 0 and USERS.
+
+The four runs use the short case, with users 2 and 5 enabled and user 0 as
+the disabled user. In the base revision's design file they join the
+disabled-user run, which now takes eleven runs in turn, and the final
+revision's extra bench holds each as a run of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it checks
+   * - ``test=disabled_after_limit``
+     - TAP_LIMIT is 8. User 2's burst of block 1 stops after ten taps and is
+       abandoned by the deadline. A burst of user 0 follows 1,500 cycles
+       after the last tap, then user 5's burst. TAP_ERRORS reads 1 before
+       user 0's header is offered, that header is taken and discarded as
+       soon as it is offered, and its taps are taken back to back.
+       User 5 is taken on in block 2, user 2 keeps its weights, and one
+       error is counted in all.
+   * - ``test=disabled_core_off``
+     - CTRL enable is cleared 50 cycles into block 2, and user 0's burst is
+       offered once the write has ended, while STATUS still shows the block
+       running. The header is held at the head, and none of its taps is
+       taken through block 2's take-on and while block 3 is passed over.
+       Both users' weights stay valid meanwhile. Once the core is enabled
+       before block 4, the header is discarded and its taps follow back to
+       back. No user sends chips in block 3, both match the model in blocks
+       4 and 5, BLOCKS is one short and no error is counted.
+   * - ``test=disabled_weight_busy``
+     - User 2's update is taken on in block 0, and a burst of user 0 is
+       offered 1,500, 3,000 and 4,500 cycles after its tap 0. The weight
+       unit is busy from about 1,100 to 5,200 cycles after tap 0. Each
+       header is taken in the cycle after it is offered and each burst's
+       taps back to back. User 2 is valid from block 1 and user 5, taken on
+       in block 1, from block 2, with every chip equal to the model.
+   * - ``test=enable_take_on``
+     - Two passes with the clocks aligned as in enable_claimed. A write
+       posted 9 core cycles before user 5's tap 0 is due reaches the core
+       in the cycle in which that update starts, in block 1. The lead was
+       set in a copy of the bench that watched the core's control set, and
+       the run checks that the update ran, which a clear one cycle earlier
+       would have prevented. In the first pass the write clears user 5's
+       USER_EN bit, which stays clear until after the weight unit has
+       completed. The user's weights-valid bit stays clear, also once it is
+       enabled again, and it sends nothing until the update of its next
+       burst, in block 3. In the second pass the write clears CTRL enable,
+       which stays clear as long. The weights become valid while the core
+       is disabled, block 2 is passed over, and both users send from block
+       3.
+
+Each new run, and the ID check, was seen to fail on a change made by hand
+to a copy of the RTL and then dropped. Every other run of the base revision
+passed on each of the last five changes, so only the new runs catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - change to the RTL
+     - failure
+     - run
+   * - RELEASE set to 0 in the register file
+     - ID 0fde0108 at reset: release 0, expected 2 (2 errors)
+     - ahb
+   * - both metal step bits moved to their high tie cells
+     - ID 0fde01b8 at reset: metal step 3, expected 0 (2 errors)
+     - ahb
+   * - a burst abandoned only while a beat is at the head, so that the
+       deadline waits for the next beat
+     - TAP_ERRORS 0 at the deadline, and the disabled burst's taps a cycle
+       late (2 errors)
+     - disabled_after_limit
+   * - the header's waiting flag raised for a disabled user while the core
+       is disabled, which is release 1.2's rule
+     - block 2 takes the header on, and its 32 taps are taken while the
+       core is disabled (1 error)
+     - disabled_core_off
+   * - the tap input's enable also cleared while the weight unit starts or
+       is busy, so that a disabled header waits for the unit
+     - 32, 65 and 98 tap beats still waiting after the three offers (3
+       errors)
+     - disabled_weight_busy
+   * - a user's valid flag cleared only in the cycle its enable falls
+     - STATUS 00002400 after the update with USER_EN clear, user 5 valid
+       once enabled again and sending chips in block 3 (3 errors)
+     - enable_take_on
+   * - every valid flag also cleared while CTRL enable is clear
+     - STATUS 00000000 after the update with CTRL enable clear, and no
+       chips after the enable (9 errors). disabled_core_off fails too (7
+       errors)
+     - enable_take_on
+
+Coverage and mutants of release 2.0 come from sign-off's bench, coverage and
+mutant checks on the release 2.0 RTL, base revision (``signoff run
+signoff/fde.toml --only lock,design,bench,coverage,mutants``) and final
+revision (the same with ``signoff/fde-final.toml``). Both gave SIGNOFF
+PARTIAL, with every one of these checks passing.
+
+=========== ========================= ========================= ============== ========
+measure     base                      final                     release 1.3    bar
+                                                                (base, final)
+=========== ========================= ========================= ============== ========
+lines       99.3% (1,157 of 1,165)    99.5% (1,473 of 1,480)    99.3%, 99.5%   90%
+branches    97.7% (513 of 525)        98.4% (720 of 732)        97.7%, 98.4%   90%
+mutants     29 of 30                  29 of 30                  29, 29         26 of 30
+control     17 of 20                  17 of 20                  17, 17         14 of 20
+=========== ========================= ========================= ============== ========
+
+The figures equal release 1.3's. The survivors are the same mutants, 21
+(base) or 25 (final) in the whole draw and 97, 98 and 107 (base) or 108
+(final) in the control draw, with the reasons given under Mutants. Mutants 2
+and 19 (base) or 22 (final) were set aside by rule. The base revision's twelve runs took 19.0 s
+of simulation together in that sign-off run, within the 40 s that the design
+file gives them.
+
 Not covered
 -----------
 
-* Release 1.3: a USER_EN clear in the take-on cycle with the user kept
-  disabled until its update completes is not checked, because
-  enable_claimed enables the user again while the update runs. A disabled
-  user's burst that reaches the head while the weight unit is busy, a burst
-  abandoned by the TAP_LIMIT deadline and followed by a disabled header, and
-  a disabled user's header while the core is disabled in mid-block are not
-  simulated.
 * A header with user >= USERS cannot be sent while USERS = 8, because the
   user field has 3 bits. Its rejection and error count are not simulated.
 * USERS = 6 and 7 are not simulated, because the bench may not override
@@ -833,6 +952,3 @@ Not covered
   fifth cycle allowed in the specification is for that stage. Likewise a
   sample at the third core_clk edge after the release, which the hardware
   may take or lose, is never sent, because the bench fails such stimulus.
-* A burst of a disabled user is only sent when the weight unit is idle, as
-  for any burst of the cases. A disabled user that is enabled again between
-  its update and a later block is not simulated.

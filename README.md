@@ -107,10 +107,6 @@ known weaknesses:
   specification, Output window).
 - The release of core_rst_n must be placed just after a sample (integration notes). The block
   cannot see a release that breaks the rule. A late first synchronizer stage is not simulated.
-- In release 1.2 a disabled user's tap burst takes its block's update, so the next header waits one
-  block. Release 1.3 discards it. A header abandoned by the TAP_LIMIT deadline and followed by a
-  disabled header, and a disabled header while the core is disabled in mid-block, are not run as
-  cases of their own (design review E8 and E9).
 - Mutants that no port can show survive in each revision, among them one that holds the output
   unit's clock gate open (verification description).
 - The write counts run in the simulator from registers at 0, because in four states eight of the
