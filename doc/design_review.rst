@@ -380,7 +380,8 @@ as a header arrives, while it is held and in the take-on cycle, a disabled heade
 of abandon, a header in the first cycles after each reset, every user disabled and the final
 revision's offset word of a disabled user, in simulations of the patched RTL beside the reading.
 The patch and the specification were changed for every finding before the layout ECO. The bench
-runs named here are those of the release 1.3 testbench, which is a patch in ``eco/``.
+runs named here are those of the release 1.3 testbench, a patch in eco/ at release 1.3 that release
+2.0 took into the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +419,7 @@ runs named here are those of the release 1.3 testbench, which is a patch in ``ec
        mutant that discards a header in its take-on cycle, abandoning the next burst, would
        survive.
      - serious
-     - The release 1.3 testbench in ``eco/`` changes ``test=tap_disabled`` and adds seven runs
+     - The release 1.3 testbench changes ``test=tap_disabled`` and adds seven runs
        (verification description, Release 1.3 runs).
      - every release 1.3 run; each new or changed run fails on the release 1.2 RTL
      - fixed, runs pass

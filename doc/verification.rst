@@ -642,14 +642,10 @@ Release 1.3
 -----------
 
 Release 1.3 discards a disabled user's header (specification, Tap framing).
-Its testbench is ``tb/fde_tb.sv`` with the patch ``eco/tb.patch``, which make
-applies to a copy in ``build/eco/REVISION/source/``. Every run of release 1.2
-is kept. The release 1.3 runs are repeated by::
-
-    make eco-source REVISION=base
-    signoff run signoff/fde-base-eco.toml --only design,bench
-    make eco-source REVISION=final
-    signoff run signoff/fde-final-eco.toml --only design,bench
+Its testbench was ``tb/fde_tb.sv`` with a patch in eco/, which release 2.0
+took into ``tb/fde_tb.sv``, so the runs below are those of the current
+testbench. Every run of release 1.2 is kept. Release 1.3's own form, with its
+patches and ECO configurations, is at commit 70c18dd.
 
 ``test=tap_disabled`` keeps its case and its checks, and each burst of the
 disabled user now goes just ahead of the next enabled user's burst and names
