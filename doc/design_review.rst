@@ -484,7 +484,7 @@ Review of release 1.3 for release 2.0
 
 Release 1.3's documents, run records and figures were read against the requirements for release
 2.0. Each finding below has a change of release 2.0 as its fix, and the last column names the release
-2.0 run that is to cover it. Release 2.0 is not built yet, so the table gives no outcome.
+2.0 run that covers it, with its outcome (runs/release_2_0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -507,35 +507,44 @@ Release 1.3's documents, run records and figures were read against the requireme
        and METAL_STEP (bits 5:4), which reads 0 and is driven by tie cells so that a metal-only
        change can flip it. The integration notes give the rules of both 1.x releases and those
        that hold on both.
-     - release 2.0 bench run ``test=ahb`` (ID check) in both revisions
+     - release 2.0 bench run ``test=ahb`` in both revisions, which checks every field and fails
+       on RELEASE at 0 and on the step bits moved to the high cells
    * - V2
      - Neither revision holds a spare cell, so no change after tapeout can be metal-only. The
        release 1.3 ECO added 48 cells (base) and 33 (final) in free sites and changed the base
        layers.
      - serious
      - Spare cell groups over every standard-cell region, with their inputs tied, kept in place by
-       repair and fill.
-     - the floorplan check (spare cell figures) in both revisions
+       repair and fill. The rows of the central channel get none, because groups there left the
+       clock tree no room beside the trunk.
+     - the floorplan check in both revisions: 55 groups as planned, every row outside the channel
+       within 187.2 um of a group, every input tied, both metal step pairs abutted
    * - V3
      - Global route of release 1.2, which release 1.3 kept, ends 1 track over the adjusted capacity
        on 1 edge in both revisions, where the project's target is no overflow. Detailed routing is
        clean.
      - minor
-     - The overflow is removed at its cause in the release 2.0 layout.
-     - release 2.0 global route report of both revisions
+     - Every net is routed again after the repairs at global route, in place of the incremental
+       route that left the edge over.
+     - release 2.0 global route: none in the base revision; 3 edges at bank3's north corners in
+       the final one, open in the pending list after three attempts
    * - V4
      - The flow repairs hold in the func mode only. Shift-mode hold at the fast corner passes
        without repair, at +0.042 ns in the base revision, so a new layout can lose it.
      - minor
-     - Hold repair in both modes, with its buffers kept off setup-critical nets.
-     - release 2.0 sign-off, hold at the fast corner in both modes
+     - Hold repair in both modes, with its buffers kept off paths under 0.3 ns of setup slack.
+     - release 2.0 sign-off: +0.080 ns (base) and +0.083 ns (final) at the fast corner in both
+       modes
    * - V5
      - The final revision's worst setup path is the combiner's multiply from ``spectrum_word[3]``,
        whose launching register is clocked 0.25 ns after its capturing one in the balanced tree.
        Its slack at the slow corner is +0.110 ns, against +0.322 ns in release 1.1.
      - minor
-     - The late launch is removed in the clock tree or in the placement.
-     - release 2.0 sign-off's setup figure and path report of the final revision
+     - The path report showed that the skew figure is mostly derate, which pessimism removal
+       gives back, and that the path lost its time behind one-size gates on long nets. The flow
+       had read the path 0.166 ns better than sign-off and left it. The vias now keep the
+       technology LEF's resistance and the routed repair aims at 0.65 ns. The tree is unchanged.
+     - release 2.0 sign-off: the path at +0.835 ns, the final revision's worst at +0.517 ns
    * - V6
      - Four cases of the disabled-user rule are listed as not run: a burst abandoned by the
        TAP_LIMIT deadline and followed by a disabled header, a disabled header while the core is
@@ -545,7 +554,9 @@ Release 1.3's documents, run records and figures were read against the requireme
      - minor
      - A bench run for each case, checked against the outcome that the specification gives in
        Tap framing.
-     - four release 2.0 bench runs, one for each case
+     - release 2.0 bench runs ``test=disabled_after_limit``, ``disabled_core_off``,
+       ``disabled_weight_busy`` and ``enable_take_on``, each seen to fail on a hand-made change of
+       the RTL that it aims at
    * - V7
      - CI's time on an idle machine has not been measured since the ECO groups were added. Its one
        run took 59 min 51 s on a machine that was building release 1.3, and the requirements aim
