@@ -564,4 +564,4 @@ Release 1.3's documents, run records and figures were read against the requireme
      - minor
      - CI returns to two groups, since the ECO groups leave with release 1.3's configurations, and
        its time is measured on an idle machine.
-     - release 2.0 CI run on an idle machine
+     - ``.ci/run`` in a clean clone of release 2.0 on an idle machine: passed in 884 s

@@ -25,7 +25,17 @@ u_low (runs/spare_cells.rst). The spare stage now fixes each pair at the top of 
 holds it by dont_touch, and the floorplan check finds both pairs abutted, with u_low driving the
 bit, in the placed and routed layouts of both revisions.
 
-TESTS
+The ahb run now checks every field of ID at reset and after a write. Four runs cover the cases that
+release 1.3 listed as not run: ``disabled_after_limit`` (a disabled header after a TAP_LIMIT
+abandon), ``disabled_core_off`` (a disabled header while the core is disabled in mid-block),
+``disabled_weight_busy`` (disabled bursts while the weight unit is busy) and ``enable_take_on``
+(USER_EN, then CTRL enable, cleared in the cycle the update starts and kept clear until the weight
+unit completes). Each was seen to fail on a hand-made change of the RTL that it aims at, made in a
+scratch copy, while every release 1.3 run passed on that change (verification description,
+Release 2.0). The ahb run fails on RELEASE at 0 and on both step bits moved to the high cells. No
+new run failed on the RTL. Coverage and mutants equal release 1.3's: 99.3% and 97.7% (base), 99.5%
+and 98.4% (final) of lines and branches, 29 of 30 and 17 of 20 mutants in each revision, with the
+same survivors.
 
 Spare cells
 -----------
@@ -146,6 +156,33 @@ goal (+0.057 ns) at the ring's data input. Run D is release 2.0.
 Before and after
 ----------------
 
-BEFORE_AFTER
+Release 1.3's figures are those of its ECO configurations' ``--record`` runs (runs/release_1_3.rst),
+and release 2.0's those of the ``--record`` runs on run D's layouts, which gave SIGNOFF PASS.
+
+====================================  ==============  ==============  ==============  ==============
+figure                                base 1.3        base 2.0        final 1.3       final 2.0
+====================================  ==============  ==============  ==============  ==============
+setup slack, slow corner              +0.508 ns       +0.559 ns       +0.110 ns       +0.517 ns
+hold slack, fast corner, func         +0.042 ns       +0.080 ns       +0.057 ns       +0.083 ns
+hold slack, fast corner, shift        +0.042 ns       +0.080 ns       +0.057 ns       +0.083 ns
+power, eight-user workload            34.42 mW        34.15 mW        36.39 mW        35.68 mW
+clock power                           6.97 mW         6.64 mW         8.06 mW         7.37 mW
+global route overflow                 1 edge          none            1 edge          3 edges
+standard cell area                    529,725 um2     543,059 um2     655,338 um2     671,366 um2
+spare cells, area                     none            1,265, 15,268   none            1,265, 15,268
+synthesized cells                     31,568          31,414          37,680          37,920
+wire length                           2,506,145 um    2,517,984 um    2,894,597 um    2,890,315 um
+core_clk skew, insertion              0.480, 1.94 ns  0.448, 2.10 ns  0.502, 2.18 ns  0.498, 2.37 ns
+memory clock leads                    0.344 to 0.380  0.344 to 0.382  0.320 to 0.387  0.322 to 0.394
+static IR drop                        0.04%           0.10%           0.07%           0.05%
+block cycles of the workload          6,343           6,343           6,343           6,343
+coverage, lines and branches          99.3%, 97.7%    99.3%, 97.7%    99.5%, 98.4%    99.5%, 98.4%
+mutants, all and control              29, 17          29, 17          29, 17          29, 17
+DRC, LVS, antennas                    clean           clean           clean           clean
+pins                                  243             equal to 1.3    243             equal to 1.3
+====================================  ==============  ==============  ==============  ==============
+
+The standard cell area includes the spare cells. The base revision's IR drop rose from 0.04% to
+0.10% of the supply, within the limit of 3%.
 
 RELEASE_BUILD

@@ -57,8 +57,8 @@ signoff` in the same build. Release 1.3's figures are in runs/release_1_3.rst.
 | signal layers | Metal1 to Metal5 | Metal1 to Metal5 | Metal1 to Metal5 | sign-off |
 | global route overflow | none | none | 3 edges, 1 or 2 tracks (pending) | flow |
 | DRC, LVS, antennas | clean | clean | clean | sign-off |
-| coverage, lines and branches | 90% | COV_BASE | COV_FINAL | sign-off |
-| mutants, all and control | 26 of 30, 14 of 20 | MUT_BASE | MUT_FINAL | sign-off |
+| coverage, lines and branches | 90% | 99.3%, 97.7% | 99.5%, 98.4% | sign-off |
+| mutants, all and control | 26 of 30, 14 of 20 | 29, 17 | 29, 17 | sign-off |
 | derotator error against an exact rotation | | | -49.5 dB worst, -55.0 dB rms | model tests |
 | output window against an unblocked MMSE | -20 dB (two paths, either order) | -24.3 dB, -25.4 dB | same | model tests |
 | scan chains | 8, one clock each | 8 shift through | 8 shift through | `make scan-shift` |
@@ -112,7 +112,7 @@ are the known weaknesses:
 
 ## Release 2.0
 
-Release 2.0 is commit RELEASE_COMMIT and holds both revisions.
+Release 2.0 is commit a91150d and holds both revisions.
 
 | revision | `make signoff` | own checks | `signoff run --release` | signed off |
 |---|---|---|---|---|
@@ -228,7 +228,8 @@ runs the model's tests, then two groups side by side: `signoff run signoff/fde.t
 lock,design,bench,coverage,mutants` and `signoff run signoff/fde-final.toml --only
 lock,design,bench`; and the base flow through placement with the floorplan check, equivalence of
 the placed netlist with the RTL, and `signoff run --early` on the placed design. `.ci/run` installs
-what these use and calls it. CI_TIME
+what these use and calls it. In a clean clone of a91150d with an empty HOME, on an otherwise idle
+machine, `.ci/run` passed in 884 s (14 min 44 s), against the requirements' aim of 20 minutes.
 
 ## Power
 
