@@ -771,7 +771,7 @@ disabled-user runs, and each was caught:
      - tap_disabled
 
 Coverage and mutants of release 1.3 come from the ECO configurations'
-sign-off runs that recorded their figures (``signoff run
+sign-off runs at commit 70c18dd that recorded their figures (``signoff run
 signoff/fde-base-eco.toml --record`` and the same for the final revision, run
 record ``release_1_3``):
 
