@@ -185,4 +185,52 @@ pins                                  243             equal to 1.3    243       
 The standard cell area includes the spare cells. The base revision's IR drop rose from 0.04% to
 0.10% of the supply, within the limit of 3%.
 
-RELEASE_BUILD
+Release build
+-------------
+
+The release was built from a clean clone of commit a91150d into an empty build folder, with an empty
+HOME, at the default 4 threads. The commits after it change only documents, pictures and run
+records:
+
+.. code-block:: sh
+
+    make signoff REVISION=base        # and REVISION=final beside it, once the base outline existed
+    make compare-pins
+    make handoff
+    signoff run signoff/fde.toml --release --out build/signoff/release-base
+    signoff run signoff/fde-final.toml --release --out build/signoff/release-final
+
+Both routed layouts are byte for byte those of run D in the working tree, and the base revision's
+synthesized netlist has the same SHA-256 (94a4fbf7...). From sign-off's reports::
+
+    SIGNOFF PASS fde-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS fde-final: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: ... power_mw=34.147 period_ns=8.695 setup_slack_ns=0.55859 hold_slack_ns=0.080053 ...
+    figures: ... power_mw=35.681 period_ns=8.695 setup_slack_ns=0.51742 hold_slack_ns=0.083399 ...
+
+=============================  ========================================  ========================================
+                               fde-base                                  fde-final
+=============================  ========================================  ========================================
+``make signoff``               SIGNOFF PASS (30), goals 14 of 14         SIGNOFF PASS (30), goals 14 of 14
+own checks                     floorplan placed and routed, scan shift,  the same, all pass
+                               reset from X, clock tree, pins against
+                               the outline's list: all pass
+pins                           243 pins, 312 rectangles, equal between   the same
+                               the revisions and to release 1.3
+hand-off views                 GDS, LEF, netlist, Liberty and SPEF at    the same; the LEF abstracts' pins
+                               both corners, SDC of both modes           equal the base revision's
+``--release``                  SIGNOFF PASS (30)                         SIGNOFF PASS (30)
+=============================  ========================================  ========================================
+
+CI (``.ci/run``) passed in a clean clone of a91150d with an empty HOME, on an otherwise idle machine,
+in 884 s (14 min 44 s). Its two groups ran side by side: the bench, coverage and mutants of the
+base revision with the final revision's bench, and the base flow through placement with its
+floorplan check, equivalence and the early sign-off.
+
+Not checked
+-----------
+
+* No metal-only change was made with the spares, so their reach and buffer count are the plan's
+  estimates, and the ECO stage's metal-only path is not written.
+* The final revision's global route overflow stands in signoff/pending.
+* The kit's extra DRC rules are left out, as in every release of this size.

@@ -23,7 +23,7 @@ pairs of ID (magenta, top of the east column) over the macros.
 Release 2.0 lays both revisions out anew from RTL that holds release 1.3's change (a disabled
 user's tap burst is discarded at its header). ID tells release 2.0 from every 1.x part and carries
 a metal step field, and 55 groups of spare cells are placed over the rows so that a later fix can be
-made in metal alone. Both revisions give SIGNOFF PASS from the machine's `signoff` command RELEASE_VERDICT
+made in metal alone. Both revisions give SIGNOFF PASS from the machine's `signoff` command, also with `--release`,
 in the frozen outline (die 2,001.12 x 1,330.56 um), with every pin equal between the revisions and
 to release 1.3, and both pass every own check (floorplan, scan shift, reset from X, clock tree, pin
 comparison). One own target is open: the final revision's global route ends 3 edges over its
@@ -31,8 +31,9 @@ adjusted capacity (signoff/pending).
 
 ## Targets and results
 
-Figures come from release 2.0 (runs/release_2_0.rst): RELEASE_RUN. Own checks are those of `make
-signoff` in the same build. Release 1.3's figures are in runs/release_1_3.rst.
+Figures come from release 2.0 (runs/release_2_0.rst): a clean clone of a91150d built with `make
+signoff`, then `signoff run --release` on each configuration, all of which give the figures
+recorded in runs/signoff.csv. Own checks are those of `make signoff` in the same build. Release 1.3's figures are in runs/release_1_3.rst.
 
 | target | limit | fde-base | fde-final | from |
 |---|---|---|---|---|
