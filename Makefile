@@ -44,6 +44,10 @@ export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
     $(foreach macro,$(MACROS),$(call view,lib/$(macro)_fast_1p32V_m55C.lib,sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib))
 export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export SDC_FILE := constraints/fde_func.sdc
+# the core clock's period is the constraints' own (8.138 ns); CORE_PERIOD=NS sets another for a trial
+# layout, which sign-off does not read
+CORE_PERIOD ?=
+export CORE_PERIOD
 export SHIFT_SDC_FILE := constraints/fde_shift.sdc
 export RTL_FILES RTL_DEFINES FLOORPLAN_PINS
 export SYNTH_DIR := $(BUILD)/synth
@@ -111,7 +115,7 @@ endef
 
 SETUP := flow/setup.tcl $(FLOW_HOOKS)
 
-$(eval $(call stamp,synth,,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(LIB_FILES) $(ADDITIONAL_LEFS) $(RTL_DEFINES)))
+$(eval $(call stamp,synth,,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(LIB_FILES) $(ADDITIONAL_LEFS) $(RTL_DEFINES) $(CORE_PERIOD)))
 $(SYNTH_NETLIST_FILES): $(STAMPS)/synth.sha256
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_FILE) has no list yet"; exit 1; }
 	@rm -rf $(SOURCE_DIR) && mkdir -p $(SOURCE_DIR) && cp --parents $(RTL_FILES) $(SOURCE_DIR)/
@@ -124,7 +128,7 @@ $(SYNTH_UNITS_NETLIST): $(SYNTH_NETLIST_FILES)
 
 # layout stages: name, script, database read, file written
 define stage
-$(eval $(call stamp,$(1),$(3),flow/$(1).tcl $(SETUP) $(5),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(PLACE_DENSITY) $(LIB_FILES) $(FAST_LIB_FILES)))
+$(eval $(call stamp,$(1),$(3),flow/$(1).tcl $(SETUP) $(5),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(PLACE_DENSITY) $(LIB_FILES) $(FAST_LIB_FILES) $(CORE_PERIOD)))
 $(4): $(STAMPS)/$(1).sha256
 	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
 	$$(call stage_command,$(1)) > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }

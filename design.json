@@ -36,8 +36,8 @@
  "clocks": [
   {
    "port": "core_clk",
-   "period_ns": 8.695,
-   "target_ns": 8.695
+   "period_ns": 8.138,
+   "target_ns": 8.138
   },
   {
    "port": "fab_clk",

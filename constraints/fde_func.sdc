@@ -1,5 +1,13 @@
 # clocks
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+# The core clock's period is 8.138 ns, the 122.88 MHz grade (32 times the chip rate), which also
+# serves 115 MHz (8.695 ns, the specification's longest). CORE_PERIOD in the environment sets
+# another for a trial; every budget below that is written from the period follows it.
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 8.138
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fab_clk -period 10.0 [get_ports fab_clk]
 set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.3 [get_clocks fab_clk]
@@ -56,9 +64,9 @@ set_output_delay {*}$fabric_edge -min 0.0 $register_outputs
 # chain 7 shifts on fab_clk, so its ports take that clock and the other chains and controls take core_clk
 set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_edge -max [expr {0.3 * 8.695}] $core_scan_inputs
+set_input_delay {*}$core_edge -max [expr {0.3 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_edge -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_edge -max [expr {0.3 * 8.695}] $core_scan_outputs
+set_output_delay {*}$core_edge -max [expr {0.3 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_edge -min 0.0 $core_scan_outputs
 set_input_delay {*}$fabric_edge -max 3.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$fabric_edge -min 0.0 [get_ports {scan_in[7]}]
@@ -67,22 +75,26 @@ set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
 # core_rst_n is asserted at any time and released through its own two-stage synchronizer, so it has no
-# budget. The bound keeps the pin to both stages within half a core period.
-set_max_delay -ignore_clock_latency 4.0 -from [get_ports core_rst_n]
+# budget. The bound keeps the pin to both stages within half a core period, less 0.35 ns for the
+# stages' recovery time (4.0 ns at 115 MHz).
+set reset_bound [expr {$core_period / 2.0 - 0.35}]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports core_rst_n]
 # the synchronizer, not the hold time of its stages, decides when the release is seen
 set_false_path -hold -from [get_ports core_rst_n]
 # fab_rst_n likewise, to the register file's synchronizer
-set_max_delay -ignore_clock_latency 4.0 -from [get_ports fab_rst_n]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports fab_rst_n]
 # the release is taken by the synchronizer on fab_clk
 set_false_path -hold -from [get_ports fab_rst_n]
 
 # clock crossings
 # the register file holds each word while its request crosses two synchronizer stages, so the word and the
-# request only need to land within one cycle of the faster clock (8.695 ns) of each other
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# request only need to land within one cycle of the faster clock, the core clock, of each other; the
+# bound keeps 0.7 ns of that cycle for the first stage's setup and the uncertainty (8.0 ns at 115 MHz)
+set crossing_bound [expr {$core_period - 0.7}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # the core samples these words only after the synchronized request, so their hold time does not count
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # status and acknowledge back to the register file follow the same handshake
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # held status words are read only after their acknowledge has crossed
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
