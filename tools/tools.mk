@@ -22,7 +22,7 @@ netlist_sim_command = $(SIMULATOR) sim --top $(1) -nospecify -DFUNCTIONAL $(2)
 # RTL benches with more than one top: tops and files, the revision's defines
 # Registers start at 0, because in four states the design's immediate assertions fail on the reset
 # synchronizers' unknown start (see README.rst). The testbench has no time scale of its own and the
-# cell models set 10 ps, so without 1ns/1ps its 8.695 ns clock rounds to 8 ns.
+# cell models set 10 ps, so without 1ns/1ps its 8.138 ns clock rounds to 8 ns.
 bench_sim_command = $(SIMULATOR) sim $(addprefix --top ,$(1)) --timescale 1ns/1ps --x-initial 0 -nospecify -DFUNCTIONAL \
     $(addprefix -D,$(RTL_DEFINES)) --threads $(THREADS) --build-threads $(THREADS) $(2)
 clock_tree_command = $(PNR_TOOL) -exit scripts/clock_tree.tcl
