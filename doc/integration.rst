@@ -132,11 +132,15 @@ fde-final   0.05% (0.57 mV)   35.7 mW   release_2_0
 Clocks and resets
 -----------------
 
-core_clk (115 MHz, 8.695 ns) and fab_clk (100 MHz) are asynchronous to each
-other. Both must run whenever the block is out of reset. Each reset is
-asserted asynchronously and released through a synchronizer inside the
-block. A reset of one domain alone is allowed. Its effect on the other domain
-is given in the specification.
+core_clk runs at 122.88 MHz (8.138 ns), at 115 MHz (8.695 ns) or at any
+period between. At 122.88 MHz, 32 times the chip rate, it can be the clock
+that the chip's other baseband units run from, and the block needs no clock
+of its own. The layout is timed at 8.138 ns, and a layout that meets it also
+serves every longer period up to 8.695 ns. fab_clk runs at 100 MHz. The two
+clocks are asynchronous to each other, and both must run whenever the block
+is out of reset. Each reset is asserted asynchronously and released through
+a synchronizer inside the block. A reset of one domain alone is allowed. Its
+effect on the other domain is given in the specification.
 
 The block's clock trees start at its clock pins. The chip balances its own
 tree to the block's latency, which the Liberty model gives for each port.
@@ -152,13 +156,18 @@ fde-base    2.10 ns                         0.45 ns                   release_2_
 fde-final   2.37 ns                         0.50 ns                   release_2_0
 =========== =============================== ========================= ===============
 
-fab_rst_n may be released at any time. The block numbers its chips from the
-first sample after the release of core_rst_n, and the sample stream has no
-ready, so core_rst_n must be released just after a sample and at least four
-core_clk cycles before the next one, which is chip 0 (interface description,
-Sample stream). The chip's reset controller for the core therefore runs on
-core_clk and knows the sample timing. The block cannot see a release that
-breaks this rule.
+fab_rst_n may be released at any time. The core leaves reset two or three
+core_clk cycles after core_rst_n is released, and a sample in those cycles
+may be lost. The block numbers its chips from the first sample after the
+release, and the sample stream has no ready, so core_rst_n must be released
+just after the core_clk edge that takes a sample and at least four core_clk
+cycles before the edge that takes the next one, which is chip 0 (interface
+description, Sample stream). At 122.88 MHz samples are taken every 32
+cycles, so the release must fall within the 28 cycles after a sample. At
+115 MHz they are 29 or 30 cycles apart, and the release must fall within the
+25 cycles after a sample. The chip's reset controller for the core therefore
+runs on core_clk and knows the sample timing. The block cannot see a release
+that breaks this rule.
 
 Software may hold the core in reset and write the control registers
 meanwhile, for example through a reset controller on the same fabric. The
@@ -170,8 +179,9 @@ Port timing
 -----------
 
 The chip must meet these budgets at the block's pins, counted from the mean
-clock arrival at the block's registers, in the func mode. In the shift mode
-every port has 12 ns each way at 40 ns.
+clock arrival at the block's registers, in the func mode. They are the same
+at any core_clk period from 8.138 to 8.695 ns. In the shift mode every port
+has 12 ns each way at 40 ns.
 
 =========== ======== ================ ================
 ports       clock    input delay      output delay

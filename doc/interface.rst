@@ -13,7 +13,7 @@ Ports
 ============== ===== ====== ========== ==========================================
 port           dir   width  clock      function
 ============== ===== ====== ========== ==========================================
-core_clk       in    1                 core clock, 115 MHz
+core_clk       in    1                 core clock, 122.88 or 115 MHz
 core_rst_n     in    1                 core reset, active low, asynchronous
 smp_valid      in    1      core_clk   a sample pair is on smp_data
 smp_data       in    32     core_clk   sample pair, see below
@@ -76,10 +76,11 @@ bits     field
 7:0      antenna 0 I
 ======== ==================
 
-Samples arrive at the chip rate, one every 29.95 core cycles on average. The
-stream has no ready. Every sample that arrives while the core is out of reset
-is counted, enabled or not, and the first one after the release of
-core_rst_n is chip 0 of block 0. A sample during a core reset is lost.
+Samples arrive at the chip rate, one every 32 core cycles at 122.88 MHz and
+one every 29.95 on average at 115 MHz. The stream has no ready. Every sample
+that arrives while the core is out of reset is counted, enabled or not, and
+the first one after the release of core_rst_n is chip 0 of block 0. A sample
+during a core reset is lost.
 
 core_rst_n must be released after the core_clk edge that takes one sample
 and at least four core_clk cycles before the edge that takes the next one,
@@ -185,9 +186,10 @@ the specification.
 The consumer must accept at least 224 chips in every 256 cycles of an output
 window. An output window is the 256-cycle combine of the next user during
 which a user's chips are read out. A consumer that stalls longer delays the
-schedule. The capture ring absorbs about 7,400 cycles of such delay. Beyond
-that the capture drops whole blocks, the sequence number skips, and the
-overrun flag and counter record it. chip_valid stays high once raised until
+schedule. The capture ring absorbs about 247 chips of such delay (7,900
+cycles at 122.88 MHz and 7,400 at 115 MHz). Beyond that the capture drops
+whole blocks, the sequence number skips, and the overrun flag and counter
+record it. chip_valid stays high once raised until
 the chip is taken, and chip_data does not change meanwhile.
 
 chip_valid is low during a core reset. A chip that was offered but not taken

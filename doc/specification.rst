@@ -24,8 +24,10 @@ sets.
 Block timing
 ------------
 
-At 115 MHz a block of 224 new chips takes 224 x 115 / 3.84 = 6,708 core
-cycles. A slot of 2,560 chips is 76,667 cycles or 11.4 blocks.
+At 122.88 MHz core_clk gives 32 cycles a chip, so a block of 224 new chips
+takes 224 x 32 = 7,168 core cycles and a slot of 2,560 chips 81,920 cycles.
+At 115 MHz the block takes 224 x 115 / 3.84 = 6,708 cycles and the slot
+76,667. A slot is 11.4 blocks.
 
 Block ``b`` covers chips 224b to 224b + 255. Positions 12 to 235 of each
 inverse transform are kept, and the first 12 and the last 20 are dropped
@@ -334,13 +336,16 @@ inverse transform of v                         288      A and B
 channel transforms of v, both antennas         576      A and B
 channel copy into v's table rows               256      A reads
 7 more users: combine and inverse transform    7 x 544  combine on B, output on A
-total                                          6,272    6.5% margin to 6,708
+total                                          6,272    12.5% margin to 7,168,
+                                                        6.5% to 6,708
 ============================================== ======== ===========================
 
 Each user's 224 chips are read out during the next user's combine, because
 the following inverse transform needs port A. The last user's chips are read
 out during the next block's load. Every hand-over between steps costs a few
-cycles, counted by the ``block_cycles`` figure.
+cycles, counted by the ``block_cycles`` figure. The testbench sends a sample
+every 29.95 cycles, the 115 MHz rate, which is the stricter workload for a
+part that runs at 122.88 MHz.
 
 Without an update the block runs load, forward transforms, spectrum copy and
 then combine and inverse transform for each user (5,440 cycles for eight).
@@ -458,19 +463,52 @@ the sticky overrun flag. The block sequence
 number, which counts blocks modulo 16, skips the dropped blocks.
 
 A block's 256 chips are loaded within 256 cycles of the scheduler starting
-it, and the next block needs only its last 32, so about 247 chips (7,400
-cycles) of delay can accumulate before an overrun.
+it, and the next block needs only its last 32, so about 247 chips of delay
+can accumulate before an overrun (7,900 cycles at 122.88 MHz and 7,400 at
+115 MHz).
 
 
 Clocks, resets and modes
 ------------------------
 
-======== ============ ============================================ ==========================
-clock    period       use                                          in shift
-======== ============ ============================================ ==========================
-core_clk 8.695 ns     everything but the register file             40 ns
-fab_clk  10.0 ns      AHB-Lite register file, asynchronous         40 ns
-======== ============ ============================================ ==========================
+======== ======== ========== ============================================ ========
+clock    period   frequency  use                                          in shift
+======== ======== ========== ============================================ ========
+core_clk 8.138 ns 122.88 MHz everything but the register file, the grade  40 ns
+                             that the block is signed off at
+core_clk 8.695 ns 115 MHz    the same, the longest period allowed         40 ns
+fab_clk  10.0 ns  100 MHz    AHB-Lite register file, asynchronous         40 ns
+======== ======== ========== ============================================ ========
+
+core_clk may run at any period from 8.138 ns to 8.695 ns. At 8.138 ns it is
+32 times the chip rate, the clock that the chip's other baseband units
+usually run from, so the block needs no clock of its own and takes a sample
+every 32 cycles. The port budgets outside the block are fixed in ns
+(interface description, Ports), and every other budget grows with the
+period. A layout that meets 8.138 ns therefore also serves 115 MHz.
+
+The func mode's constraints derive every budget that depends on the period
+from one core period, 8.138 ns unless set otherwise. The time left inside the
+block at a port is the period less the budget outside. The scan ports are
+given 30% of the core period outside the block. The reset pins are bounded
+to half a core period less 0.35 ns, and the control and status crossings
+between fab_clk and core_clk to one core period less 0.7 ns. Neither bound
+has a hold check, because the two-stage synchronizers decide in which cycle
+a release or a request is seen.
+
+================================================== ========== ==========
+figure                                             8.138 ns   8.695 ns
+================================================== ========== ==========
+core_clk cycles a sample                           32         29.95
+core_clk cycles between blocks                     7,168      6,708
+time inside the block, smp_* inputs                3.838 ns   4.395 ns
+time inside the block, tap_* in and out            4.638 ns   5.195 ns
+time inside the block, chip_* in and out           4.638 ns   5.195 ns
+time inside the block, ahb_* on fab_clk            5.5 ns     5.5 ns
+scan ports in func, input and output delay         2.441 ns   2.609 ns
+core_rst_n and fab_rst_n, bound from the pin       3.719 ns   3.998 ns
+control and status crossings, bound                7.438 ns   7.995 ns
+================================================== ========== ==========
 
 Resets core_rst_n and fab_rst_n are active low, asserted asynchronously and
 released through a two-stage synchronizer in their own domain. While
@@ -536,7 +574,7 @@ Modes
 ===== ===================================== ==================
 mode  held by case analysis                 clocks
 ===== ===================================== ==================
-func  scan_mode = 0, scan_en = 0            8.695 ns, 10 ns
+func  scan_mode = 0, scan_en = 0            8.138 ns, 10 ns
 shift scan_mode = 1                         both 40 ns
 ===== ===================================== ==================
 
