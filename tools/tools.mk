@@ -15,6 +15,7 @@ equivalence_command = cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_TOOL) --config job.
 tool_versions = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIVALENCE_TOOL) --version; $(SIMULATOR) --version
 check_command = $(PNR_TOOL) -exit scripts/check_floorplan.tcl
 pin_list_command = $(PNR_TOOL) -exit scripts/pin_list.tcl
+path_list_command = $(PNR_TOOL) -exit scripts/path_list.tcl
 
 # own checks
 # gate-level benches: top and files; the cells run from X, without delays
