@@ -63,6 +63,10 @@ export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
 export ROUTING_LAYER_ADJUSTMENT := 0.3
 export PLACE_DENSITY := 0.65
+# capacitance scales at which the flow's extraction reads the corners as sign-off does (the
+# specification, Timing closure)
+export RC_SCALE_SLOW := 1.07
+export RC_SCALE_FAST := 0.88
 
 # the checker refuses paths through the build link, so its folder is named by its real path
 EQUIVALENCE_DIR = $(realpath build)/$(patsubst build/%,%,$(BUILD))/equivalence
@@ -85,7 +89,7 @@ ci-flow:
 	$(MAKE) -j 1 place check-floorplan equivalence
 	signoff run signoff/fde.toml --early $(BUILD)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
-.PHONY: handoff handoff-revision layout-def ci ci-function ci-flow synth outline floorplan pdn place cts grt route clock-eco fill final gds signoff signoff-revision worst-paths \
+.PHONY: correlation path-classes handoff handoff-revision layout-def ci ci-function ci-flow synth outline floorplan pdn place cts grt route clock-eco fill final gds signoff signoff-revision worst-paths \
     check-floorplan compare-pins compare-abstracts images equivalence versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -113,7 +117,7 @@ $(STAMPS)/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-SETUP := flow/setup.tcl $(FLOW_HOOKS)
+SETUP := flow/setup.tcl flow/extraction.tcl scripts/scale_rules.py $(FLOW_HOOKS)
 
 $(eval $(call stamp,synth,,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(LIB_FILES) $(ADDITIONAL_LEFS) $(RTL_DEFINES) $(CORE_PERIOD)))
 $(SYNTH_NETLIST_FILES): $(STAMPS)/synth.sha256
@@ -128,7 +132,7 @@ $(SYNTH_UNITS_NETLIST): $(SYNTH_NETLIST_FILES)
 
 # layout stages: name, script, database read, file written
 define stage
-$(eval $(call stamp,$(1),$(3),flow/$(1).tcl $(SETUP) $(5),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(PLACE_DENSITY) $(LIB_FILES) $(FAST_LIB_FILES) $(CORE_PERIOD)))
+$(eval $(call stamp,$(1),$(3),flow/$(1).tcl $(SETUP) $(5),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(PLACE_DENSITY) $(LIB_FILES) $(FAST_LIB_FILES) $(CORE_PERIOD) $(RC_SCALE_SLOW) $(RC_SCALE_FAST)))
 $(4): $(STAMPS)/$(1).sha256
 	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
 	$$(call stage_command,$(1)) > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
@@ -218,7 +222,7 @@ $(ECO_BUILD)/patch.tcl: $(STAMPS)/eco_patch.sha256
 
 # ECO stages on the release's routed database: name, files read, file written
 define eco_stage
-$(eval $(call stamp,$(1),$(2),flow/$(1).tcl $(SETUP) $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(LIB_FILES) $(FAST_LIB_FILES)))
+$(eval $(call stamp,$(1),$(2),flow/$(1).tcl $(SETUP) $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(LIB_FILES) $(FAST_LIB_FILES) $(CORE_PERIOD) $(RC_SCALE_SLOW) $(RC_SCALE_FAST)))
 $(3): $(STAMPS)/$(1).sha256
 	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
 	$(ECO_ENV) $$(call stage_command,$(1)) > $(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(ECO_BUILD)/logs/$(1).log; exit 1; }
@@ -292,6 +296,25 @@ signoff-revision: $(LAYOUT)/final.gds
 	CHECK_DESIGN=$(LAYOUT)/final.def $(MAKE) check-floorplan || failed="$$failed check-floorplan-routed"; \
 	for check in $(OWN_CHECKS); do $(MAKE) ECO=$(ECO) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "$(SIGNOFF_NAME) failed:$$failed"; exit 1; fi
+
+# the flow's routed timing against sign-off's on the 20 worst setup and hold endpoints of the func
+# mode, without a capacitance scale and with the flow's; sign-off must have run on the same layout
+CORRELATION := $(LAYOUT)/correlation
+correlation: $(LAYOUT)/6_1_fill.odb
+	@test -f $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv -a $(SIGNOFF_OUT)/report.json -nt $(LAYOUT)/final.def \
+	    || { echo "no sign-off timing of $(LAYOUT)/final.def in $(SIGNOFF_OUT): run make signoff first"; exit 1; }
+	python3 scripts/correlation.py endpoints $(SIGNOFF_OUT)/timing/func 20 > $(CORRELATION).endpoints
+	CORRELATE_DB=$< CORRELATE_ENDPOINTS=$(CORRELATION).endpoints CORRELATE_SCALES="1.0:1.0 $(RC_SCALE_SLOW):$(RC_SCALE_FAST)" \
+	    CORRELATE_OUT=$(CORRELATION).tsv $(call stage_command,correlate) > $(LOG_DIR)/correlate.log 2>&1 || { tail -20 $(LOG_DIR)/correlate.log; exit 1; }
+	python3 scripts/correlation.py table $(SIGNOFF_OUT)/timing/func $(CORRELATION).tsv | tee $(CORRELATION).txt
+
+# the late endpoints of the routed layout within PATH_SLACK_MAX of failing, by cause
+PATH_SLACK_MAX ?= 0.3
+path-classes: $(LAYOUT)/6_1_fill.odb
+	PATH_DB=$< PATH_LIST=$(LAYOUT)/paths.tsv PATH_SLACK_MAX=$(PATH_SLACK_MAX) $(path_list_command) > $(LOG_DIR)/path_list.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/path_list.log; exit 1; }
+	@grep "^paths listed" $(LOG_DIR)/path_list.log
+	python3 scripts/path_classes.py $(LAYOUT)/paths.tsv
 
 # the five worst setup and hold paths of each mode, read from sign-off's own path reports
 worst-paths:
@@ -398,7 +421,7 @@ reset-x:
 	$(call own_check,reset_x,$(call netlist_sim_command,reset_x_tb,scripts/reset_x_tb.sv $(NETLIST) $(SIM_MODELS)))
 
 clock-tree:
-	$(call own_check,clock_tree,CLOCK_TREE_DESIGN=$(CLOCK_TREE_DESIGN) $(clock_tree_command))
+	$(call own_check,clock_tree,RESULTS_DIR=$(OWN) CLOCK_TREE_DESIGN=$(CLOCK_TREE_DESIGN) $(clock_tree_command))
 
 # power by register group from sign-off's power step, beside an earlier table when POWER_BEFORE is set
 POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv

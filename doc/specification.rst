@@ -1079,6 +1079,28 @@ register arrives so long after the mean that this lead would break the skew
 budget, every macro is aimed at the middle of the leads left between 0.3 ns
 and the skew limit.
 
+Timing closure
+--------------
+
+Sign-off extracts the routed wires once and times the slow corner with 1.12
+times the extracted capacitance and the fast corner with 0.88 times. The
+router's extraction reads about 2% more capacitance than sign-off's on the
+same wires, so a plain copy of sign-off's scales would read the worst setup
+paths about 0.1 ns worse than sign-off. On release 2.0's routed layouts the
+slow corner's 20 worst endpoints matched sign-off best with the flow's rules
+scaled by 1.07 (mean difference +0.003 ns in the base revision and +0.011 ns
+in the final one, single endpoints from -0.035 to +0.040 ns), where the
+unscaled rules had read them 0.10 to 0.13 ns better than sign-off. The fast
+corner's 20 worst hold endpoints matched within 0.008 ns at a scale of 0.88.
+
+Every layout stage therefore estimates and extracts with the platform's
+rules scaled by 1.07. The routed repair aims at 0.10 ns of setup slack, the
+target of 0.05 ns plus the largest difference of a single endpoint. Its
+extraction reads the fast corner with the slow corner's scale, about 0.03 ns
+better than sign-off reads hold, so hold is repaired to 0.11 ns. The final
+stage, the clock tree check and the path lists read each corner at its own
+scale, as sign-off does.
+
 Power grid
 ----------
 

@@ -25,15 +25,11 @@ puts "antenna violations: $antenna_count"
 global_connect
 
 # setup on the routes
-# Sign-off reads the slow corner with 1.12 times the extracted capacitance, which the extraction here
-# can't scale, and its worst paths read 0.12 to 0.17 ns below the routed estimate here: the final
-# revision's combiner multiply, with long nets behind one-size gates, by 0.166 ns in release 1.3
-# (0.144 ns once the vias had the technology LEF's resistance), and the base revision's twiddle
-# product by 0.118 ns in release 2.0. The routed design is repaired on its extracted wires to
-# 0.65 ns, so that sign-off reads at least the 0.508 ns of release 1.3 in either revision. Hold in
-# both modes is repaired to 0.11 ns, since sign-off read the final revision's fast corner up to
-# 0.027 ns below the estimate here, at a memory input.
-repair_routed 0.65 0.11 $::env(PLATFORM_DIR)/rcx_patterns.rules $::env(MAX_ROUTING_LAYER)
+# With the scaled rules, single endpoints read up to 0.04 ns better or worse here than in sign-off,
+# so the routed design is repaired to 0.10 ns for at least 0.05 ns there. The fast corner is read
+# with the slow corner's scale here, about 0.03 ns better than sign-off reads hold, so hold in both
+# modes is repaired to 0.11 ns.
+repair_routed 0.10 0.11 $::rc_rules $::env(MAX_ROUTING_LAYER)
 set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/5_antenna.rpt]
 puts "antenna violations after the routed repair: $antenna_count"
 if {$antenna_count > 0} {
@@ -43,6 +39,6 @@ global_connect
 
 write_stage 5_2_route
 
-extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing $::rc_rules
 report_timing $::env(REPORTS_DIR)/5_route_timing
 report_hold $::env(REPORTS_DIR)/5_route_timing

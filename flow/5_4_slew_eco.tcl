@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 load_stage 5_3_clock_eco
 
 set block [ord::get_db_block]
-set rc_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set rc_rules $::rc_rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal3 0.15
@@ -16,7 +16,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 # The clock ECO delays memories that came early, which takes their read paths closer to the period.
 # The routed design is repaired once more on extracted wires, to the same margin as after detailed
 # routing, before the memory inputs are checked.
-repair_routed 0.65 0.11 $rc_rules $::env(MAX_ROUTING_LAYER)
+repair_routed 0.10 0.11 $rc_rules $::env(MAX_ROUTING_LAYER)
 set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/5_4_antenna.rpt]
 puts "antenna violations after the routed repair: $antenna_count"
 if {$antenna_count > 0} {
@@ -24,11 +24,11 @@ if {$antenna_count > 0} {
 }
 
 # memory input slews
-# The memories allow 0.595 ns at their data, address and control pins. Sign-off reads the slow
-# corner with 1.12 times the extracted capacitance, and the one-input drivers that synthesis put in
-# band Y reached 0.634 ns there while the extracted wires here read 0.562 ns. Every memory input
-# must end at 0.48 ns or less here (0.595 / 1.12, less 10%). Each one above 0.45 ns gets a buffer
-# beside its driver, because the rerouted neighbours move the others by a few picoseconds.
+# The memories allow 0.595 ns at their data, address and control pins. The one-input drivers that
+# synthesis put in band Y reached 0.634 ns in sign-off while unscaled extracted wires read 0.562 ns.
+# Every memory input must end at 0.48 ns or less here, which leaves 15% to sign-off's limit on the
+# scaled rules. Each one above 0.45 ns gets a buffer beside its driver, because the rerouted
+# neighbours move the others by a few picoseconds.
 set slew_target 0.48
 set slew_pick 0.45
 

@@ -7,7 +7,7 @@ load_stage 6_1_fill
 write_def $::env(RESULTS_DIR)/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(RESULTS_DIR)/final.v
 
-extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_corners $::env(RESULTS_DIR)/final
 report_timing $::env(REPORTS_DIR)/6_timing
 report_hold $::env(REPORTS_DIR)/6_timing
 report_clock_tree $::env(REPORTS_DIR)/6_clock_tree.rpt

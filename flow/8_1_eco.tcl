@@ -5,7 +5,7 @@ read_db $::env(ECO_START)
 read_constraints
 
 set block [ord::get_db_block]
-set rc_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set rc_rules $::rc_rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal3 0.15

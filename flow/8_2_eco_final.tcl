@@ -19,7 +19,7 @@ check_supplies $::env(REPORTS_DIR)/8_2_power_grid
 write_def $::env(RESULTS_DIR)/final.def
 write_verilog -remove_cells $fillers $::env(RESULTS_DIR)/final.v
 
-extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_corners $::env(RESULTS_DIR)/final
 report_timing $::env(REPORTS_DIR)/8_2_timing
 report_hold $::env(REPORTS_DIR)/8_2_timing
 report_clock_tree $::env(REPORTS_DIR)/8_2_clock_tree.rpt

@@ -6,6 +6,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
 source $::env(FLOW_HOOKS)
+source [file dirname [info script]]/extraction.tcl
 # a stage that sets corners first times the fast corner too
 if {[info exists corners]} {
     define_corners {*}$corners
@@ -81,7 +82,7 @@ proc read_constraints {} {
         set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
     }
     # estimates follow the extraction rules that the routed layout is timed with
-    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set_extraction_rules_file $::rc_rules
 }
 
 proc check_constraints {report} {

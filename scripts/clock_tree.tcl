@@ -38,6 +38,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
 source $::env(FLOW_HOOKS)
+source [file dirname [info script]]/../flow/extraction.tcl
 set via_ohms {}
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
@@ -67,8 +68,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set parasitics "extracted from the routing"
+    extract_corners $::env(RESULTS_DIR)/clock_tree
+    set parasitics "extracted from the routing, each corner at sign-off's capacitance scale"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from the placement"
