@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 load_stage 5_2_route
 
 set block [ord::get_db_block]
-set rc_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set rc_rules $::rc_rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal3 0.15
@@ -210,9 +210,17 @@ proc lock_others {changed} {
 # because the estimate after a change has been seen 0.06 ns off the rerouted result. The last round
 # only brings back sizes, so that every change made is measured.
 set settled {}
+set fixed_taps {}
 set last_state {}
 set rounds 4
 for {set round 0} {$round < $rounds} {incr round} {
+    set start_state {}
+    foreach inst [$block getInsts] {
+        if {[string match *_clock_trim* [$inst getName]] || [string match *_clock_tap [$inst getName]] ||
+            [string match *_clock_pad* [$inst getName]]} {
+            dict set start_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        }
+    }
     extract_for_timing $rc_rules
     report_leads "round $round"
     set mean [register_mean slow]
@@ -280,7 +288,7 @@ for {set round 0} {$round < $rounds} {incr round} {
             lassign [try_cells $chain $pin $target] best cells
             set names $chain
             set tap_changed 0
-            if {abs($best) > $tolerance} {
+            if {abs($best) > $tolerance && "${name}_clock_tap" ni $fixed_taps} {
                 set tap ${name}_clock_tap
                 set tap_before [[[$block findInst $tap] getMaster] getName]
                 unset_dont_touch [get_cells $tap]
@@ -345,6 +353,11 @@ for {set round 0} {$round < $rounds} {incr round} {
             # a memory without a trim: its tap is sized first, and only an early memory that the tap
             # alone leaves outside the tolerance gets a trim
             set tap ${name}_clock_tap
+            if {$tap in $fixed_taps} {
+                lappend settled $name
+                puts [format "clock eco round %d %-16s missed by %+.3f ns, its tap has no room to grow" $round $name $miss]
+                continue
+            }
             set tap_before [[[$block findInst $tap] getMaster] getName]
             unset_dont_touch [get_cells $tap]
             lassign [try_cells [list $tap] $pin $target] best cells
@@ -389,6 +402,35 @@ for {set round 0} {$round < $rounds} {incr round} {
     # every other cell is locked, so that only the trim cells and resized pads move
     set locked [lock_others $changed]
     detailed_placement
+
+    # A resized cell with no room beside it is legalized far off, which took a tap 434 um from its
+    # memory. Such a cell gets its size and place back. A tap then keeps its size in later rounds,
+    # and the memory of any other such cell is settled.
+    set far [ord::microns_to_dbu 12.0]
+    set returned 0
+    foreach name $changed {
+        if {![dict exists $start_state $name]} continue
+        lassign [dict get $start_state $name] master place
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        if {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]) <= $far} continue
+        unset_dont_touch [get_cells $name]
+        replace_cell $name $master
+        set_dont_touch [get_cells $name]
+        $inst setLocation {*}$place
+        set memory [regsub {_clock_(trim|tap|pad).*$} $name {}]
+        if {[string match *_clock_tap $name]} {
+            lappend fixed_taps $name
+        } else {
+            lappend settled $memory
+        }
+        incr returned
+        puts [format "clock eco round %d %-16s %s moved %.1f um, back to %s in its place" $round $memory $name \
+            [ord::dbu_to_microns [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]] $master]
+    }
+    if {$returned} {
+        detailed_placement
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
