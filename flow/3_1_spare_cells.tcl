@@ -22,9 +22,13 @@ set pitch [ord::microns_to_dbu 200.0]
 set reach [ord::microns_to_dbu 200.0]
 
 proc inputs_of {master} {
-    llength [lmap mterm [$master getMTerms] {
-        expr {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} ? 1 : [continue]}
-    }]
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+            incr count
+        }
+    }
+    return $count
 }
 
 set layout {}
