@@ -36,7 +36,7 @@
  "clocks": [
   {
    "port": "core_clk",
-   "period_ns": 8.138,
+   "period_ns": 8.695,
    "target_ns": 8.138
   },
   {

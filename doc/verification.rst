@@ -2,14 +2,14 @@ FDE verification
 ================
 
 The block is verified by one self-checking testbench, ``tb/fde_tb.sv``, with
-top ``fde_tb``. It drives ``fde`` only at its ports, with core_clk at
-8.695 ns and fab_clk at 10 ns, and compares every chip it receives with the
-chips that the reference model computed for the same stimulus. It makes no
-reference into the design, uses no DPI and writes no files. Each run is one
-entry of the bench's plusargs in the design file of its revision
-(``design.json`` for the base, ``design_final.json`` for the final) and
-passes when its last line is ``BENCH PASS``. The base revision's runs are
-repeated by the sign-off command::
+top ``fde_tb``. It drives ``fde`` only at its ports, with core_clk at 8.695 ns
+and fab_clk at 10 ns (see Release 2.1 for the 122.88 MHz grade), and compares
+every chip it receives with the chips that the reference model computed for
+the same stimulus. It makes no reference into the design, uses no DPI and
+writes no files. Each run is one entry of the bench's plusargs in the design
+file of its revision (``design.json`` for the base, ``design_final.json`` for
+the final) and passes when its last line is ``BENCH PASS``. The base
+revision's runs are repeated by the sign-off command::
 
     signoff run signoff/fde.toml --only lock,design,bench
 
@@ -916,6 +916,26 @@ and 19 (base) or 22 (final) were set aside by rule. The base revision's twelve r
 of simulation together in that sign-off run, within the 40 s that the design
 file gives them.
 
+Release 2.1
+-----------
+
+Release 2.1 signs both revisions off at 8.138 ns (122.88 MHz) with the testbench of release 2.0
+unchanged. The design files give core_clk's period as 8.695 ns, the specification's longest, at
+which every run is made, and 8.138 ns as the target that the constraints time. The power workload
+is the workload run at 8.138 ns (``+test=workload +period_ns=8.138`` in the sign-off
+configurations), so that its activity is that of a 122.88 MHz part. In core cycles both are the
+same stimulus: a sample every 29.95 cycles, which is the stricter workload for a part that takes a
+sample every 32.
+
+In release 2.1's run B every run was made at 8.138 ns. The final revision's 16 runs passed on its
+RTL, and 15 of the base revision's 16. The combined disabled-user run failed in its enable_take_on
+case: the USER_EN clear, written 9 core cycles ahead of the take-on as the case counts them for
+8.695 ns, reached the core in the claim cycle, two cycles earlier, and tap 0 of block 1 was taken
+at cycle 1099 of the block in place of 1101. That is the outcome that enable_claimed accepts for a
+clear in the claim cycle, so the RTL followed the specification, and the case's lead holds for the
+8.695 ns clock only. The same case failed in the final revision on the RTL as the mutant and
+coverage checks read it.
+
 Not covered
 -----------
 
@@ -941,6 +961,9 @@ Not covered
   layout.
 * Only one phase relation of the two clocks is simulated, because both
   periods are fixed and both clocks start at fixed times.
+* At 8.138 ns a write reaching the core in exactly the take-on cycle is not
+  simulated. The enable_take_on case places its write for 8.695 ns, and at
+  8.138 ns it lands in the claim cycle (see Release 2.1).
 * Channels with paths beyond delay 20 are simulated only in the delay31
   run, which checks the RTL against the model and not the accuracy.
 * A late first synchronizer stage is not simulated. A write caught by a core

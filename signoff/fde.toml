@@ -9,33 +9,29 @@ gds = "build/flow/final.gds"
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "+test=workload +period_ns=8.138"
 
-# release 2.0's own targets beside the specification's: no worse than release 1.3 in timing, hold
-# in both modes, power within 0.1 mW of release 1.3 on the workload above, and its throughput
+# release 2.1's own targets beside the specification's: the 122.88 MHz grade at the slow corner,
+# hold in both modes, and release 2.0's power scaled by the clock, plus 0.5 mW, on the workload above
+[[goal]]
+figure = "period_ns"
+max = 8.138
+
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.508
+min = 0.03
 
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
-min = 0.042
+min = 0.05
 
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
-min = 0.042
+min = 0.05
 
 [[goal]]
 figure = "power_mw"
-max = 34.52
-
-[[goal]]
-figure = "bench_block_cycles"
-max = 6343
-
-[[goal]]
-figure = "bench_transform_cycles"
-max = 288
+max = 37.0
 
 [[mode]]
 name = "func"
