@@ -102,7 +102,23 @@ proc driven {inst} {
 # every combination of cells on the named instances, kept at the closest; gives the miss and cells
 # A memory's tap, when named, takes the tap sizes, and every other instance the trim cells.
 proc try_cells {names pin target} {
-    set lists [lmap name $names {expr {[string match *_clock_tap $name] ? $::tap_cells : $::trim_cells}}]
+    set lists {}
+    foreach name $names {
+        set list [expr {[string match *_clock_tap $name] ? $::tap_cells : $::trim_cells}]
+        # cells as wide as one that found no room beside this instance are left out
+        if {[dict exists $::no_room $name]} {
+            set current [[[ord::get_db_block] findInst $name] getMaster]
+            set fitting {}
+            foreach cell $list {
+                set master [[ord::get_db] findMaster $cell]
+                if {$master eq $current || [$master getWidth] < [dict get $::no_room $name]} {
+                    lappend fitting $cell
+                }
+            }
+            set list $fitting
+        }
+        lappend lists $list
+    }
     set combinations {{}}
     foreach list $lists {
         set longer {}
@@ -210,7 +226,7 @@ proc lock_others {changed} {
 # because the estimate after a change has been seen 0.06 ns off the rerouted result. The last round
 # only brings back sizes, so that every change made is measured.
 set settled {}
-set fixed_taps {}
+set ::no_room {}
 set last_state {}
 set rounds 4
 for {set round 0} {$round < $rounds} {incr round} {
@@ -288,7 +304,7 @@ for {set round 0} {$round < $rounds} {incr round} {
             lassign [try_cells $chain $pin $target] best cells
             set names $chain
             set tap_changed 0
-            if {abs($best) > $tolerance && "${name}_clock_tap" ni $fixed_taps} {
+            if {abs($best) > $tolerance} {
                 set tap ${name}_clock_tap
                 set tap_before [[[$block findInst $tap] getMaster] getName]
                 unset_dont_touch [get_cells $tap]
@@ -353,11 +369,6 @@ for {set round 0} {$round < $rounds} {incr round} {
             # a memory without a trim: its tap is sized first, and only an early memory that the tap
             # alone leaves outside the tolerance gets a trim
             set tap ${name}_clock_tap
-            if {$tap in $fixed_taps} {
-                lappend settled $name
-                puts [format "clock eco round %d %-16s missed by %+.3f ns, its tap has no room to grow" $round $name $miss]
-                continue
-            }
             set tap_before [[[$block findInst $tap] getMaster] getName]
             unset_dont_touch [get_cells $tap]
             lassign [try_cells [list $tap] $pin $target] best cells
@@ -404,9 +415,9 @@ for {set round 0} {$round < $rounds} {incr round} {
     detailed_placement
 
     # A resized cell with no room beside it is legalized far off, which took a tap 434 um from its
-    # memory. Such a cell gets its size and place back. A tap then keeps its size in later rounds,
-    # and the memory of any other such cell is settled.
-    set far [ord::microns_to_dbu 12.0]
+    # memory. Such a cell gets its size and place back, and later rounds try only narrower cells on
+    # that instance.
+    set far [ord::microns_to_dbu 40.0]
     set returned 0
     foreach name $changed {
         if {![dict exists $start_state $name]} continue
@@ -414,19 +425,17 @@ for {set round 0} {$round < $rounds} {incr round} {
         set inst [$block findInst $name]
         lassign [$inst getLocation] x y
         if {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]) <= $far} continue
+        set width [[$inst getMaster] getWidth]
+        set tried [[$inst getMaster] getName]
+        dict set ::no_room $name [expr {[dict exists $::no_room $name] ? min($width, [dict get $::no_room $name]) : $width}]
         unset_dont_touch [get_cells $name]
         replace_cell $name $master
         set_dont_touch [get_cells $name]
         $inst setLocation {*}$place
         set memory [regsub {_clock_(trim|tap|pad).*$} $name {}]
-        if {[string match *_clock_tap $name]} {
-            lappend fixed_taps $name
-        } else {
-            lappend settled $memory
-        }
         incr returned
-        puts [format "clock eco round %d %-16s %s moved %.1f um, back to %s in its place" $round $memory $name \
-            [ord::dbu_to_microns [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]] $master]
+        puts [format "clock eco round %d %-16s %s as %s moved %.1f um, back to %s in its place" $round $memory $name \
+            $tried [ord::dbu_to_microns [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]] $master]
     }
     if {$returned} {
         detailed_placement
