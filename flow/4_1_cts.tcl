@@ -49,6 +49,15 @@ detailed_placement
 
 # tree
 # only the trunk's end and the gated branches get trees, or the trunk would be buffered again
+# The builder sizes its cells on the platform's own rules. On the rules scaled to sign-off's slow
+# corner it chose a tree of 0.18 mW more clock power by the estimate here, where a uniform scale of
+# the wires changes the balance of the branches little, and the clock ECO sets the memory leads on
+# the scaled extraction after routing.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The leaves aim at 0.13 ns of slew at the slow corner, in place of the 0.094 ns that the libraries'
+# pace gives. Sign-off allows 0.15 ns at the typical corner, where the tree is about a third faster,
+# and the sharper edges had cost 0.47 mW of clock power by the estimate here.
+set leaf_slew 0.13
 set tree_nets [list $trunk_end fab_clk]
 foreach gate [get_cells -hierarchical *_gate.u_cell] {
     lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
@@ -59,7 +68,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # left the combiner's branch 0.09 ns after the free registers and the output unit's 0.08 ns before.
 # Inside the gated branches 0.2 ns stays, as 0.08 ns took the engine's tree from 155 buffers to 260
 # and added 0.9 mW of clock power.
-clock_tree_synthesis -clk_nets [lrange $tree_nets 2 end] -sink_clustering_size 8 -no_inverters -max_skew 0.2 -apply_ndr none
+clock_tree_synthesis -clk_nets [lrange $tree_nets 2 end] -sink_clustering_size 8 -no_inverters -max_slew $leaf_slew -max_skew 0.2 -apply_ndr none
 
 # memory leads
 # Each memory's clock pins get a lead ahead of the registers that covers the memories' input hold
@@ -79,9 +88,9 @@ foreach inst [$block getInsts] {
     }
 }
 # Clusters are held to 150 um across, because wider ones fed two memories 900 um apart from one net.
-clock_tree_synthesis -clk_nets [lindex $tree_nets 0] -sink_clustering_size 8 -no_inverters -max_skew 0.08 -apply_ndr none \
+clock_tree_synthesis -clk_nets [lindex $tree_nets 0] -sink_clustering_size 8 -no_inverters -max_slew $leaf_slew -max_skew 0.08 -apply_ndr none \
     -sink_clustering_max_diameter 150 -latency_as_skew
-clock_tree_synthesis -clk_nets [lindex $tree_nets 1] -sink_clustering_size 8 -no_inverters -max_skew 0.08 -apply_ndr none
+clock_tree_synthesis -clk_nets [lindex $tree_nets 1] -sink_clustering_size 8 -no_inverters -max_slew $leaf_slew -max_skew 0.08 -apply_ndr none
 detailed_placement
 
 set ::clock_tree_built 1
