@@ -152,6 +152,12 @@ proc floorplan {core_width core_height} {
     }
     set channel_x0 [snap_up $left_width $site_width]
     set channel_x1 [snap_up [expr {$channel_x0 + $channel_min}] $site_width]
+    # The right column's west edge lies on the global router's gcell grid (15 Metal2 tracks from the
+    # die's edge), because a gcell across that edge kept only its tracks on the channel side, and
+    # overflowed at bank3's north corner, where the channel's nets turn into band X.
+    set gcell [expr {15 * 0.48}]
+    set left_margin [lindex $::core_margin 2]
+    set channel_x1 [format %.3f [expr {ceil(($channel_x1 + $left_margin) / $gcell - 1e-9) * $gcell - $left_margin}]]
     set top [snap_down $core_height $row_height]
     for {set pass 0} {$pass < 2} {incr pass} {
         set row1 [snap_down [expr {$top - $table_height}] $row_height]
