@@ -102,10 +102,13 @@ set left_width [tcl::mathfunc::max $table_width $bank_width $ring_width]
 set right_width [tcl::mathfunc::max $table_width $bank_width $store_width]
 set block_width_min [expr {$left_width + $channel_min + $right_width}]
 
+# The band heights are release 2.0's, so a later netlist is measured in them but does not move the
+# macro rows, and the frozen pins stay beside their bands. Synthesis at 8.138 ns asks band X for 47
+# rows, which moved band X's south edge a row above five of its pins.
+set frozen_band_rows {Y 10 X 48 Z 10}
 set band_height {}
 foreach band {Y X Z} {
-    set needed [expr {[dict get $unit_area $band] / $band_density / $block_width_min}]
-    dict set band_height $band [snap_up [expr {max($needed, $band_min)}] $row_height]
+    dict set band_height $band [format %.3f [expr {[dict get $frozen_band_rows $band] * $row_height}]]
 }
 set stack_height [expr {2 * $table_height + 2 * $bank_height + $ring_height + 2 * $back_gap + 3 * $halo_y + 2 * $halo_table
     + [dict get $band_height Y] + [dict get $band_height X] + [dict get $band_height Z]}]
@@ -152,12 +155,6 @@ proc floorplan {core_width core_height} {
     }
     set channel_x0 [snap_up $left_width $site_width]
     set channel_x1 [snap_up [expr {$channel_x0 + $channel_min}] $site_width]
-    # The right column's west edge lies on the global router's gcell grid (15 Metal2 tracks from the
-    # die's edge), because a gcell across that edge kept only its tracks on the channel side, and
-    # overflowed at bank3's north corner, where the channel's nets turn into band X.
-    set gcell [expr {15 * 0.48}]
-    set left_margin [lindex $::core_margin 2]
-    set channel_x1 [format %.3f [expr {ceil(($channel_x1 + $left_margin) / $gcell - 1e-9) * $gcell - $left_margin}]]
     set top [snap_down $core_height $row_height]
     for {set pass 0} {$pass < 2} {incr pass} {
         set row1 [snap_down [expr {$top - $table_height}] $row_height]
