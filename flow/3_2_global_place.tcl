@@ -64,6 +64,21 @@ set rows [$block getRows]
 set far [ord::microns_to_dbu 100.0]
 set mouth_x0 [ord::microns_to_dbu [expr {$margin_left + $channel_x0 - $halo_x}]]
 set mouth_x1 [ord::microns_to_dbu [expr {$margin_left + $channel_x1 + $halo_x}]]
+# The rows beside a memory's clock pins are left to its clock tap and trims, which the clock ECO
+# sizes after routing. With the read registers packed there, the ECO found no room for its delay
+# cells beside the tables, and their leads stayed at 0.51 to 0.54 ns.
+set clock_room [ord::microns_to_dbu 40.0]
+set clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    dict set clock_pins [$inst getName] {}
+    foreach iterm [$inst getITerms] {
+        if {[string match *_CLK [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            dict lappend clock_pins [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
 set moved 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -73,6 +88,11 @@ foreach inst [$block getInsts] {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         if {$x > $mouth_x0 && $x < $mouth_x1} {
             set x [expr {$x - $mouth_x0 < $mouth_x1 - $x ? $mouth_x0 : $mouth_x1}]
+        }
+        foreach clock_x [dict get $clock_pins [$inst getName]] {
+            if {abs($x - $clock_x) < $clock_room} {
+                set x [expr {$x < $clock_x ? $clock_x - $clock_room : $clock_x + $clock_room}]
+            }
         }
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         foreach load [$net getITerms] {
