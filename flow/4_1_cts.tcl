@@ -56,10 +56,7 @@ detailed_placement
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 # The leaves aim at 0.13 ns of slew at the slow corner, in place of the 0.094 ns that the libraries'
 # pace gives. Sign-off allows 0.15 ns at the typical corner, where the tree is about a third faster,
-# and the sharper edges had cost 0.47 mW of clock power by the estimate here. Each leaf of up to
-# eight sinks is driven by a sg13g2_buf_4: where the builder chose its own leaf cells, the final
-# revision's main tree took 218 sg13g2_buf_8 and 2 mW more clock power at sign-off than with mostly
-# sg13g2_buf_2 leaves.
+# and the sharper edges had cost 0.47 mW of clock power by the estimate here.
 set leaf_slew 0.13
 set tree_nets [list $trunk_end fab_clk]
 foreach gate [get_cells -hierarchical *_gate.u_cell] {
@@ -71,7 +68,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # left the combiner's branch 0.09 ns after the free registers and the output unit's 0.08 ns before.
 # Inside the gated branches 0.2 ns stays, as 0.08 ns took the engine's tree from 155 buffers to 260
 # and added 0.9 mW of clock power.
-clock_tree_synthesis -clk_nets [lrange $tree_nets 2 end] -sink_clustering_size 8 -no_inverters -max_slew $leaf_slew -sink_clustering_buffer sg13g2_buf_4 -max_skew 0.2 -apply_ndr none
+clock_tree_synthesis -clk_nets [lrange $tree_nets 2 end] -sink_clustering_size 8 -no_inverters -max_slew $leaf_slew -max_skew 0.2 -apply_ndr none
 
 # memory leads
 # Each memory's clock pins get a lead ahead of the registers that covers the memories' input hold
@@ -90,10 +87,13 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# Clusters are held to 150 um across, because wider ones fed two memories 900 um apart from one net.
-clock_tree_synthesis -clk_nets [lindex $tree_nets 0] -sink_clustering_size 8 -no_inverters -max_slew $leaf_slew -sink_clustering_buffer sg13g2_buf_4 -max_skew 0.08 -apply_ndr none \
-    -sink_clustering_max_diameter 150 -latency_as_skew
-clock_tree_synthesis -clk_nets [lindex $tree_nets 1] -sink_clustering_size 8 -no_inverters -max_slew $leaf_slew -sink_clustering_buffer sg13g2_buf_4 -max_skew 0.08 -apply_ndr none
+# Clusters are held to 60 um across. Wider ones fed two memories 900 um apart from one net at
+# 300 um and more, and at 150 um the memories' read registers, which stand one beside each data pin
+# along a memory's edge, came in clusters that the builder drove with sg13g2_buf_8 (2 mW more clock
+# power in the final revision) or, with its leaves fixed to sg13g2_buf_4, at 0.2 ns of slew.
+clock_tree_synthesis -clk_nets [lindex $tree_nets 0] -sink_clustering_size 8 -no_inverters -max_slew $leaf_slew -max_skew 0.08 -apply_ndr none \
+    -sink_clustering_max_diameter 60 -latency_as_skew
+clock_tree_synthesis -clk_nets [lindex $tree_nets 1] -sink_clustering_size 8 -no_inverters -max_slew $leaf_slew -max_skew 0.08 -apply_ndr none
 detailed_placement
 
 set ::clock_tree_built 1
