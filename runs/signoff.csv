@@ -1,19 +1,19 @@
 name,figure,value
 fde-base,bench_block_cycles,6343
 fde-base,bench_transform_cycles,288
-fde-base,cell_area_um2,543059
+fde-base,cell_area_um2,545601
 fde-base,core_area_um2,2.59573e+06
 fde-base,die_area_um2,2.66261e+06
 fde-base,excepted_endpoints,482
 fde-base,exceptions,15
-fde-base,hold_slack_ns,0.080053
-fde-base,max_delays_ns,12
-fde-base,period_ns,8.695
-fde-base,power_mw,34.1469
-fde-base,setup_slack_ns,0.558586
-fde-base,synth_cells,31414
+fde-base,hold_slack_ns,0.071895
+fde-base,max_delays_ns,19.157
+fde-base,period_ns,8.138
+fde-base,power_mw,36.8581
+fde-base,setup_slack_ns,0.421552
+fde-base,synth_cells,31517
 fde-base,timed_endpoints,22517
-fde-base,wire_length_um,2.51798e+06
+fde-base,wire_length_um,2.59962e+06
 fde-base-eco,bench_block_cycles,6343
 fde-base-eco,bench_transform_cycles,288
 fde-base-eco,cell_area_um2,529725
@@ -31,19 +31,19 @@ fde-base-eco,timed_endpoints,22517
 fde-base-eco,wire_length_um,2.50614e+06
 fde-final,bench_block_cycles,6343
 fde-final,bench_transform_cycles,288
-fde-final,cell_area_um2,671366
+fde-final,cell_area_um2,669650
 fde-final,core_area_um2,2.59573e+06
 fde-final,die_area_um2,2.66261e+06
 fde-final,excepted_endpoints,1602
 fde-final,exceptions,15
-fde-final,hold_slack_ns,0.083399
-fde-final,max_delays_ns,12
-fde-final,period_ns,8.695
-fde-final,power_mw,35.6814
-fde-final,setup_slack_ns,0.517419
-fde-final,synth_cells,37920
+fde-final,hold_slack_ns,0.066504
+fde-final,max_delays_ns,19.157
+fde-final,period_ns,8.138
+fde-final,power_mw,38.0591
+fde-final,setup_slack_ns,0.166846
+fde-final,synth_cells,38148
 fde-final,timed_endpoints,29627
-fde-final,wire_length_um,2.89032e+06
+fde-final,wire_length_um,2.96105e+06
 fde-final-eco,bench_block_cycles,6343
 fde-final-eco,bench_transform_cycles,288
 fde-final-eco,cell_area_um2,655338
