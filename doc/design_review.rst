@@ -565,3 +565,59 @@ Release 1.3's documents, run records and figures were read against the requireme
      - CI returns to two groups, since the ECO groups leave with release 1.3's configurations, and
        its time is measured on an idle machine.
      - ``.ci/run`` in a clean clone of release 2.0 on an idle machine: passed in 884 s
+
+
+Review of release 2.0 for release 2.1
+-------------------------------------
+
+Release 2.0's documents, scripts and figures were read for the 122.88 MHz grade without a flow run.
+Each finding below has a change of release 2.1 as its fix, and the last column names the release 2.1
+run that covers it (runs/release_2_1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The routed repair aims 0.65 ns above the period because the flow's extraction reads the
+       slow corner lighter than sign-off. At 8.138 ns that margin is paid in area, power and hold on
+       every path, and the worst paths still read 0.12 to 0.14 ns optimistic, so a path that the
+       flow reads at +0.10 ns fails sign-off.
+     - serious
+     - Every layout stage extracts with the platform's rules scaled by 1.07, the scale at which the
+       flow's 20 worst setup endpoints of release 2.0 matched sign-off's within -0.035 to +0.040 ns,
+       and the final stage reads each corner at sign-off's own scale. The routed repair aims at
+       0.10 ns of setup and 0.11 ns of hold.
+     - the correlation table on release 2.0's layouts; release 2.1's final stage read +0.387 and
+       +0.151 ns against sign-off's +0.422 and +0.167 ns
+   * - W2
+     - The three attempts behind the pending row on global route overflow were made on release
+       2.0's placement before the spare stage. The released layout, with 3 edges at bank3's north
+       corners, was never tried.
+     - minor
+     - The right macro column was put on the gcell grid, where a gcell across its west edge had
+       overflowed at bank3's north corner. That cleared both revisions in one layout but not in
+       the next five, and moved the east column past the frozen scan pins, so it was taken back.
+       Three attempts were then made on release 2.1's own placement.
+     - release 2.1 global route: none in the final revision, 1 edge in the base revision after
+       each attempt, open in the pending list
+   * - W3
+     - The final revision's worst path is the combiner's multiply from ``weight_word[22]``
+       (+0.517 ns at 8.695 ns), which fails 8.138 ns by about 0.04 ns, and the base revision's
+       twiddle product leaves nothing.
+     - serious
+     - Synthesis at 8.138 ns and the correlated routed repair. The paths read at 8.138 ns on release
+       2.0's layouts were grouped by cause, and the tables' read paths, which became the worst,
+       got their read registers beside the pins. No RTL change was needed.
+     - release 2.1 sign-off at 8.138 ns: +0.422 ns (base) and +0.167 ns (final)
+   * - W4
+     - ``inputs_of`` in the spare cell stage counts inputs with ``lmap`` and a ``continue`` inside
+       ``expr``, which a reader has to decode.
+     - minor
+     - A plain loop counts them.
+     - the floorplan check of release 2.1: 55 groups, every kind and tied input as planned

@@ -26,7 +26,7 @@ fde-final   each user's chips are also derotated by that user's carrier
             (revision 2)
 =========== ===================================================================
 
-Both ID values are those of release 2.0 with USERS = 8. Bits 7:6 (RELEASE)
+Both ID values are those of releases 2.0 and 2.1 with USERS = 8. Bits 7:6 (RELEASE)
 read 2, and bits 5:4 (METAL_STEP) read 0 until a metal-only change flips them
 (interface description, Register port).
 
@@ -37,6 +37,13 @@ the ports since release 1.2. Ports, pins, outline, the rest of the register
 map and the timing budgets are those of the earlier releases, so the chip
 changes nothing but the view files. Software for a release 1.x part follows
 Earlier releases below.
+
+Release 2.1 lays out both revisions anew for the 122.88 MHz grade, in the
+same outline, with the same pins and spare groups, from release 2.0's RTL.
+Its views are timed at 8.138 ns and serve every core_clk period up to
+8.695 ns. The ID register is unchanged, because the function and the
+software rules are those of release 2.0, so a 2.1 part reads the same ID as
+a 2.0 part and differs only in the clock that it is signed off for.
 
 The final revision is the one to instantiate once its link results are
 approved. Until then the base revision takes its place without any change
@@ -50,7 +57,8 @@ Views
 
 Each revision is delivered as GDS, a LEF abstract, the netlist, Liberty
 timing models and SPEF at the slow and fast corners, and the SDC of each
-mode. ``make handoff`` writes release 2.0's to ``build/handoff/base`` and
+mode. ``make handoff`` writes release 2.1's, timed at 8.138 ns, to
+``build/handoff/base`` and
 ``build/handoff/final``, and ``make handoff ECO=1`` writes those of a later
 ECO to ``build/handoff/base-eco`` and ``build/handoff/final-eco``, each from
 the final layout that sign-off judged and

@@ -927,6 +927,11 @@ The plan's east column of 250 to 500 um assumed 0.5 to 0.6 mm2 of cells. The sma
 a smaller outline, and the column beside the tables is 244 um. It widens beside the narrower rows
 below, where most of the east column's logic sits.
 
+The band heights are kept at release 2.0's (10, 48 and 10 rows before the core's spare height is
+shared out). A later netlist is measured in them but does not move the macro rows, so the frozen
+pins stay beside their bands. Synthesis at 8.138 ns asks band X for 47 rows, which had moved band
+X's south edge a row above five of its pins.
+
 Pins
 ~~~~
 
@@ -1057,6 +1062,13 @@ own spread must then stay within about 0.15 ns, and the lead is aimed at
 0.365 ns so that lead and spread together stay within the 0.55 ns. fab_clk is
 a small tree in the northeast.
 
+The leaves aim at 0.13 ns of slew at the slow corner, against the 0.094 ns
+that the libraries' pace gives. Sign-off allows 0.15 ns at the typical
+corner, where the tree is about a third faster, and the sharper edges cost
+0.47 mW of clock power by the tree stage's estimate. The builder sizes its
+cells on the platform's own extraction rules, not on the rules scaled to the
+slow corner (Timing closure).
+
 The lead is a slow-corner figure. The tree's cells are about twice as fast at
 the fast corner, so there the lead is 0.1 to 0.25 ns, below the macros' input
 hold times. Hold into the macros at the fast corner is then met by hold
@@ -1067,10 +1079,12 @@ branches, each with its own tree behind its clock gate, are balanced against
 the free registers. Inside a gated branch 0.2 ns is allowed, which keeps the
 engine's tree small. Each macro clock pin is given a latency of -0.65 ns that
 the tree builder builds as skew, from a branch near the macro, with sink
-clusters at most 150 um across, so no macro is fed from the trunk. Each macro
+clusters at most 60 um across, so no macro is fed from the trunk. The
+memories' read registers stand one beside each data pin along a memory's
+edge, and in clusters of up to 150 um the builder drove them with
+sg13g2_buf_8, which cost the final revision 2 mW of clock power. Each macro
 then gets a tap buffer 5 um off its pin edge, and a trim cell ahead of the tap
-that brings its lead to about 0.38 ns on the tree stage's estimates. The
-estimates follow the extraction rules, which the routed layout is timed with.
+that brings its lead to about 0.38 ns on the tree stage's estimates.
 
 After routing, the clock ECO measures every lead on extracted wires and
 resizes each macro's trim cell, and its tap where the trim's sizes step over
@@ -1090,16 +1104,29 @@ paths about 0.1 ns worse than sign-off. On release 2.0's routed layouts the
 slow corner's 20 worst endpoints matched sign-off best with the flow's rules
 scaled by 1.07 (mean difference +0.003 ns in the base revision and +0.011 ns
 in the final one, single endpoints from -0.035 to +0.040 ns), where the
-unscaled rules had read them 0.10 to 0.13 ns better than sign-off. The fast
+unscaled rules had read them 0.128 and 0.097 ns better than sign-off on
+average. The fast
 corner's 20 worst hold endpoints matched within 0.008 ns at a scale of 0.88.
 
 Every layout stage therefore estimates and extracts with the platform's
-rules scaled by 1.07. The routed repair aims at 0.10 ns of setup slack, the
-target of 0.05 ns plus the largest difference of a single endpoint. Its
-extraction reads the fast corner with the slow corner's scale, about 0.03 ns
-better than sign-off reads hold, so hold is repaired to 0.11 ns. The final
-stage, the clock tree check and the path lists read each corner at its own
-scale, as sign-off does.
+rules scaled by 1.07, except the clock tree builder. The routed repair aims
+at 0.10 ns of setup slack, the target of 0.05 ns plus the largest difference
+of a single endpoint. Its extraction reads the fast corner with the slow
+corner's scale, about 0.03 ns better than sign-off reads hold, so hold is
+repaired to 0.11 ns. The final stage, the clock tree check and the path
+lists read each corner at its own scale, as sign-off does.
+
+A memory's read takes 6.8 ns at the slow corner (the tables' 512 x 64
+macros), which leaves about 1 ns for the wire to the read register. Global
+placement pulled those registers toward the units that read them a cycle
+later, up to 400 um off and across band X, and the tables' reads were the
+worst paths at 8.138 ns. After global placement each register fed by a
+memory output, directly or through up to three gates of single fanout, that
+lies more than 100 um from its pin is moved with those gates to the nearest
+row beside the pin, outside the channel mouths and at least 40 um from the
+memory's clock pins, whose rows are left to the clock tap and the trims that
+the clock ECO sizes. The tables' read registers then sit in band Y as the
+floorplan intends.
 
 Power grid
 ----------
