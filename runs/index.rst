@@ -63,6 +63,35 @@ base, release_2_0 D          routed        +0.705    0.0         +0.111    0    
 final, release_2_0 D         routed        +0.664    0.0         +0.112    3           0      n/a
 base, release_2_0 D          sign-off      +0.559    0.0         +0.080    0           0      543,059 um2
 final, release_2_0 D         sign-off      +0.517    0.0         +0.083    3           0      671,366 um2
+base, release_2_1 A          trial         +0.030    0.0         +0.052    0           n/a    n/a
+base, release_2_1 B          sign-off      +0.179    0.0         +0.075    1           0      549,203 um2
+final, release_2_1 B         sign-off      +0.145    0.0         +0.063    9           0      669,624 um2
+base, release_2_1 C          sign-off      +0.292    0.0         +0.073    0           0      fails power
+final, release_2_1 C         trial         +0.142    0.0         +0.059    2           n/a    fails power
+base, release_2_1 D          final stage   +0.226    0.0         +0.080    0           n/a    n/a
+final, release_2_1 D         final stage   +0.030    0.0         +0.077    0           n/a    n/a
+base, release_2_1 E          final stage   +0.362    0.0         +0.070    1           n/a    n/a
+final, release_2_1 E         final stage   +0.125    0.0         +0.068    1           n/a    n/a
+base, release_2_1 F          final stage   +0.332    0.0         +0.076    1           n/a    n/a
+final, release_2_1 F         final stage   +0.131    0.0         +0.074    0           n/a    n/a
+base, release_2_1 G          final stage   +0.237    0.0         +0.080    0           n/a    n/a
+final, release_2_1 G         final stage   -0.161    -0.179      +0.069    1           n/a    n/a
+base, release_2_1 H          final stage   +0.320    0.0         +0.079    0           n/a    n/a
+final, release_2_1 H         final stage   -0.606    -0.904      +0.068    3           n/a    n/a
+base, release_2_1 I          trial         +0.529    0.0         +0.083    1           n/a    n/a
+final, release_2_1 I         trial         +0.260    0.0         +0.067    3           n/a    fails power
+base, release_2_1 J          final stage   -0.983    -0.983      +0.074    0           n/a    n/a
+base, release_2_1 J2         final stage   +0.301    0.0         +0.069    0           n/a    n/a
+final, release_2_1 J2        final stage   +0.279    0.0         +0.076    3           n/a    n/a
+base, release_2_1 K          final stage   +0.298    0.0         +0.069    2           n/a    n/a
+final, release_2_1 K         final stage   -1.119    -103.590    +0.044    1           n/a    n/a
+final, release_2_1 K2        final stage   +0.334    0.0         +0.070    1           n/a    fails leads
+base, release_2_1 L          trial         +0.066    0.0         +0.066    1           0      fails clocks
+final, release_2_1 L         trial         +0.367    0.0         +0.070    0           0      n/a
+base, release_2_1 M          final stage   +0.387    0.0         +0.077    2           n/a    n/a
+final, release_2_1 M         final stage   +0.151    0.0         +0.069    1           n/a    n/a
+base, release_2_1 M          sign-off      +0.422    0.0         +0.072    2           0      545,601 um2
+final, release_2_1 M         sign-off      +0.167    0.0         +0.067    1           0      669,650 um2
 ===========================  ============  ========  ==========  ========  ==========  =====  ==============
 
 Figures marked * are the synthesis estimate. Timing is at the slow corner with ideal clocks up to
@@ -120,5 +149,12 @@ the fourth layout, the cell area is that of the standard cells alone.
   repaired in both modes, the final revision's setup path closed at its cause, and the runs A to D
   with the failed ones. Trial rows are sign-off's slack, electrical and power checks alone, with the
   global route's overflowing edges.
+- ``release_2_1.rst``: release 2.1, both revisions signed off at 8.138 ns (122.88 MHz): the flow's
+  routed timing made to read the corners as sign-off does, with the table against sign-off on
+  release 2.0's layouts, the late paths by cause before and after, the memories' read registers
+  moved beside their pins, the clock tree and clock ECO changes, runs A to M with the failed ones,
+  the three global route attempts on the released placement and the release build. Trial rows are
+  sign-off runs stopped before their last checks; final stage rows are the flow's final stage, which
+  reads each corner at sign-off's scale.
 - ``pin_comparison.rst``: the pins of the base and final revisions compared on the routed layouts and
   the LEF abstracts, and the comparison failing on a pin moved by one track.
