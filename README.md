@@ -4,8 +4,8 @@
 card. Two antennas arrive at one sample per chip. Blocks of 256 chips with a 32-chip overlap are
 transformed by one radix-4 engine on four SRAM banks, multiplied per bin by each user's MMSE weights,
 combined over the antennas and transformed back, and each user's equalized chips leave with a user
-tag. The block is built in IHP SG13G2 for a 115 MHz core clock with ten SRAM macros, and is signed
-off with the machine's `signoff` command.
+tag. The block is built in IHP SG13G2 with ten SRAM macros for a core clock of 122.88 MHz (32 times
+the chip rate), which also serves 115 MHz, and is signed off with the machine's `signoff` command.
 
 There are two revisions in one outline with identical pins. `fde-base` sends the equalized chips.
 `fde-final` also removes each user's carrier frequency offset, with a per-user offset word written
@@ -14,49 +14,50 @@ selected by the define `FDE_FINAL` in its design file alone.
 
 | fde-base | fde-final |
 |---|---|
-| ![base layout](runs/layout_base_2_0.png) | ![final layout](runs/layout_final_2_0.png) |
-| ![base spare cells](runs/spare_map_base_2_0.png) | ![final spare cells](runs/spare_map_final_2_0.png) |
+| ![base layout](runs/layout_base_2_1.png) | ![final layout](runs/layout_final_2_1.png) |
+| ![base spare cells](runs/spare_map_base_2_1.png) | ![final spare cells](runs/spare_map_final_2_1.png) |
 
 The lower pictures show the placed cells (green), the 55 spare groups (yellow) and the metal step
 pairs of ID (magenta, top of the east column) over the macros.
 
-Release 2.0 lays both revisions out anew from RTL that holds release 1.3's change (a disabled
-user's tap burst is discarded at its header). ID tells release 2.0 from every 1.x part and carries
-a metal step field, and 55 groups of spare cells are placed over the rows so that a later fix can be
-made in metal alone. Both revisions give SIGNOFF PASS from the machine's `signoff` command, also with `--release`,
-in the frozen outline (die 2,001.12 x 1,330.56 um), with every pin equal between the revisions and
-to release 1.3, and both pass every own check (floorplan, scan shift, reset from X, clock tree, pin
-comparison). One own target is open: the final revision's global route ends 3 edges over its
-adjusted capacity (signoff/pending).
+Release 2.1 signs both revisions off at the 122.88 MHz grade, with core_clk at 8.138 ns, from
+release 2.0's RTL, in the frozen outline (die 2,001.12 x 1,330.56 um), with the pins and the spare
+groups of release 2.0. The flow now times the routed layout as sign-off reads it, and the memories'
+read registers sit beside their pins. Both revisions give SIGNOFF PASS, also with `--release`, and
+pass every own check (floorplan, scan shift, reset from X, clock tree, pin comparison). One own
+target is open: the global route ends 1 track over its adjusted capacity on 2 edges (base) and 1
+edge (final) (signoff/pending).
 
 ## Targets and results
 
-Figures come from release 2.0 (runs/release_2_0.rst): a clean clone of a91150d built with `make
-signoff`, then `signoff run --release` on each configuration, all of which give the figures
-recorded in runs/signoff.csv. Own checks are those of `make signoff` in the same build. Release 1.3's figures are in runs/release_1_3.rst.
+Figures come from release 2.1 (runs/release_2_1.rst): the --record runs of the layouts that the
+release build rebuilt, and a clean clone of the release commit built with `make signoff`, then
+`signoff run --release` on each configuration, all of which give the figures recorded in
+runs/signoff.csv. Own checks are those of `make signoff` in the same build. Release 2.0's figures,
+at 8.695 ns, are in runs/release_2_0.rst.
 
 | target | limit | fde-base | fde-final | from |
 |---|---|---|---|---|
-| verdict of `signoff run` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
-| core clock, setup at the slow corner | 8.695 ns; release 2.0: release 1.3's (+0.508, +0.110 ns), final aimed at +0.25 ns | +0.559 ns | +0.517 ns | sign-off goals |
-| hold, fast corner, both modes | release 2.0: release 1.3's (+0.042, +0.057 ns) | +0.080 ns (both) | +0.083 ns (both) | sign-off goals |
+| verdict of `signoff run`, also `--release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| core clock period | at most 8.138 ns (122.88 MHz); limit 8.695 ns | 8.138 ns | 8.138 ns | sign-off goals |
+| setup at the slow corner, at 8.138 ns | +0.03 ns, +0.05 ns aimed at | +0.422 ns | +0.167 ns | sign-off goals |
+| hold, fast corner, func and shift | +0.050 ns | +0.072 ns (both) | +0.067 ns (both) | sign-off goals |
 | fabric clock | 10 ns | met | met | sign-off |
-| scan shift clocks | 40 ns | +6.82 ns | +6.50 ns | sign-off |
-| block cycles, eight users and an update | 6,708; release 2.0: 6,343 | 6,343 | 6,343 | bench `test=workload` |
+| scan shift clocks | 40 ns | +6.94 ns | +6.52 ns | sign-off |
+| power, eight-user workload at 122.88 MHz | 37.0 and 38.6 mW (release 2.0 scaled by the clock, + 0.5 mW) | 36.86 mW | 38.06 mW | sign-off goals |
+| block cycles, eight users and an update (bench at 29.95 cycles a sample) | 6,708 | 6,343 | 6,343 | bench `test=workload` |
 | transform cycles | 288 | 288 | 288 | bench `test=workload` |
-| core_clk insertion, slow corner | 3.0 ns | 2.10 ns | 2.37 ns | `make clock-tree` |
-| core_clk skew, every sink | 0.55 ns | 0.448 ns | 0.498 ns | `make clock-tree` |
-| memory clock lead, slow corner | 0.3 to 0.4 ns | 0.344 to 0.382 ns | 0.322 to 0.394 ns | `make clock-tree` |
-| static IR drop | 3% | 0.10% (1.19 mV) | 0.05% (0.57 mV) | sign-off |
-| power, eight-user workload | release 2.0: release 1.3's + 0.1 mW (34.52, 36.49 mW) | 34.15 mW | 35.68 mW | sign-off goals |
+| core_clk insertion, slow corner | 3.0 ns | 2.07 ns | 2.24 ns | `make clock-tree` |
+| core_clk skew, every sink | 0.55 ns | 0.499 ns | 0.529 ns | `make clock-tree` |
+| memory clock lead, slow corner | 0.3 to 0.4 ns | 0.344 to 0.393 ns | 0.348 to 0.383 ns | `make clock-tree` |
+| static IR drop | 3% | 0.07% (0.82 mV) | 0.05% (0.55 mV) | sign-off |
 | spare groups, rows within 200 um | 55 groups, every row outside the central channel | 55, 187.2 um | 55, 187.2 um | `make check-floorplan` |
 | metal step pairs abutted, low cell driving | both bits | both | both | `make check-floorplan` |
-| cells, spares aside | about 32,000 | 31,414 | 37,920 | synthesis |
-| utilization of the scan netlist | 50% (final: near 54%) | 50.0% | 62.3% placed | `make check-floorplan` |
+| cells, spares aside | about 32,000; a rise over release 2.0 explained | 31,517 (release 2.0: 31,414) | 38,148 (release 2.0: 37,920) | synthesis |
 | outline | die 2,001.12 x 1,330.56 um | same | same | sign-off goals |
-| pins | identical in both, and to release 1.3 | 243 | 243, equal | `make compare-pins` |
+| pins | `flow/pins.txt`, identical in both | 243 | 243, equal | `make compare-pins` |
 | signal layers | Metal1 to Metal5 | Metal1 to Metal5 | Metal1 to Metal5 | sign-off |
-| global route overflow | none | none | 3 edges, 1 or 2 tracks (pending) | flow |
+| global route overflow | none | 1 edge, 1 track (pending) | none | flow |
 | DRC, LVS, antennas | clean | clean | clean | sign-off |
 | coverage, lines and branches | 90% | 99.3%, 97.7% | 99.5%, 98.4% | sign-off |
 | mutants, all and control | 26 of 30, 14 of 20 | 29, 17 | 29, 17 | sign-off |
@@ -67,27 +68,33 @@ recorded in runs/signoff.csv. Own checks are those of `make signoff` in the same
 
 Timing is at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners with extracted
 parasitics, 5% derates and the clock uncertainties, in both modes. The design is one level, so no
-flat timing across a hierarchy is needed. The DRC deck runs without the kit's extra rules
-(`[decks] extra_rules = false`), as a release of this size does. The spare cells are left out of
-the cell figures and the utilization; they hold 1,265 cells and 15,268 um2, 3.3% of the base
-revision's scan netlist and 2.6% of the final one's.
+flat timing across a hierarchy is needed. The testbench runs core_clk at 8.695 ns, the period for
+which its crossing leads are counted, and the power workload runs at 8.138 ns (verification
+description, Release 2.1). The DRC deck runs without the kit's extra rules (`[decks] extra_rules =
+false`), as a release of this size does. The spare cells are left out of the cell figures and the
+utilization; they hold 1,265 cells and 15,268 um2.
 
 ## Open items
 
-`signoff/pending` holds one own target: the final revision's global route ends 1 or 2 tracks over
-the adjusted capacity on 3 gcell edges at bank3's two north corners. Three attempts left edges over
-(runs/release_2_0.rst); the router finds free tracks at each, and detailed routing is clean. These
-are the known weaknesses:
+`signoff/pending` holds one own target: the global route ends 1 track over the adjusted capacity on
+2 gcell edges in the base revision and 1 in the final revision, all in or beside the central
+channel. Three attempts on the released placement left edges in both (runs/release_2_1.rst), and
+detailed routing is clean. These are the known weaknesses:
 
+- The testbench, locked for this release, runs core_clk at 8.695 ns, the period for which its
+  crossing leads are counted. At 8.138 ns its enable_take_on case lands its write in the claim cycle
+  and fails its own expectation, so a write reaching the core in exactly the take-on cycle is
+  simulated at 8.695 ns only (verification description, Release 2.1).
+- Release 2.0 and release 2.1 parts read the same ID, because the function and the software rules
+  are the same, so software cannot tell the 122.88 MHz grade from the ID (integration notes).
+- The memories' read registers are moved beside their pins after global placement by a flow step,
+  and the rows within 40 um of each memory's clock pins are kept free for the clock ECO. Without that
+  room the ECO's delay cells were legalized up to 458 um away in one layout, and the ECO now puts back
+  any cell that legalization moves more than 40 um.
 - The rows of the central channel between back-to-back macro rows hold no spare group, because
   groups there left the clock tree no room beside the trunk. Those rows lie up to 322 um from a
   group. No metal-only change has been tried, so the reach and the buffer count of the plan are
   estimates, and the ECO stage's metal-only path is still to be written (integration notes).
-- The final revision's clock tree has 397 buffers below the trunk and its registers come 0.2 ns
-  later than in release 1.3, because the engine's gated branch came out one level deeper; its clock
-  power is still below release 1.3's.
-- The flow can't scale the slow corner's capacitance as sign-off does, so the routed repair aims
-  0.65 ns above the period, against gaps of 0.12 to 0.14 ns seen on the worst paths.
 - The final revision fills 62.3% of the outline against the requirements' near 54%, because the
   per-user offset words alone take about 40,000 um2 (review finding D7).
 - Five register groups shared with the base revision stay ungated in the final revision: the status
@@ -111,28 +118,38 @@ are the known weaknesses:
 - The east column beside the tables is 244 um, below the plan's 250 um, and band X sits one point
   over 65% local density. Both are accepted in the frozen outline (review findings F1 and F2).
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is commit a91150d and holds both revisions.
+Release 2.1 is commit 298b520 and holds both revisions.
 
 | revision | `make signoff` | own checks | `signoff run --release` | signed off |
 |---|---|---|---|---|
 | fde-base | SIGNOFF PASS | all pass | SIGNOFF PASS | yes |
 | fde-final | SIGNOFF PASS | all pass | SIGNOFF PASS | yes |
 
-To rebuild both revisions of release 2.0 from a clean checkout:
+To rebuild both revisions of release 2.1 from a clean checkout:
 
 ```
 git clone <this repository> fde && cd fde
 make signoff                  # both revisions to GDS, sign-off, own checks, pin comparisons
-make handoff                  # views in build/handoff/base and build/handoff/final
+make handoff                  # views timed at 8.138 ns in build/handoff/base and build/handoff/final
 signoff run signoff/fde.toml --release --out build/signoff/release-base
 signoff run signoff/fde-final.toml --release --out build/signoff/release-final
 ```
 
 The layouts repeat exactly at a fixed thread count; the release was built with 4, the default.
+`make correlation` puts the flow's routed timing beside sign-off's on the 20 worst setup and hold
+endpoints of a signed-off layout, and `make path-classes` lists its late endpoints by cause.
 
 ## Earlier releases
+
+Release 2.0 (commit a91150d, runs/release_2_0.rst) is the same RTL signed off at 8.695 ns (115 MHz).
+It builds with `make signoff` from its own commit:
+
+```
+git worktree add ../fde-2.0 a91150d && cd ../fde-2.0
+make signoff                  # release 2.0, both revisions, at 8.695 ns
+```
 
 Release 1.3 (commit 70c18dd) is the functional ECO of release 1.2 in both revisions, made on the
 routed release 1.2 layouts with no cell moved (runs/release_1_3.rst). Its patches and ECO
@@ -211,7 +228,9 @@ the two out. `make handoff`, after `make signoff`, writes each revision's GDS, L
 Liberty and SPEF at the slow and fast corners, and the SDC of each mode, from its final layout and
 sign-off's extraction to build/handoff/base and build/handoff/final, and compares the pins of the two
 LEF abstracts. `make images` draws the layout and the spare groups into the build folder's reports.
-`THREADS` (default 4) sets the thread count of every stage.
+`THREADS` (default 4) sets the thread count of every stage. The constraints give core_clk's period
+once (8.138 ns); `CORE_PERIOD=NS` lays out a trial at another period, which sign-off does not read.
+`make correlation` and `make path-classes` read a signed-off layout (Release 2.1).
 
 The ECO targets serve a later change: `make eco-source`, `eco-synth`, `eco-patch` and `eco` apply
 the patches in eco/ to a copy of the RTL and the testbench in build/eco/REVISION, synthesize it,
@@ -229,8 +248,9 @@ runs the model's tests, then two groups side by side: `signoff run signoff/fde.t
 lock,design,bench,coverage,mutants` and `signoff run signoff/fde-final.toml --only
 lock,design,bench`; and the base flow through placement with the floorplan check, equivalence of
 the placed netlist with the RTL, and `signoff run --early` on the placed design. `.ci/run` installs
-what these use and calls it. In a clean clone of a91150d with an empty HOME, on an otherwise idle
-machine, `.ci/run` passed in 884 s (14 min 44 s), against the requirements' aim of 20 minutes.
+what these use and calls it. In a clean clone of 437750f (release 2.1 with its documents) with an
+empty HOME, `.ci/run` passed in 809 s (13 min 29 s), against the requirements' aim of 20 minutes.
+One sign-off run of the release build ran beside it, so the machine was not idle.
 
 ## Power
 
