@@ -46,19 +46,20 @@ nearest its spare. A cell that the change leaves with no pin on a net (the metal
 and a spare tie cell whose loads were all taken) keeps its output on a net of its own with no wires,
 so that the netlist still holds it.
 
-================================================  ===================  ===================
-                                                  fde-base (run J)     fde-final (run K)
-================================================  ===================  ===================
-spares taken                                      40                   53
-patch cells on spares                             24                   26
-distance of a cell from its goal, median and max  75 um, 250 um        45 um, 419 um
-buffers on long nets                              10 on 2 nets         17 on 7 nets, 2 of
-                                                                       them multiplexers
-longest net, from its driver                      2,047 um (6 buffers) 1,427 um (6 buffers)
-buffers giving a net room under the fanout limit  6                    5
-buffers delaying the first stage's reset          none                 5
-spares avoided after a route (avoid list)         2                    7
-================================================  ===================  ===================
+================================================  =====================  ========================
+                                                  fde-base (run J)       fde-final (run K)
+================================================  =====================  ========================
+spares taken                                      40                     53
+patch cells on spares                             24                     26
+distance of a cell from its goal, median and max  75 um, 250 um          45 um, 419 um
+buffers on long nets                              10 on 2 nets           17 on 7 nets, 2 of them
+                                                                         multiplexers
+longest net, from its driver                      2,047 um (6 buffers)   1,577 um (5 buffers, one
+                                                                         a multiplexer)
+buffers giving a net room under the fanout limit  6                      5
+buffers delaying the first stage's reset          none                   5
+spares avoided after a route (avoid list)         2                      7
+================================================  =====================  ========================
 
 The flag and its set term sit in the south row, by the point of core_rst_n's buffered net that
 meets the release timing: SPARE_04, about 900 um from the pin, in the base revision and SPARE_07,
@@ -341,9 +342,9 @@ G    core_rst_n's maximum input delay of 0 against the mean clock      sign-off 
                                                                        final), and the final revision's flag
                                                                        clock leaf broke the slew limit (162 ps
                                                                        at typical, against 150)
-H    core_rst_n takes a core input's budget, 0 to 3.5 ns, in place of  sign-off failed its SDC check: no port
-     the bound; a clock pin takes the leaf with the nearest buffer;    budget for core_rst_n in the
-     a register's spare counts its distance to that buffer            configurations
+H    core_rst_n takes a core input's budget, 0 to 3.5 ns, in place     sign-off failed its SDC check: no port
+     of the bound; a clock pin takes the leaf with the nearest         budget for core_rst_n in the
+     buffer; a register's spare counts its distance to that buffer     configurations
 I    the configurations give core_rst_n its port budget                base: every check passed but goals:
                                                                        cells_added 3 and cells_removed 5 (the
                                                                        three renamed registers, and two tie

@@ -23,7 +23,7 @@ over the macros.
 
 Release 2.2 adds STATUS bit 4, RESET_LOST, which records a sample lost at a core reset release, and
 moves ID's metal step to 1, as a metal-only change of release 2.1's routed layouts in both
-revisions: 40 (base) and 54 (final) spare cells are taken in place, no cell is added, moved,
+revisions: 40 (base) and 53 (final) spare cells are taken in place, no cell is added, moved,
 resized or removed, and only the change's nets are routed again. The change needs new masks for
 Metal1 to Metal4 and Via1 to Via3; Via4 and everything above it are held. Release 2.1, the
 122.88 MHz grade of release 2.0's RTL, stays in the repository, and `make signoff` rebuilds and signs
@@ -46,7 +46,7 @@ runs/release_2_1.rst, and release 2.0's, at 8.695 ns, in runs/release_2_0.rst.
 | cells added, removed, resized, moved against release 2.1 | 0 each | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off frozen |
 | base layers, pins, pin order, outline, Via4 and up against release 2.1 | unchanged | unchanged | unchanged | sign-off frozen |
 | masks changed (aim: Metal1 to Metal3, Via1, Via2) | | Metal1 to Metal4, Via1 to Via3 | Metal1 to Metal4, Via1 to Via3 | `scripts/mask_changes.py` |
-| spares taken | from the 55 groups | 40 | 54 | `flow/8_1_metal_eco.tcl` |
+| spares taken | from the 55 groups | 40 | 53 | `flow/8_1_metal_eco.tcl` |
 | core clock period | at most 8.138 ns (122.88 MHz); limit 8.695 ns | 8.138 ns | 8.138 ns | sign-off goals |
 | setup at the slow corner, at 8.138 ns | +0.03 ns | +0.422 ns (2.1: +0.422) | +0.153 ns (2.1: +0.167) | sign-off goals |
 | hold, fast corner, func and shift | +0.050 ns | +0.073, +0.073 ns | +0.067, +0.067 ns | sign-off goals |
