@@ -17,6 +17,7 @@
   "rtl/fde_output.sv",
   "rtl/fde_regfile.sv",
   "rtl/fde_reset_sync.sv",
+  "rtl/fde_reset_loss.sv",
   "rtl/fde_scheduler.sv",
   "rtl/fde_sram_bank.sv",
   "rtl/fde_sram_ring.sv",
@@ -69,17 +70,17 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=delay31",
-   "+test=backpressure",
-   "+test=overrun",
-   "+test=tap_errors",
-   "+test=tap_order",
-   "+test=ahb",
-   "+test=core_reset",
-   "+test=fab_reset",
-   "+test=user_toggle",
+   "+test=workload +period_ns=8.138",
+   "+test=ahb,delay31,backpressure,overrun,tap_order",
+   "+test=ahb,delay31,backpressure,overrun,tap_order +period_ns=8.138",
+   "+test=tap_errors,core_reset,fab_reset,user_toggle",
+   "+test=tap_errors,core_reset,fab_reset,user_toggle +period_ns=8.138",
    "+test=tap_disabled,tap_disabled_mixed,enable_held,enable_claimed,disabled_after_abandon,disabled_after_reset,all_disabled,disabled_after_limit,disabled_core_off,disabled_weight_busy,enable_take_on",
-   "+test=reset_release"
+   "+test=tap_disabled,tap_disabled_mixed,enable_held,enable_claimed,disabled_after_abandon,disabled_after_reset,all_disabled,disabled_after_limit,disabled_core_off,disabled_weight_busy,enable_take_on +period_ns=8.138",
+   "+test=reset_release",
+   "+test=reset_release +period_ns=8.138",
+   "+test=reset_lost,reset_lost_rule,reset_lost_fabric,reset_lost_core,id",
+   "+test=reset_lost,reset_lost_rule,reset_lost_fabric,reset_lost_core,id +period_ns=8.138"
   ]
  },
  "spec": "doc/specification.rst",

@@ -293,6 +293,16 @@ module fde
 
 `endif
   // status
+  logic reset_lost;
+
+  fde_reset_loss u_reset_loss (
+    .clk        (core_clk),
+    .rst_in_n   (core_rst_n),
+    .rst_sync_n (core_rst_sync_n),
+    .sample     (smp_valid),
+    .lost       (reset_lost)
+  );
+
   logic overrun_pulse;
   logic tap_error_pulse;
 
@@ -308,6 +318,7 @@ module fde
     .xf_cycles       (xf_cycles),
     .weights_valid   (weights_valid),
     .running         (running),
+    .reset_lost      (reset_lost),
 `ifdef FDE_FINAL
     .offset_waiting  (offset_waiting),
 `endif

@@ -30,6 +30,7 @@ package fde_pkg;
   } control_t;
 
   typedef struct packed {
+    logic        reset_lost;
 `ifdef FDE_FINAL
     logic [7:0]  offset_waiting;
 `endif

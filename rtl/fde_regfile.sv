@@ -47,7 +47,7 @@ module fde_regfile
   localparam logic [3:0] CYCLES = 4'd9;
   localparam logic [3:0] UNMAPPED = 4'd15;
 
-  localparam logic [1:0] RELEASE = 2'd2;
+  localparam logic [1:0] RELEASE = 2'd3;
 
   logic [3:0] index;
   logic       core_side;
@@ -246,7 +246,9 @@ module fde_regfile
 
   logic [1:0] metal_step;
 
-  fde_metal_step u_metal_step (
+  fde_metal_step #(
+    .VALUE (2'd0)
+  ) u_metal_step (
     .step (metal_step)
   );
 
@@ -258,10 +260,10 @@ module fde_regfile
       USER_EN:    ahb_hrdata = 32'(user_en_q);
       TAP_LIMIT:  ahb_hrdata = 32'(tap_limit_q);
 `ifdef FDE_FINAL
-      STATUS:     ahb_hrdata = {8'h00, status.offset_waiting, status.weights_valid, 4'h0, status.running,
+      STATUS:     ahb_hrdata = {8'h00, status.offset_waiting, status.weights_valid, 3'h0, status.reset_lost, status.running,
                                 status.tap_error, status.overrun, !core_up};
 `else
-      STATUS:     ahb_hrdata = {16'h0000, status.weights_valid, 4'h0, status.running, status.tap_error,
+      STATUS:     ahb_hrdata = {16'h0000, status.weights_valid, 3'h0, status.reset_lost, status.running, status.tap_error,
                                 status.overrun, !core_up};
 `endif
       OVERRUNS:   ahb_hrdata = 32'(status.overruns);

@@ -12,6 +12,7 @@ module fde_status
   input  logic [15:0] xf_cycles,
   input  logic [7:0]  weights_valid,
   input  logic        running,
+  input  logic        reset_lost,
 `ifdef FDE_FINAL
   input  logic [7:0]  offset_waiting,
 `endif
@@ -88,6 +89,7 @@ module fde_status
     status.running = running;
     status.tap_error = tap_error;
     status.overrun = overrun;
+    status.reset_lost = reset_lost;
 `ifdef FDE_FINAL
     status.offset_waiting = offset_waiting;
 `endif
