@@ -28,12 +28,11 @@ module fde_tap_input
 
   logic        alive_q;
 
-  // beat at the head of the stream
+  // tap beat taken from the port
   logic        head_valid_q;
-  logic        head_header_q;
-  logic [2:0]  head_user_q;
   logic [47:0] head_data_q;
   logic        head_match_q;
+  logic        header_held_q;
 
   // taps step
   logic        stepping_q;
@@ -44,20 +43,19 @@ module fde_tap_input
   logic [8:0]  remaining_q;
   logic        error_q;
 
+  logic        port_header;
+  logic [2:0]  port_user;
   logic [4:0]  next_index;
   logic        beat_match;
-  logic        user_known;
-  logic        user_enabled;
   logic        in_burst;
   logic        tap_match;
   logic        last_tap;
   logic        late;
   logic        abandon;
-  logic        rejected;
-  logic        discarded;
   logic        take_header;
+  logic [7:0]  header_go;
   logic        accept;
-  logic        pop;
+  logic        rejected;
   logic        tap_write;
   logic        fill_write;
   logic        finish;
@@ -77,53 +75,57 @@ module fde_tap_input
     end
   end
 
-  // beat outcome
-  assign user_known = 32'(head_user_q) < USERS;
+  // header outcome
+  // A header is judged while it is at the port and leaves it only when it is discarded,
+  // rejected or taken on, so that a waiting header outlasts a core reset. tap_ready depends on
+  // the beat's type and user, through a multiplexer of registered outcomes per user.
+  assign port_header = tap_valid && tap_data[63];
+  assign port_user = tap_data[62:60];
   assign in_burst = stepping_q && !tap_count_q[5];
+  assign take_header = update_start && !stepping_q;
+
+  always_comb begin
+    for (int user = 0; user < 8; user++) begin
+      if (user >= USERS) begin
+        header_go[user] = !in_burst || take_header;
+      end else begin
+        header_go[user] = (!in_burst && enable && !user_en[user] && !update_start) || take_header;
+      end
+    end
+  end
+
+  assign hdr_waiting = !stepping_q && port_header && 32'(port_user) < USERS && user_en[port_user];
+  assign hdr_user = port_user;
+  assign tap_ready = alive_q && (!tap_data[63] || header_go[port_user]);
+  assign accept = tap_valid && tap_ready;
+  assign rejected = accept && tap_data[63] && !in_burst && !take_header && 32'(port_user) >= USERS;
+
+  // beat outcome
+  // A header that arrives during a burst stays at the port and abandons the burst in the next
+  // cycle, after the tap beat ahead of it.
   assign tap_match = head_valid_q && head_match_q;
   assign last_tap = tap_count_q[4:0] == 5'd31;
   assign late = remaining_q == '0 && !(tap_match && last_tap);
-  assign abandon = in_burst && ((head_valid_q && !tap_match) || late);
-  assign user_enabled = user_en[head_user_q];
-  assign rejected = !in_burst && head_valid_q && head_header_q && !user_known;
-  assign hdr_waiting = !stepping_q && head_valid_q && head_header_q && user_known && user_enabled;
-  assign hdr_user = head_user_q;
-  assign take_header = update_start && head_valid_q && head_header_q && !stepping_q;
-
-  // A disabled user's header is dropped without an error. It is held while the
-  // core is disabled, since the enables read 0 from a core reset until the
-  // register file sends them again. A header taken on by a block is not dropped.
-  assign discarded = !in_burst && head_valid_q && head_header_q && user_known && !user_enabled
-                     && enable && !update_start;
-
-  // A header that abandons a burst is not popped, so it is judged again as a
-  // new header in the next cycle. Every tap beat leaves the head at once.
-  assign tap_ready = alive_q && (!head_valid_q || !head_header_q || rejected || discarded);
-  assign accept = tap_valid && tap_ready;
+  assign abandon = in_burst && ((head_valid_q && !tap_match) || header_held_q || late);
 
   // A tap beat is matched against the burst as it is accepted, so that its
   // bank write in the next cycle starts from a register.
   assign next_index = tap_count_q[4:0] + 5'(tap_write);
-  assign beat_match = !tap_data[63] && tap_data[62:60] == user_q && tap_data[59:55] == next_index;
-  assign pop = head_valid_q && (!head_header_q || rejected || discarded || take_header);
+  assign beat_match = tap_data[62:60] == user_q && tap_data[59:55] == next_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;
-      head_header_q <= 1'b0;
-      head_user_q <= '0;
       head_data_q <= '0;
       head_match_q <= 1'b0;
+      header_held_q <= 1'b0;
     end else begin
-      if (accept) begin
-        head_valid_q <= 1'b1;
-        head_header_q <= tap_data[63];
-        head_user_q <= tap_data[62:60];
+      head_valid_q <= accept && !tap_data[63];
+      if (accept && !tap_data[63]) begin
         head_data_q <= tap_data[47:0];
         head_match_q <= beat_match;
-      end else if (pop) begin
-        head_valid_q <= 1'b0;
       end
+      header_held_q <= port_header && !tap_ready;
     end
   end
 
@@ -147,8 +149,8 @@ module fde_tap_input
     end else begin
       if (update_start) begin
         stepping_q <= 1'b1;
-        user_q <= head_user_q;
-        sigma2_q <= head_data_q[15:0];
+        user_q <= port_user;
+        sigma2_q <= tap_data[15:0];
         tap_count_q <= '0;
         fill_q <= FILL_FIRST;
         remaining_q <= {1'b1, tap_limit};
