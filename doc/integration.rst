@@ -265,8 +265,8 @@ reset) once a slot, with these rules:
   numbering, once STATUS shows the core out of reset and before that user's
   next header. Until then the user's step is zero.
 
-An OFFSETu write is held like the other core-side writes, about 12 fab_clk
-cycles, and up to about 26 after a reset of either side.
+An OFFSETu write is held like the other core-side writes (interface
+description, Register port).
 
 
 Earlier releases

@@ -154,7 +154,7 @@ tap with another user or index, or a header         the burst is abandoned and a
                                                     counted; a header stays held, a tap
                                                     is discarded
 last tap later than TAP_LIMIT cycles after the end  the burst is abandoned and an error
-of the user's combine                               counted
+of the user's combine, whether it runs or not       counted
 =================================================== =====================================
 
 A header is held while the scheduler has not yet reached the end of a
@@ -206,13 +206,16 @@ Register port
 
 The register port is an AHB-Lite slave with 32-bit registers at word
 addresses. Every transfer gets an OKAY response. Writes whose ahb_hsize is
-not 2 (word) are ignored, reads return the whole word. Unmapped addresses
-read as 0 and ignore writes. A read has no wait states. A write to a
-core-side register (CTRL, USER_EN, TAP_LIMIT, CLEAR, and OFFSETu in the final
-revision) holds ahb_hreadyout low until the core has acknowledged the new
-control set, 12 to 13 fab_clk cycles (about 130 ns), and not during a core
-reset (see below). A set that is being sent again after a reset is waited for
-too, so the first such write after a reset can take up to 26 cycles. A write to
+not 2 (word) are ignored and complete without wait states, and reads return
+the whole word. Unmapped addresses read as 0 and ignore writes. A read has no
+wait states. A write to a core-side register (CTRL, USER_EN, TAP_LIMIT,
+CLEAR, and OFFSETu in the final revision) holds ahb_hreadyout low until the
+core has acknowledged the new control set, and not during a core reset (see
+below). At every core_clk period from 8.138 to 8.695 ns such a write takes
+10 to 12 wait states, because each of the four phases of its request and
+acknowledge crosses a two-stage synchronizer between asynchronous clocks. A
+set that is being sent again after a reset of either side is waited for too,
+so the first such write after a reset takes up to 21 wait states. A write to
 any other address completes without wait states.
 
 ========= =========== ====== ==================================================
@@ -237,16 +240,23 @@ address   name        access function
 0x014     CLEAR       W      1 clears the overrun flag and counter, 2 clears
                              the tap error flag and counter, 3 clears the
                              cycle figures; reads 0
-0x018     OVERRUNS    R      15:0 blocks dropped since reset or clear
-0x01C     TAP_ERRORS  R      15:0 abandoned or rejected bursts
-0x020     BLOCKS      R      15:0 blocks completed, modulo 65,536
+0x018     OVERRUNS    R      15:0 blocks dropped since reset or clear,
+                             saturates at 65,535
+0x01C     TAP_ERRORS  R      15:0 abandoned or rejected bursts, saturates at
+                             65,535
+0x020     BLOCKS      R      15:0 blocks processed, modulo 65,536.
+                             Passed-over and dropped blocks are not counted,
+                             and CLEAR does not clear it
 0x024     CYCLES      R      15:0 most core cycles of one block,
-                             31:16 most core cycles of one transform
+                             31:16 most core cycles of one transform, each
+                             field saturates at 65,535
 0x040+4u  OFFSETu     W      final revision only: 15:0 phase step per chip,
                              signed, in 2^-24 turn, 31:16 reference chip
                              modulo 65,536 (see the specification, Final
                              revision); write-only, reads 0; in the base
-                             revision reads 0 and ignores writes
+                             revision reads 0 and ignores writes. u at or
+                             above USERS is unmapped (reads 0, ignores
+                             writes, no wait states)
 ========= =========== ====== ==================================================
 
 The reset value of every register is 0 unless given. STATUS to CYCLES are
@@ -273,8 +283,10 @@ clear and a new tap error in one cycle   the new error wins
 transfer starting while fab_rst_n is     ahb_hreadyout stays low until the
 released                                 reset synchronizer has released, then
                                          the transfer completes
-write while the core is in reset         completes without wait states, and
-                                         reaches the core when it leaves reset
+write in or just after a core reset      completes without wait states, and
+                                         reaches the core when it leaves
+                                         reset (specification, Clocks,
+                                         resets and modes)
 core-side write waiting for the          completes once the register file sees
 acknowledge when core_rst_n is asserted  the core in reset, and reaches the
                                          core when it leaves reset
@@ -311,7 +323,7 @@ cycle in which user u's update is taken  it waits for u's next update, and
 on                                       STATUS bit 16 + u stays set
 two OFFSETu writes before u's next       the second word replaces the first
 update is taken on
-OFFSETu write while the core is in       completes without wait states, and
+OFFSETu write in or just after a core    completes without wait states, and
 reset, or waiting for the acknowledge    the word is dropped: no word is sent
 when core_rst_n is asserted              after a reset
 fabric reset with words staged or in     the core keeps its words; the sets

@@ -391,7 +391,9 @@ beat carries its type, the user number and, for taps, the tap index.
 * During the update the beats are taken as they come. A tap out of order, a
   beat of another user or a header abandons the update. So does a burst whose
   last tap has not arrived ``TAP_LIMIT`` cycles after the end of v's combine.
-  A header that abandons an update stays at the head of the stream.
+  The combine ends 256 cycles after the take-on, and the deadline counts from
+  there also where v is not combined. A header that abandons an update stays
+  at the head of the stream.
 * An abandoned update leaves v's old weights in place and is counted as an
   error. The block skips v's channel transforms and copy.
 
@@ -416,10 +418,10 @@ core holds in that cycle.
   judged. An enable cleared in that cycle does not stop the update. The
   update runs, and its weights become valid only if the user is enabled
   again when the weight unit completes them.
-* While the core is disabled (CTRL enable clear at the core), no header is
-  discarded. A disabled user's header is then held, and a block that is
-  still running does not take it on. After a core reset the
-  control set reads 0 until the register file sends it again, so a header
+* While the core is disabled (CTRL enable clear at the core), no header of a
+  user below ``USERS`` is discarded. A disabled user's header is then held,
+  and a block that is still running does not take it on. After a core reset
+  the control set reads 0 until the register file sends it again, so a header
   that arrives in those cycles is held and judged against the set that is
   sent. After a fabric reset the core receives the reset set and is
   disabled, so headers are held until software enables it again.
@@ -452,9 +454,10 @@ is one chip lower because the scheduler starts the load one cycle after it
 sees the block ready.
 
 While CTRL enable is clear at the core, each block is passed over as soon as
-it is complete, without a load and without counting an overrun. The first
-block to complete after the enable reaches the core is loaded. Disabling the
-core does not restart the numbering.
+it is complete, without a load and without counting an overrun. A complete
+block still waiting for its load when the enable clears is passed over then.
+The first block to complete after the enable reaches the core is loaded.
+Disabling the core does not restart the numbering.
 
 A block whose fill reaches 511 without a load starting is dropped. The
 capture then drops each later block until it reaches one whose fill is
@@ -531,6 +534,12 @@ as the interface description gives (Sample stream).
   writes at once without a handshake and reads status as zero with the
   core-reset flag set. When the core leaves reset the register file sends the
   whole control set again, so the core resumes with the values last written.
+  The register file sees the core out of reset at the third to fifth fab_clk
+  edge after core_rst_n is released (the reset synchronizer's two stages and
+  the out-of-reset flag on core_clk, then the flag's two-stage synchronizer
+  on fab_clk). A write whose address phase comes no later than that edge
+  also completes without wait states and reaches the core with the set sent
+  again or the one after it. The word of such an OFFSETu write is dropped.
 * During a fabric reset the core keeps running with its current control
   values. When the register file leaves reset it sends its reset values, so
   the core is then disabled.
@@ -586,10 +595,11 @@ A write to a core-side register updates the register file's copy, then sends
 the whole control set (enable, user enables, tap limit and the one-shot clear
 bits) to the core by a four-phase request and acknowledge. ahb_hreadyout
 stays low until the acknowledge has returned and fallen again. Each of the
-four phases crosses a two-stage synchronizer, so a held write takes 12 to 13
-fab_clk cycles (about 130 ns), and back-to-back writes are never lost or
-mixed. The clear bits are sent only with the write that sets them, and clear
-bits written during a core reset go with the set sent when the core returns.
+four phases crosses a two-stage synchronizer, which sets the wait states of
+a held write (interface description, Register port), and back-to-back
+writes are never lost or mixed. The clear bits are sent only with the write
+that sets them, and clear bits written during a core reset go with the set
+sent when the core returns.
 
 The word being sent is loaded from the register copies when a send starts
 and has no reset of its own, so a fabric reset cannot change it while the
