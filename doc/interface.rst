@@ -134,9 +134,11 @@ any beat before the first header after reset        taken and discarded
 tap beat outside a burst, including the taps left   taken and discarded
 of an abandoned burst
 header with user >= USERS                           taken, discarded, error counted
-header with user < USERS, weight unit busy or no    held (tap_ready low) until a block
-block start                                         takes on the update
-header taken by a block                             starts the burst
+header with user < USERS, weight unit busy or no    held at the port (tap_ready low),
+block start                                         also through a core reset, until a
+                                                    block takes on the update
+header taken by a block                             taken in the cycle after the claim,
+                                                    starts the burst
 header of a disabled user (USER_EN bit clear),      held and taken on like any other;
 release 1.2                                         the weights are computed but do
                                                     not become valid
@@ -151,8 +153,8 @@ header of a disabled user while the core is         held, and not taken on by a 
 disabled, release 1.3                               that is still running
 tap with the expected user and index                taken, written to the banks
 tap with another user or index, or a header         the burst is abandoned and an error
-                                                    counted; a header stays held, a tap
-                                                    is discarded
+                                                    counted; a header stays at the port,
+                                                    a tap is discarded
 last tap later than TAP_LIMIT cycles after the end  the burst is abandoned and an error
 of the user's combine, whether it runs or not       counted
 =================================================== =====================================
@@ -166,7 +168,11 @@ the core is enabled or not. The stream must deliver the 33 beats within the user
 combine (256 cycles from the header). A slower stream delays the block by up
 to TAP_LIMIT cycles.
 
-tap_ready is low during a core reset.
+tap_ready is low during a core reset. Out of reset it is high for every tap
+beat, and for a header it follows the header's outcome in the same cycle: it
+depends on tap_data[63:60] through a multiplexer of registered outcomes, one
+per user. The stream must therefore hold tap_valid and tap_data while
+tap_ready is low, and neither may depend on tap_ready within the cycle.
 
 
 Chip stream

@@ -385,15 +385,17 @@ beat carries its type, the user number and, for taps, the tap index.
   abandoned burst. A header that follows them is held like any other.
 * A header naming a user at or above ``USERS`` is discarded and counted as an
   error.
-* A valid header is held at the head of the stream (tap_ready low) until a
-  block takes on the update, unless its user is disabled (its USER_EN bit
-  clear), as given below.
+* A valid header is held at the port (tap_ready low) until a block takes on
+  the update, unless its user is disabled (its USER_EN bit clear), as given
+  below. The header is judged while it is at the port and is transferred only
+  when it is discarded, rejected or taken on, so a header that waits through a
+  core reset is still at the head of the stream after it.
 * During the update the beats are taken as they come. A tap out of order, a
   beat of another user or a header abandons the update. So does a burst whose
   last tap has not arrived ``TAP_LIMIT`` cycles after the end of v's combine.
   The combine ends 256 cycles after the take-on, and the deadline counts from
   there also where v is not combined. A header that abandons an update stays
-  at the head of the stream.
+  at the port.
 * An abandoned update leaves v's old weights in place and is counted as an
   error. The block skips v's channel transforms and copy.
 
@@ -415,7 +417,8 @@ core holds in that cycle.
 * A block takes on the header at the head in the cycle in which its
   spectrum copy ends, if the header's user is enabled and the weight unit is
   idle. The update starts in the next cycle, in which the header is not
-  judged. An enable cleared in that cycle does not stop the update. The
+  judged and leaves the port, so tap 0 is taken two cycles after the claim
+  at the earliest. An enable cleared in that cycle does not stop the update. The
   update runs, and its weights become valid only if the user is enabled
   again when the weight unit completes them.
 * While the core is disabled (CTRL enable clear at the core), no header of a
