@@ -147,7 +147,9 @@ module fde_output
   // chip has then entered it, because the scheduler starts a read only after the previous one
   // has arrived.
   always_ff @(posedge clk) begin
-    derotator_clear: assert (!(start && (fetch_q.valid || arrive_q.valid || select_valid_q)));
+    if (rst_n) begin
+      derotator_clear: assert (!(start && (fetch_q.valid || arrive_q.valid || select_valid_q)));
+    end
   end
 
   fde_derotator u_derotator (
