@@ -27,4 +27,9 @@ netlist_sim_command = $(SIMULATOR) sim --top $(1) -nospecify -DFUNCTIONAL $(2)
 # cell models set 10 ps, so without 1ns/1ps its 8.138 ns clock rounds to 8 ns.
 bench_sim_command = $(SIMULATOR) sim $(addprefix --top ,$(1)) --timescale 1ns/1ps --x-initial 0 -nospecify -DFUNCTIONAL \
     $(addprefix -D,$(RTL_DEFINES)) --threads $(THREADS) --build-threads $(THREADS) $(2)
+# RTL bench from a random start: top, seed, then files and plusargs
+# Every register of the design starts at a value drawn from the seed, and the bench's variables at their
+# declared values. Each run takes one thread, so that make can run the seeds side by side.
+random_start_command = $(SIMULATOR) sim --top $(1) --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(addprefix -D,$(RTL_DEFINES)) \
+    --two-state=random:$(2) --two-state-module $(DESIGN_NAME) --seed $(2) --threads 1 --build-threads 1 $(3)
 clock_tree_command = $(PNR_TOOL) -exit scripts/clock_tree.tcl
