@@ -74,9 +74,9 @@ EQUIVALENCE_DIR = $(realpath build)/$(patsubst build/%,%,$(BUILD))/equivalence
 include tools/tools.mk
 
 # continuous integration: the model's checks, then three groups side by side: the bench, coverage and
-# mutants on the RTL of both revisions; the flow through placement with its floorplan check,
-# equivalence of the placed netlist, and the constraints judged on the placed design in every mode
-# and corner; and the bench of release 2.2's patched copies
+# mutants on the RTL of both revisions, and the power-up runs from random starts; the flow through
+# placement with its floorplan check, equivalence of the placed netlist, and the constraints judged on
+# the placed design in every mode and corner; and the bench of release 2.2's patched copies
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 	$(MAKE) -j 3 ci-function ci-flow ci-change
@@ -84,6 +84,7 @@ ci:
 ci-function:
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 	signoff run signoff/fde-final.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-final
+	$(MAKE) REVISIONS="base final" power-up
 
 # release 2.2's patched copies: the bench of each revision at both periods
 ci-change:
@@ -564,3 +565,35 @@ ifeq ($(REVISION),final)
 else
 	$(MAKE) REVISION=final write-counts
 endif
+
+# power-up of the RTL from random register values: the bench's power_up run once for each seed, in each
+# revision of REVISIONS, THREADS runs at a time. A seed passes on exit 0 with BENCH PASS as the last line.
+POWER_UP_SEEDS := $(shell seq 1 40)
+POWER_UP_DIR = build/power_up/$(REVISION)
+POWER_UP_LOGS = $(foreach seed,$(POWER_UP_SEEDS),$(POWER_UP_DIR)/seed_$(seed).log)
+
+.PHONY: power-up power-up-revision
+power-up:
+	@failed=""; \
+	for revision in $(REVISIONS); do \
+	    $(MAKE) --no-print-directory -j $(THREADS) REVISION=$$revision power-up-revision || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make power-up failed:$$failed"; exit 1; fi
+
+power-up-revision: $(POWER_UP_LOGS)
+	@failed=""; \
+	for seed in $(POWER_UP_SEEDS); do \
+	    log=$(POWER_UP_DIR)/seed_$$seed.log; \
+	    if [ "$$(tail -1 $$log)" != "exit 0" ] || [ "$$(tail -2 $$log | head -1)" != "BENCH PASS" ]; then \
+	        failed="$$failed $$seed"; \
+	        { grep -m 1 'Scope:' $$log; grep -m 1 '^ERROR [0-9]' $$log; grep '^BENCH' $$log | tail -1; tail -1 $$log; } \
+	            | sed "s/^ */seed $$seed: /"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: power-up of fde-$(REVISION), seeds$$failed"; exit 1; fi; \
+	echo "PASS: power-up of fde-$(REVISION), $(words $(POWER_UP_SEEDS)) seeds"
+
+# the run's exit code is kept in its log, which the summary above judges
+$(POWER_UP_DIR)/seed_%.log: FORCE
+	@mkdir -p $(@D)
+	@$(call random_start_command,fde_tb,$*,$(RTL_FILES) tb/fde_tb.sv $(SIM_MODELS) +test=power_up) > $@ 2>&1; echo "exit $$?" >> $@

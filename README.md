@@ -301,13 +301,16 @@ make ci
 
 runs the model's tests, then three groups side by side: `signoff run signoff/fde.toml --only
 lock,design,bench,coverage,mutants` and `signoff run signoff/fde-final.toml --only
-lock,design,bench`; the base flow through placement with the floorplan check, equivalence of
-the placed netlist with the RTL, and `signoff run --early` on the placed design; and the bench of
-release 2.2's patched copies of both revisions at both periods (`signoff run
+lock,design,bench`, then `make power-up`; the base flow through placement with the floorplan check,
+equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed design; and
+the bench of release 2.2's patched copies of both revisions at both periods (`signoff run
 signoff/fde-REVISION-eco.toml --only lock,design,bench`). `.ci/run` installs what these use and
 calls it. On release 2.2's last code commit (8a9573e), `.ci/run` passed in a clean clone with an
-empty HOME in 346 s, on a machine busy with sign-off runs; later commits change no file that CI
-reads.
+empty HOME in 346 s, on a machine busy with sign-off runs.
+
+`make power-up` runs the testbench's `power_up` run in the simulator with every register of the
+design starting at a random value, once for each of the seeds 1 to 40, in both revisions (logs in
+build/power_up/REVISION), `THREADS` runs at a time. With four it takes about 20 s.
 
 ## Power
 
