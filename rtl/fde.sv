@@ -402,28 +402,28 @@ module fde
 
   fde_clock_gate u_engine_gate (
     .clk     (core_clk),
-    .enable  (xf_start || xf_busy),
+    .enable  (xf_start || xf_busy || !core_rst_sync_n),
     .scan_en (scan_en),
     .gclk    (engine_clk)
   );
 
   fde_clock_gate u_combine_gate (
     .clk     (core_clk),
-    .enable  (combine_start || combine_busy),
+    .enable  (combine_start || combine_busy || !core_rst_sync_n),
     .scan_en (scan_en),
     .gclk    (combine_clk)
   );
 
   fde_clock_gate u_weight_gate (
     .clk     (core_clk),
-    .enable  (weight_start || weight_busy),
+    .enable  (weight_start || weight_busy || !core_rst_sync_n),
     .scan_en (scan_en),
     .gclk    (weight_clk)
   );
 
   fde_clock_gate u_output_gate (
     .clk     (core_clk),
-    .enable  (out_start || out_busy),
+    .enable  (out_start || out_busy || !core_rst_sync_n),
     .scan_en (scan_en),
     .gclk    (output_clk)
   );
