@@ -1173,6 +1173,29 @@ hashes in sign-off's report (``scripts/check_signed.py``). It was seen to fail o
 GDS written with time stamps, before the GDS writer left them out, and to pass on its DEF.
 
 
+Power-up from random starts
+---------------------------
+
+The run ``test=power_up`` starts the design from a power-up. Both reset pins start high and fall
+before the first clock edge, so each reset synchronizer keeps the value it starts with. They are
+released by the rule after eight cycles of each clock. USER_EN is then written with the first user
+of the short case alone (user 2) and CTRL with 1, that user's burst of block 0 is sent, and four
+blocks run. The user's chips must be absent from block 0 and whole and equal to the model's in
+blocks 1 to 3 (keyed), no other user may send a chip, and the end status must show the user's
+weights valid, BLOCKS 4 and no error. The run must come first in its simulation, and fails
+otherwise.
+
+From a start of zeros it shows little, so ``make power-up`` runs it in two states with every
+register of the design starting at a value drawn from the seed, for seeds 1 to 40 in each
+revision, and CI runs that target. It is not among the design files' runs. Before the unit clock
+gates of the engine, combiner, weight unit and output stage took the core reset, it failed in both
+revisions on seeds 1, 2, 24, 30, 31 and 33. On each of them port_b_owner (table_owner on seed 33)
+fired at the first processed block, and user 2's chips were missing or wrong from block 1. Over
+seeds 1 to 200 it failed then on 28 seeds in the base revision and 56 in the final one, and it
+passes now on every one. Of the final revision's 56, 25 failed only on derotator_clear at the first
+core_clk edge, which is now checked out of reset.
+
+
 Not covered
 -----------
 
