@@ -85,6 +85,7 @@ ci-function:
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 	signoff run signoff/fde-final.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-final
 	$(MAKE) REVISIONS="base final" power-up
+	$(MAKE) REVISIONS="base final" bench-users
 
 # release 2.2's patched copies: the bench of each revision at both periods
 ci-change:
@@ -597,3 +598,31 @@ power-up-revision: $(POWER_UP_LOGS)
 $(POWER_UP_DIR)/seed_%.log: FORCE
 	@mkdir -p $(@D)
 	@$(call random_start_command,fde_tb,$*,$(RTL_FILES) tb/fde_tb.sv $(SIM_MODELS) +test=power_up) > $@ 2>&1; echo "exit $$?" >> $@
+
+# the tap cases at the USERS values that sign-off's bench cannot build, in each revision of REVISIONS;
+# a run passes on exit 0 with a BENCH PASS line
+BENCH_USERS := 6 7
+BENCH_USERS_TESTS := header_rejected,header_waits,header_at_claim,header_reset
+BENCH_USERS_DIR = build/bench_users/$(REVISION)
+
+.PHONY: bench-users bench-users-revision
+bench-users:
+	@failed=""; \
+	for revision in $(REVISIONS); do \
+	    $(MAKE) --no-print-directory REVISION=$$revision bench-users-revision || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make bench-users failed:$$failed"; exit 1; fi
+
+bench-users-revision:
+	@mkdir -p $(BENCH_USERS_DIR)
+	@failed=""; \
+	for users in $(BENCH_USERS); do \
+	    log=$(BENCH_USERS_DIR)/users_$$users.log; \
+	    $(call bench_sim_command,fde_tb,-DFDE_BENCH_USERS=$$users $(RTL_FILES) tb/fde_tb.sv $(SIM_MODELS) \
+	        +test=$(BENCH_USERS_TESTS)) > $$log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$log; then \
+	        failed="$$failed $$users"; grep -E '^(ERROR|BENCH)' $$log | head -5; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: bench of fde-$(REVISION) at USERS$$failed"; exit 1; fi; \
+	echo "PASS: bench of fde-$(REVISION) at USERS $(BENCH_USERS)"
