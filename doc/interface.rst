@@ -228,9 +228,10 @@ any other address completes without wait states.
 address   name        access function
 ========= =========== ====== ==================================================
 0x000     ID          R      31:16 0x0FDE, 15:8 revision (1 base, 2 final),
-                             7:6 release (2 on every release 2.x, 0 on every
-                             release 1.x), 5:4 metal step (0 on releases 2.0
-                             and 2.1, 1 on release 2.2), 3:0 USERS
+                             7:6 release (3 on release 3.0, 2 on every
+                             release 2.x, 0 on every release 1.x), 5:4 metal
+                             step (0 on releases 2.0, 2.1 and 3.0, 1 on
+                             release 2.2), 3:0 USERS
 0x004     CTRL        RW     0 enable
 0x008     USER_EN     RW     USERS-1:0 user enables (bits at and above USERS
                              read 0)

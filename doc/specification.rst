@@ -708,16 +708,17 @@ Identification
 
 The ID register tells software which part it runs on. Its revision field
 reads 1 in the base revision and 2 in the final one. The release field (bits
-7:6) reads 2 on every release 2.x, and 0 on every release 1.x part, where
-these bits were unused. The metal step field (bits 5:4) counts the
-metal-only changes made to the release's layouts. It reads 0 on releases 2.0
-and 2.1, and 1 on release 2.2.
+7:6) reads 3 on release 3.0, 2 on every release 2.x, and 0 on every release
+1.x part, where these bits were unused. The metal step field (bits 5:4)
+counts the metal-only changes made to the release's layouts. It reads 0 on
+releases 2.0, 2.1 and 3.0, and 1 on release 2.2.
 
 Each metal step bit is driven by a low tie cell, sg13g2_tielo, beside a high
-tie cell, sg13g2_tiehi, whose output is left open. Release 2.2 moved bit 0's
-net from the low cell to the high one, and the low cell's output is then
-open. In its RTL the wrapper's parameter VALUE chooses the cell of each bit,
-and the register file sets it to 1. Both cells are kit cells
+tie cell, sg13g2_tiehi, whose output is left open. In its RTL the
+wrapper's parameter VALUE chooses the cell of each bit. Release 2.2 moved bit
+0's net from the low cell to the high one (VALUE 1). Release 3.0 is a new
+layout, so its register file sets VALUE to 0 and both bits are on their low
+cells. Both cells are kit cells
 instantiated directly in the wrapper ``fde_metal_step``, as the clock gate
 cell is in its wrapper, and both carry the keep attribute. A metal step moves
 the bit's net from the low cell to the high one with a change of metal and
