@@ -169,10 +169,11 @@ combine (256 cycles from the header). A slower stream delays the block by up
 to TAP_LIMIT cycles.
 
 tap_ready is low during a core reset. Out of reset it is high for every tap
-beat, and for a header it follows the header's outcome in the same cycle: it
-depends on tap_data[63:60] through a multiplexer of registered outcomes, one
-per user. The stream must therefore hold tap_valid and tap_data while
-tap_ready is low, and neither may depend on tap_ready within the cycle.
+beat and low for a header until the header is taken on, discarded or
+rejected, so it depends on tap_data[63] in the same cycle through one gate,
+beside registered terms. The stream must therefore hold tap_valid and
+tap_data while tap_ready is low, and neither may depend on tap_ready within
+the cycle.
 
 
 Chip stream

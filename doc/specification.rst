@@ -404,7 +404,10 @@ A disabled user's header
 
 A header is judged in every cycle in which it is at the head of the stream
 and the core is enabled, against the USER_EN bits of the control set that the
-core holds in that cycle.
+core holds in that cycle. A block can take it on from its first cycle at the
+port. A discard or a rejection is judged from the block's registered copy of
+the header, so from its second cycle at the port, and a header that is
+discarded or rejected therefore holds tap_ready low for one cycle.
 
 * A header whose user is disabled is taken and discarded in that cycle.
   No error is counted, because disabling a user is normal operation. Its 32
@@ -435,8 +438,8 @@ core holds in that cycle.
   next cycle like any other, so it is discarded then if its user is
   disabled.
 
-With every user disabled and the core enabled, every header is discarded and
-every tap beat is taken at once. No block takes an update, except one taken
+With every user disabled and the core enabled, every header is discarded in
+its second cycle at the port and every tap beat is taken at once. No block takes an update, except one taken
 on in the cycle before the enables reach the core.
 
 Capture and overrun

@@ -33,6 +33,7 @@ module fde_tap_input
   logic [47:0] head_data_q;
   logic        head_match_q;
   logic        header_held_q;
+  logic [2:0]  held_user_q;
 
   // taps step
   logic        stepping_q;
@@ -53,7 +54,8 @@ module fde_tap_input
   logic        late;
   logic        abandon;
   logic        take_header;
-  logic [7:0]  header_go;
+  logic        header_go;
+  logic        held_known;
   logic        accept;
   logic        rejected;
   logic        tap_write;
@@ -77,28 +79,23 @@ module fde_tap_input
 
   // header outcome
   // A header is judged while it is at the port and leaves it only when it is discarded,
-  // rejected or taken on, so that a waiting header outlasts a core reset. tap_ready depends on
-  // the beat's type and user, through a multiplexer of registered outcomes per user.
+  // rejected or taken on, so that a waiting header outlasts a core reset. A block can take it on
+  // from its first cycle there. A discard or rejection is judged from the registered copy of the
+  // header, from its second cycle, so that tap_ready depends on no more of the port than the
+  // beat's type bit, through one gate.
   assign port_header = tap_valid && tap_data[63];
   assign port_user = tap_data[62:60];
   assign in_burst = stepping_q && !tap_count_q[5];
   assign take_header = update_start && !stepping_q;
-
-  always_comb begin
-    for (int user = 0; user < 8; user++) begin
-      if (user >= USERS) begin
-        header_go[user] = !in_burst || take_header;
-      end else begin
-        header_go[user] = (!in_burst && enable && !user_en[user] && !update_start) || take_header;
-      end
-    end
-  end
+  assign held_known = 32'(held_user_q) < USERS;
+  assign header_go = take_header || (header_held_q && !in_burst
+                     && (!held_known || (enable && !user_en[held_user_q] && !update_start)));
 
   assign hdr_waiting = !stepping_q && port_header && 32'(port_user) < USERS && user_en[port_user];
   assign hdr_user = port_user;
-  assign tap_ready = alive_q && (!tap_data[63] || header_go[port_user]);
+  assign tap_ready = alive_q && (!tap_data[63] || header_go);
   assign accept = tap_valid && tap_ready;
-  assign rejected = accept && tap_data[63] && !in_burst && !take_header && 32'(port_user) >= USERS;
+  assign rejected = accept && tap_data[63] && !take_header && !held_known;
 
   // beat outcome
   // A header that arrives during a burst stays at the port and abandons the burst in the next
@@ -119,6 +116,7 @@ module fde_tap_input
       head_data_q <= '0;
       head_match_q <= 1'b0;
       header_held_q <= 1'b0;
+      held_user_q <= '0;
     end else begin
       head_valid_q <= accept && !tap_data[63];
       if (accept && !tap_data[63]) begin
@@ -126,6 +124,7 @@ module fde_tap_input
         head_match_q <= beat_match;
       end
       header_held_q <= port_header && !tap_ready;
+      held_user_q <= port_user;
     end
   end
 
