@@ -1173,6 +1173,57 @@ hashes in sign-off's report (``scripts/check_signed.py``). It was seen to fail o
 GDS written with time stamps, before the GDS writer left them out, and to pass on its DEF.
 
 
+Tap header at the port
+----------------------
+
+From release 3.0 a waiting header stays at the tap port (specification, Tap framing). Three runs
+check it, listed with ``test=reset_release`` in both design files, at both periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it checks
+   * - ``test=header_waits``
+     - User 2's header presented 1,400 cycles after block 0's take-on stays at the port, with no
+       beat taken, until block 1's claim. It is taken in the cycle after the claim and tap 0 in the
+       next, 1,101 cycles after the block's last sample, and user 2's chips follow from block 1.
+   * - ``test=header_at_claim``
+     - A header that reaches the port one cycle before and in the claim cycle is taken on by that
+       block. One that reaches it a cycle after the claim is taken on by the next block.
+   * - ``test=header_reset``
+     - User 5's burst is taken on in block 0, and user 2's header then waits 200 (and, in a second
+       pass, 3,000) cycles before a core reset of 100 cycles, released after a sample. No beat of
+       the burst is taken before the reset. After it the header is judged against the control set
+       sent again and taken on by the first block, user 2's weights become valid and its chips
+       match the model. User 5 sends nothing after the reset.
+
+On release 2.2's tap input, which took every beat into its head register at once, all three fail:
+header_waits with "waiting header taken from the port 5304 cycles before the claim of block 1",
+header_at_claim with the header of the claim cycle taken on by the next block, and header_reset
+with the header taken before the reset and user 2 never valid after it.
+
+Five runs of release 2.2 described the header leaving the port at once, and now follow the rule.
+enable_claimed places its claim in the cycle in which the copy ends and its writes one cycle later
+than before, so that they reach the core in the same cycles of the schedule. A header discarded in
+the claim cycle is followed by tap 0 a cycle later than before, and the header of a set trial
+reaches the port in the cycle before the claim. enable_held, disabled_core_off and
+disabled_after_abandon count the waiting header among the 33 beats at the port, and
+disabled_after_reset expects the disabled header to wait at the port until the control set is sent
+again, then to be discarded with its taps back to back. all_disabled counts one cycle with
+tap_ready low for each header, since a discard is judged from the header's second cycle at the
+port.
+
+``make bench-users`` builds the testbench with USERS 6 and 7 (the define ``FDE_BENCH_USERS``,
+which sign-off's bench does not set) and runs header_rejected, header_waits, header_at_claim and
+header_reset in both revisions, in about 15 s, and CI runs it. header_rejected sends a header of
+every user at or above USERS, each with 32 taps, and then a good burst. Each rejected header waits
+one cycle and its taps are taken as they come, TAP_ERRORS counts one error for each header, and the
+good burst is taken on. With the rejection term removed from the tap input the run stalls and its
+watchdog fails it.
+
+
 Power-up from random starts
 ---------------------------
 
@@ -1200,9 +1251,12 @@ Not covered
 -----------
 
 * A header with user >= USERS cannot be sent while USERS = 8, because the
-  user field has 3 bits. Its rejection and error count are not simulated.
-* USERS = 6 and 7 are not simulated, because the bench may not override
-  parameters.
+  user field has 3 bits. Its rejection and error count are simulated only by
+  ``make bench-users``, at USERS 6 and 7.
+* Sign-off's bench may not override parameters, so it runs USERS = 8 alone.
+  ``make bench-users`` runs the four tap header cases at USERS 6 and 7 in
+  the simulator, without coverage or mutants, and no other run is made
+  there.
 * A clear and a new event in the same cycle, and the saturation of the
   counters, are not reached (see Coverage).
 * A word reaching the core in exactly the cycle of a take-on is reached only
