@@ -98,7 +98,7 @@ ci-flow:
 	$(MAKE) -j 1 place check-floorplan equivalence
 	signoff run signoff/fde.toml --early $(BUILD)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
-.PHONY: correlation path-classes handoff handoff-revision layout-def ci ci-function ci-flow ci-change synth outline floorplan pdn place cts grt route clock-eco fill final gds signoff signoff-revision worst-paths \
+.PHONY: correlation path-classes handoff handoff-revision layout-def ci ci-function ci-flow ci-change synth outline floorplan pdn place cts grt route clock-eco port-path fill final gds signoff signoff-revision worst-paths \
     check-floorplan compare-pins compare-abstracts images equivalence versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -112,6 +112,7 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 clock-eco: $(BUILD)/5_3_clock_eco.odb
 slew-eco: $(BUILD)/5_4_slew_eco.odb
+port-path: $(BUILD)/5_5_port_path.odb
 fill: $(BUILD)/6_1_fill.odb
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
@@ -170,7 +171,8 @@ $(eval $(call stage,5_1_global_route,,$(BUILD)/4_2_cts_repair.odb,$(BUILD)/5_1_g
 $(eval $(call stage,5_2_detail_route,,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb,$(SDC_FILE) $(SHIFT_SDC_FILE)))
 $(eval $(call stage,5_3_clock_eco,,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_clock_eco.odb,$(SDC_FILE)))
 $(eval $(call stage,5_4_slew_eco,,$(BUILD)/5_3_clock_eco.odb,$(BUILD)/5_4_slew_eco.odb,$(SDC_FILE) $(SHIFT_SDC_FILE)))
-$(eval $(call stage,6_1_fill,,$(BUILD)/5_4_slew_eco.odb,$(BUILD)/6_1_fill.odb,))
+$(eval $(call stage,5_5_port_path,,$(BUILD)/5_4_slew_eco.odb,$(BUILD)/5_5_port_path.odb,$(SDC_FILE) $(SHIFT_SDC_FILE)))
+$(eval $(call stage,6_1_fill,,$(BUILD)/5_5_port_path.odb,$(BUILD)/6_1_fill.odb,))
 $(eval $(call stage,6_2_final,,$(BUILD)/6_1_fill.odb,$(BUILD)/final.def,$(SDC_FILE)))
 
 # the final layout streamed with the kit's cell and memory layouts

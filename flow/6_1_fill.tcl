@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-read_db $::env(RESULTS_DIR)/5_4_slew_eco.odb
+read_db $::env(RESULTS_DIR)/5_5_port_path.odb
 
 # filler
 # plain filler only, because the kit's decap cells break rule M1.b
