@@ -56,7 +56,8 @@ module fde_tap_input
   logic        take_header;
   logic        header_go;
   logic        held_known;
-  logic        accept;
+  logic        tap_taken;
+  logic        header_taken;
   logic        rejected;
   logic        tap_write;
   logic        fill_write;
@@ -93,9 +94,12 @@ module fde_tap_input
 
   assign hdr_waiting = !stepping_q && port_header && 32'(port_user) < USERS && user_en[port_user];
   assign hdr_user = port_user;
+  // The port's gate drives tap_ready alone, and the block's own uses of a transfer are
+  // decoded beside it.
   assign tap_ready = alive_q && (!tap_data[63] || header_go);
-  assign accept = tap_valid && tap_ready;
-  assign rejected = accept && tap_data[63] && !take_header && !held_known;
+  assign tap_taken = tap_valid && alive_q && !tap_data[63];
+  assign header_taken = port_header && alive_q && header_go;
+  assign rejected = header_taken && !take_header && !held_known;
 
   // beat outcome
   // A header that arrives during a burst stays at the port and abandons the burst in the next
@@ -118,12 +122,12 @@ module fde_tap_input
       header_held_q <= 1'b0;
       held_user_q <= '0;
     end else begin
-      head_valid_q <= accept && !tap_data[63];
-      if (accept && !tap_data[63]) begin
+      head_valid_q <= tap_taken;
+      if (tap_taken) begin
         head_data_q <= tap_data[47:0];
         head_match_q <= beat_match;
       end
-      header_held_q <= port_header && !tap_ready;
+      header_held_q <= port_header && !header_taken;
       held_user_q <= port_user;
     end
   end
