@@ -88,10 +88,9 @@ module fde_regfile
 `else
   assign core_side = (index == CTRL) || (index == USER_EN) || (index == TAP_LIMIT) || (index == CLEAR);
 `endif
-`ifdef FDE_FINAL
   // The core-up flag reads low for two cycles after a fabric reset whatever the core does. A
-  // core-side write waits until it has settled, because an offset word is dropped only when the
-  // core is really in reset.
+  // core-side write waits until it has settled, so that it is held for its set also when the core
+  // runs, and the final revision's offset word is dropped only when the core is really in reset.
   logic [1:0] settle_q;
   logic       settled;
   logic       core_wait;
@@ -107,17 +106,10 @@ module fde_regfile
   assign settled = settle_q == 2'd2;
   assign core_wait = core_up || !settled;
   assign hold = accept && ahb_hwrite && (ahb_hsize == 3'b010) && core_side && core_wait;
-`else
-  assign hold = accept && ahb_hwrite && (ahb_hsize == 3'b010) && core_side && core_up;
-`endif
 
   // A held write waits for its own set to be acknowledged and dropped again. While the core is in
   // reset every write completes at once and its set goes out when the core is back.
-`ifdef FDE_FINAL
   assign held_next = (bank_write_q && !ahb_hreadyout && core_wait) || (held_q && core_wait && !idle);
-`else
-  assign held_next = (bank_write_q && !ahb_hreadyout && core_up) || (held_q && core_up && !idle);
-`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
