@@ -79,8 +79,8 @@
    "+test=tap_disabled,tap_disabled_mixed,enable_held,enable_claimed,disabled_after_abandon,disabled_after_reset,all_disabled,disabled_after_limit,disabled_core_off,disabled_weight_busy,enable_take_on +period_ns=8.138",
    "+test=reset_release",
    "+test=reset_release +period_ns=8.138",
-   "+test=reset_lost,reset_lost_rule,reset_lost_fabric,reset_lost_core,id,held_at_fab_release",
-   "+test=reset_lost,reset_lost_rule,reset_lost_fabric,reset_lost_core,id,held_at_fab_release +period_ns=8.138"
+   "+test=reset_lost,reset_lost_rule,reset_lost_fabric,reset_lost_core,id,held_at_fab_release,bus_at_fab_release",
+   "+test=reset_lost,reset_lost_rule,reset_lost_fabric,reset_lost_core,id,held_at_fab_release,bus_at_fab_release +period_ns=8.138"
   ]
  },
  "spec": "doc/specification.rst",

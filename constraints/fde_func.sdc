@@ -81,9 +81,10 @@ set reset_bound [expr {$core_period / 2.0 - 0.35}]
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports core_rst_n]
 # the synchronizer, not the hold time of its stages, decides when the release is seen
 set_false_path -hold -from [get_ports core_rst_n]
-# fab_rst_n likewise, to the register file's synchronizer
+# fab_rst_n likewise, to the register file's synchronizer and its early address phase flag
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports fab_rst_n]
-# the release is taken by the synchronizer on fab_clk
+# The release is taken by the synchronizer on fab_clk. The flag keeps or drops a phase at the edge
+# that the release meets, and it has a cycle to settle before the register file reads it.
 set_false_path -hold -from [get_ports fab_rst_n]
 
 # clock crossings

@@ -103,6 +103,7 @@ module fde
     .USERS (USERS)
   ) u_regfile (
     .clk           (fab_clk),
+    .rst_in_n      (fab_rst_n),
     .rst_n         (fab_rst_sync_n),
     .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),

@@ -9,6 +9,7 @@ module fde_regfile
 `endif
 ) (
   input  logic        clk,
+  input  logic        rst_in_n,
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -49,11 +50,14 @@ module fde_regfile
 
   localparam logic [1:0] RELEASE = 2'd3;
 
-  logic [3:0] index;
-  logic       core_side;
-  logic       accept;
-  logic       hold;
-  logic       held_next;
+  logic [3:0]  index;
+  logic        core_side;
+  logic        accept;
+  logic        taken;
+  logic [11:2] address;
+  logic        word_write;
+  logic        hold;
+  logic        held_next;
 
   logic [3:0] index_q;
   logic       bank_write_q;
@@ -71,27 +75,13 @@ module fde_regfile
   logic     idle;
   status_t  status;
 
-  // address phase
-  assign accept = ahb_hsel && ahb_hready && ahb_htrans[1];
-  assign index = (ahb_haddr[11:6] == '0) ? ahb_haddr[5:2] : UNMAPPED;
-`ifdef FDE_FINAL
-  logic        offset_hit;
-  logic        offset_write_q;
-  logic        offset_valid_q;
-  logic [2:0]  offset_user_q;
-  logic [31:0] offset_word_q;
-  offset_t     offset;
-
-  // OFFSETu lies outside the index range, so it reads 0
-  assign offset_hit = (ahb_haddr[11:5] == 7'b0000010) && (int'(ahb_haddr[4:2]) < USERS);
-  assign core_side = (index == CTRL) || (index == USER_EN) || (index == TAP_LIMIT) || (index == CLEAR) || offset_hit;
-`else
-  assign core_side = (index == CTRL) || (index == USER_EN) || (index == TAP_LIMIT) || (index == CLEAR);
-`endif
   // The core-up flag reads low for two cycles after a fabric reset whatever the core does. A
   // core-side write waits until it has settled, so that it is held for its set also when the core
   // runs, and the final revision's offset word is dropped only when the core is really in reset.
+  // Address phases are taken from the second edge after the reset, the first whose data phase sees
+  // the flag valid, so that a STATUS read does not show a running core in reset.
   logic [1:0] settle_q;
+  logic       started;
   logic       settled;
   logic       core_wait;
 
@@ -103,9 +93,59 @@ module fde_regfile
     end
   end
 
+  assign started = settle_q != 2'd0;
   assign settled = settle_q == 2'd2;
   assign core_wait = core_up || !settled;
-  assign hold = accept && ahb_hwrite && (ahb_hsize == 3'b010) && core_side && core_wait;
+
+  // early address phase
+  // The flag is reset by fab_rst_n itself, so that it keeps an address phase that the bus presents
+  // while the synchronizer still holds the register file, until the register file has started. Until
+  // the synchronizer releases only the flag and the address copy load from it, which leaves the flag
+  // a cycle to settle where the release meets a fab_clk edge.
+  logic        early_next;
+  logic        early_q;
+  logic [11:2] early_address_q;
+  logic        early_write_q;
+
+  assign accept = ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign early_next = (accept || early_q) && !started;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      early_q <= 1'b0;
+    end else begin
+      early_q <= early_next;
+    end
+  end
+
+  // no reset: follows the bus at every edge until a phase is kept
+  always_ff @(posedge clk) begin
+    if (!early_q) begin
+      early_address_q <= ahb_haddr[11:2];
+      early_write_q <= ahb_hwrite && (ahb_hsize == 3'b010);
+    end
+  end
+
+  // address phase
+  assign taken = started && (accept || early_q);
+  assign address = early_q ? early_address_q : ahb_haddr[11:2];
+  assign word_write = early_q ? early_write_q : ahb_hwrite && (ahb_hsize == 3'b010);
+  assign index = (address[11:6] == '0) ? address[5:2] : UNMAPPED;
+`ifdef FDE_FINAL
+  logic        offset_hit;
+  logic        offset_write_q;
+  logic        offset_valid_q;
+  logic [2:0]  offset_user_q;
+  logic [31:0] offset_word_q;
+  offset_t     offset;
+
+  // OFFSETu lies outside the index range, so it reads 0
+  assign offset_hit = (address[11:5] == 7'b0000010) && (int'(address[4:2]) < USERS);
+  assign core_side = (index == CTRL) || (index == USER_EN) || (index == TAP_LIMIT) || (index == CLEAR) || offset_hit;
+`else
+  assign core_side = (index == CTRL) || (index == USER_EN) || (index == TAP_LIMIT) || (index == CLEAR);
+`endif
+  assign hold = taken && word_write && core_side && core_wait;
 
   // A held write waits for its own set to be acknowledged and dropped again. While the core is in
   // reset every write completes at once and its set goes out when the core is back.
@@ -118,12 +158,12 @@ module fde_regfile
       held_q <= 1'b0;
       ahb_hreadyout <= 1'b0;
     end else begin
-      if (accept) begin
+      if (taken) begin
         index_q <= index;
       end
-      bank_write_q <= accept && ahb_hwrite && (ahb_hsize == 3'b010) && core_side;
+      bank_write_q <= taken && word_write && core_side;
       held_q <= held_next;
-      ahb_hreadyout <= !hold && !held_next;
+      ahb_hreadyout <= !hold && !held_next && !early_next;
     end
   end
 
@@ -177,7 +217,7 @@ module fde_regfile
     end else begin
       offset_write_q <= hold && offset_hit;
       if (hold && offset_hit) begin
-        offset_user_q <= ahb_haddr[4:2];
+        offset_user_q <= address[4:2];
       end
       if (settled && !core_up) begin
         offset_valid_q <= 1'b0;

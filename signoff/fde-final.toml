@@ -89,6 +89,13 @@ modes = ["func"]
 reason = "the core reset pin is asserted asynchronously and released through its two-stage synchronizer on core_clk"
 
 [[crossing]]
+scheme = "other"
+from = ["fab_rst_n"]
+to = ["u_regfile.early_q"]
+modes = ["func"]
+reason = "the register file's early address phase flag is reset by the pin itself, so that it keeps an address phase that the bus presents while the synchronizer still holds the register file; a phase at the edge that the release meets is kept or dropped, and until the synchronizer releases only the flag and its address copy load from it, which gives the flag a cycle to settle"
+
+[[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
 to = ["u_fab_reset.u_sync.q", "u_fab_reset.u_sync.stage1_q"]
