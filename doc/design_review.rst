@@ -63,10 +63,13 @@ Serious findings
    * - R6
      - A write whose address phase is sampled while the register file's
        reset is being released completes with OKAY and is lost.
-     - ahb_hreadyout is low while the synchronized fabric reset is active, so
-       the transfer waits and then completes.
-     - bench run ``test=fab_reset``
-     - passes
+     - The register file takes every address phase from the release of
+       fab_rst_n on, whatever drives ahb_hready. A phase that comes while
+       the synchronizer still holds it is kept in a flag reset by the pin
+       itself, and ahb_hreadyout holds its data phase until the register
+       file takes it.
+     - bench runs ``test=fab_reset`` and ``test=bus_at_fab_release``
+     - both pass
    * - R7
      - scan_en held constant in both modes leaves its tree, the clock gates'
        test enables and the capture paths untimed.

@@ -207,7 +207,8 @@ Register port
 The register port is an AHB-Lite slave with 32-bit registers at word
 addresses. Every transfer gets an OKAY response. Writes whose ahb_hsize is
 not 2 (word) are ignored, reads return the whole word. Unmapped addresses
-read as 0 and ignore writes. A read has no wait states. A write to a
+read as 0 and ignore writes. A read has no wait states, except one that
+starts at the first fab_clk edges after a fabric reset (see below). A write to a
 core-side register (CTRL, USER_EN, TAP_LIMIT, CLEAR, and OFFSETu in the final
 revision) holds ahb_hreadyout low until the core has acknowledged the new
 control set, 12 to 13 fab_clk cycles (about 130 ns), and not during a core
@@ -253,6 +254,18 @@ The reset value of every register is 0 unless given. STATUS to CYCLES are
 read from the last status set that the core delivered. "running" is set while
 the block is enabled and the scheduler is working on a block.
 
+From the release of fab_rst_n on, the port takes every address phase in which
+ahb_hsel, ahb_hready and ahb_htrans[1] are high, whatever drives ahb_hready.
+The register file takes a phase from the fourth fab_clk edge after the
+release, the first edge whose data phase sees its copy of the core's reset
+flag valid. A phase that comes earlier is kept until then with ahb_hreadyout
+low, so a read at one of the first three edges completes at the fifth, and a
+core-side write then waits for its control set like any other. A phase at the
+edge that the release meets may be kept or not. An address phase sampled
+while fab_rst_n is low is not taken, so the bus must not start a transfer to
+the block then. A bus that is reset with the block keeps to this, because
+AHB-Lite masters drive IDLE transfers during reset.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -270,9 +283,15 @@ clear and a new overrun in one cycle     the new overrun wins: the counter
                                          holds the blocks just dropped and
                                          the flag is set
 clear and a new tap error in one cycle   the new error wins
-transfer starting while fab_rst_n is     ahb_hreadyout stays low until the
-released                                 reset synchronizer has released, then
-                                         the transfer completes
+transfer starting while fab_rst_n is     the address phase is taken, whatever
+released                                 drives ahb_hready. ahb_hreadyout stays
+                                         low until the register file takes it,
+                                         then the transfer completes with its
+                                         effect
+address phase sampled while fab_rst_n    not taken. The data phase ends with
+is low                                   OKAY once the register file has left
+                                         reset, without effect (a read
+                                         returns 0)
 write while the core is in reset         completes without wait states, and
                                          reaches the core when it leaves reset
 core-side write waiting for the          completes once the register file sees

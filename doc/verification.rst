@@ -120,6 +120,24 @@ Runs
        samples before each block start are sized to complete the
        capture's next block.
      - R5, R6, mutant 105
+   * - ``test=bus_at_fab_release``
+     - short
+     - ahb_hready from an interconnect, high while no data phase of the
+       block is open. fab_rst_n is released 1 ns after a fab_clk edge, and
+       a TAP_LIMIT write, a USER_EN write, a STATUS read and an ID read each
+       have their address phase sampled at one of the edges 0 to 5 of the
+       release. From edge 1 each write must take 10 to 40 wait states and
+       set its register, STATUS must read 0 and ID its word. At edge 0,
+       with fab_rst_n still low, the writes leave the reset values and the
+       reads return 0.
+     - R6
+   * - ``test=held_at_fab_release``
+     - short
+     - With the core running and ahb_hready from the block, a USER_EN write
+       and then a CTRL write in the cycle of a fabric reset release. Each
+       must take 10 to 40 wait states. A block that completes right after
+       the CTRL write, with CTRL 0 before the reset, must be processed.
+     - none
    * - ``test=user_toggle``
      - short
      - A user is disabled for one block and enabled again. Its chips stop,
