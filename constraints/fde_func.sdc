@@ -52,6 +52,17 @@ set chip_outputs [get_ports {chip_valid chip_data[*]}]
 set_output_delay {*}$core_edge -max 3.5 $chip_outputs
 set_output_delay {*}$core_edge -min 0.0 $chip_outputs
 
+# core reset
+# The chip releases core_rst_n from a register on core_clk in its balanced tree, so the pin has a core
+# input's budget. The reset-loss flag's register is reset by the pin and takes data, so its removal is
+# timed against the edge at the block's registers: a release just after the edge of a sample is seen
+# one edge later.
+set_input_delay {*}$core_edge -max 3.5 [get_ports core_rst_n]
+set_input_delay {*}$core_edge -min 0.0 [get_ports core_rst_n]
+# For the synchronizer's two stages the synchronizer, not their removal time, decides when the release
+# is seen, so their hold check stays off.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset.u_sync.*/RESET_B]
+
 # register port
 set register_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set register_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
@@ -59,6 +70,15 @@ set_input_delay {*}$fabric_edge -max 4.5 $register_inputs
 set_input_delay {*}$fabric_edge -min 0.0 $register_inputs
 set_output_delay {*}$fabric_edge -max 4.5 $register_outputs
 set_output_delay {*}$fabric_edge -min 0.0 $register_outputs
+
+# fabric reset
+# fab_rst_n is asserted at any time and released through the register file's two-stage synchronizer,
+# so it has no budget. The bound keeps the pin to both stages within half a core period, less 0.35 ns
+# for their recovery time (4.0 ns at 115 MHz).
+set reset_bound [expr {$core_period / 2.0 - 0.35}]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports fab_rst_n]
+# the release is taken by the synchronizer on fab_clk
+set_false_path -hold -from [get_ports fab_rst_n]
 
 # scan ports
 # chain 7 shifts on fab_clk, so its ports take that clock and the other chains and controls take core_clk
@@ -72,19 +92,6 @@ set_input_delay {*}$fabric_edge -max 3.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$fabric_edge -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric_edge -max 3.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[7]}]
-
-# resets
-# core_rst_n is asserted at any time and released through its own two-stage synchronizer, so it has no
-# budget. The bound keeps the pin to both stages within half a core period, less 0.35 ns for the
-# stages' recovery time (4.0 ns at 115 MHz).
-set reset_bound [expr {$core_period / 2.0 - 0.35}]
-set_max_delay -ignore_clock_latency $reset_bound -from [get_ports core_rst_n]
-# the synchronizer, not the hold time of its stages, decides when the release is seen
-set_false_path -hold -from [get_ports core_rst_n]
-# fab_rst_n likewise, to the register file's synchronizer
-set_max_delay -ignore_clock_latency $reset_bound -from [get_ports fab_rst_n]
-# the release is taken by the synchronizer on fab_clk
-set_false_path -hold -from [get_ports fab_rst_n]
 
 # clock crossings
 # the register file holds each word while its request crosses two synchronizer stages, so the word and the

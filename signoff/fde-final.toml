@@ -33,6 +33,12 @@ min = 0.05
 figure = "power_mw"
 max = 38.6
 
+# the chip releases core_rst_n from a register on core_clk, with a core input's budget
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fde_func.sdc"]
@@ -87,6 +93,13 @@ from = ["core_rst_n"]
 to = ["u_core_reset.u_sync.q", "u_core_reset.u_sync.stage1_q"]
 modes = ["func"]
 reason = "the core reset pin is asserted asynchronously and released through its two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_reset_loss.lost"]
+modes = ["func"]
+reason = "the reset-loss flag is reset by the pin itself, so that it runs at the edges at which the synchronizer still holds the core; its removal is timed against the mean clock arrival, after which the chip releases the pin, and the own release order check of the final layout sees that it takes a release no later than the synchronizer's first stage"
 
 [[crossing]]
 scheme = "reset"
