@@ -73,30 +73,23 @@ EQUIVALENCE_DIR = $(realpath build)/$(patsubst build/%,%,$(BUILD))/equivalence
 
 include tools/tools.mk
 
-# continuous integration: the model's checks, then three groups side by side: the bench, coverage and
-# mutants on the RTL of both revisions; the flow through placement with its floorplan check,
+# continuous integration: the model's checks, then two groups side by side: the bench, coverage and
+# mutants on the RTL of both revisions; and the flow through placement with its floorplan check,
 # equivalence of the placed netlist, and the constraints judged on the placed design in every mode
-# and corner; and the bench of release 2.2's patched copies
+# and corner
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
-	$(MAKE) -j 3 ci-function ci-flow ci-change
+	$(MAKE) -j 2 ci-function ci-flow
 
 ci-function:
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 	signoff run signoff/fde-final.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-final
 
-# release 2.2's patched copies: the bench of each revision at both periods
-ci-change:
-	$(MAKE) REVISION=base eco-source
-	$(MAKE) REVISION=final eco-source
-	signoff run signoff/fde-base-eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-base-eco
-	signoff run signoff/fde-final-eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-final-eco
-
 ci-flow:
 	$(MAKE) -j 1 place check-floorplan equivalence
 	signoff run signoff/fde.toml --early $(BUILD)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
-.PHONY: correlation path-classes handoff handoff-revision layout-def ci ci-function ci-flow ci-change synth outline floorplan pdn place cts grt route clock-eco fill final gds signoff signoff-revision worst-paths \
+.PHONY: correlation path-classes handoff handoff-revision layout-def ci ci-function ci-flow synth outline floorplan pdn place cts grt route clock-eco fill final gds signoff signoff-revision worst-paths \
     check-floorplan compare-pins compare-abstracts images equivalence versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -180,243 +173,67 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/def_to_gds.py
 	    -- $(CELL_GDS) > $(LOG_DIR)/gds.log 2>&1 || { tail -5 $(LOG_DIR)/gds.log; exit 1; }
 	@tail -1 $(LOG_DIR)/gds.log
 
-# functional ECO of a signed-off release
-# The patches in eco/ apply to a copy of the RTL and the testbench, which is synthesized for each
-# revision. The ECO stages bring the changed logic into the routed database of the release, whose
-# scripts and RTL stay as they are, so that the stages above still rebuild it.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_BUILD := build/eco/$(REVISION)
-ECO_SOURCE := $(ECO_BUILD)/source
-ECO_FILES := $(sort $(wildcard rtl/*.sv)) tb/fde_tb.sv
-# the patched copy's design file lists its files, a new one included
-ECO_DESIGN_FILE := eco/$(notdir $(DESIGN_FILE))
-ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_FILE)"))["files"]))' 2>/dev/null)
-ECO_SYNTH_DIR := $(ECO_BUILD)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
-ECO_START := $(BUILD)/6_1_fill.odb
-# A placed change (release 1.3) adds cells beside their loads and routes on every layer. A metal-only
-# change (release 2.2) takes spares for its cells, keeps every cell where it is, and routes only its own
-# nets, on Metal1 to Metal3.
-ECO_KIND ?= metal
-ECO_PATCH_FILE := $(ECO_BUILD)/$(if $(filter metal,$(ECO_KIND)),spare_patch,patch).tcl
-# release 2.2's functional constraints add the reset-loss flag's removal check to release 2.1's
-ECO_AVOID := $(ECO_BUILD)/avoid.txt
-ECO_SDC_FILE := $(if $(filter metal,$(ECO_KIND)),constraints/fde_func_eco.sdc)
-ECO_ENV := RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports LOG_DIR=$(ECO_BUILD)/logs ECO_START=$(ECO_START) \
-    ECO_PATCH=$(ECO_PATCH_FILE) ECO_SCAN_CHAINS=$(BUILD)/scan_chains.txt ECO_SDC_FILE=$(ECO_SDC_FILE) ECO_AVOID=$(ECO_AVOID)
-
-$(eval $(call stamp,eco_source,,$(ECO_PATCHES) $(ECO_FILES),))
-$(ECO_SOURCE)/patched.sha256: $(STAMPS)/eco_source.sha256
-	@test -n "$(ECO_PATCHES)" || { echo "no patches in eco/"; exit 1; }
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp --parents $(ECO_FILES) $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 -F0 -N -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
-	@cd $(ECO_SOURCE) && sha256sum $(ECO_FILES) > patched.sha256.new && mv patched.sha256.new patched.sha256
-
-# synthesis follows the patched RTL alone, not the patched testbench
-$(eval $(call stamp,eco_synth,,$(ECO_RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(LIB_FILES) $(ADDITIONAL_LEFS) $(RTL_DEFINES)))
-$(STAMPS)/eco_synth.sha256: | $(ECO_SOURCE)/patched.sha256
-$(ECO_NETLIST): $(STAMPS)/eco_synth.sha256
-	@mkdir -p $(ECO_SYNTH_DIR)
-	SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(synth_command) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
-
-.PHONY: eco-source eco-synth eco-patch eco route-metal check-metal
-eco-source: $(ECO_SOURCE)/patched.sha256
-eco-synth: $(ECO_NETLIST)
-eco-patch: $(ECO_BUILD)/patch.tcl
-ifeq ($(ECO_KIND),metal)
-eco:
-	$(MAKE) route-metal
-	$(MAKE) $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v
-	$(MAKE) check-metal
-
-# every net that the change routed is one piece from its driver to each pin, no net touches a pin it
-# lost, and the antenna check finds nothing
-check-metal: $(ECO_BUILD)/final.def
-	$(ECO_ENV) $(metal_check_command) > $(ECO_BUILD)/logs/check_metal.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/check_metal.log; exit 1; }
-	@grep -E '^(PASS|FAIL)' $(ECO_BUILD)/logs/check_metal.log | tail -1
-else
-eco: $(ECO_BUILD)/final.gds
-endif
-
-# logical patch from the release's netlist to the patched one, with scan held off
-# A register that only the patched netlist has is taken from the spares' flip-flops.
-SPARE_REGISTER := sg13g2_sdfrbpq_1
-# The patch is only taken when the tool ends on a PASS line.
-$(eval $(call stamp,eco_patch,$(BUILD)/final.def $(ECO_NETLIST),scripts/eco_patch.py $(BUILD)/final.v,$(LIB_FILES) $(ECO_KIND)))
-$(ECO_BUILD)/patch.tcl: $(STAMPS)/eco_patch.sha256
-	@mkdir -p $(ECO_BUILD)/logs
-	$(PYTHON) scripts/eco_patch.py --old $(BUILD)/final.v --new $(ECO_NETLIST) $(addprefix --liberty ,$(LIB_FILES)) \
-	    --hold scan_en=0 --hold scan_mode=0 --new-register-cell $(SPARE_REGISTER) $(if $(filter metal,$(ECO_KIND)),--keep-start-gates) \
-	    --patch $@ --report $(ECO_BUILD)/patch.rpt \
-	    > $(ECO_BUILD)/logs/patch.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/logs/patch.log; exit 1; }
-	@tail -1 $(ECO_BUILD)/logs/patch.log | grep -q '^PASS' || { tail -20 $(ECO_BUILD)/logs/patch.log; exit 1; }
-	@tail -1 $(ECO_BUILD)/logs/patch.log
-
-# ECO stages on the release's routed database: name, files read, file written
-define eco_stage
-$(eval $(call stamp,$(1),$(2),flow/$(1).tcl $(SETUP) $(SDC_FILE) $(ECO_SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(LIB_FILES) $(FAST_LIB_FILES) $(CORE_PERIOD) $(RC_SCALE_SLOW) $(RC_SCALE_FAST)))
-$(3): $(STAMPS)/$(1).sha256
-	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
-	$(ECO_ENV) $$(call stage_command,$(1)) > $(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(ECO_BUILD)/logs/$(1).log; exit 1; }
-endef
-
-ifeq ($(ECO_KIND),placed)
-$(eval $(call eco_stage,8_1_eco,$(ECO_START) $(ECO_BUILD)/patch.tcl,$(ECO_BUILD)/8_1_eco.odb))
-$(eval $(call eco_stage,8_2_eco_final,$(ECO_BUILD)/8_1_eco.odb,$(ECO_BUILD)/final.def))
-else ifeq ($(ECO_KIND),metal)
-# the patch in the spares' kinds, proved again against the patched netlist
-SPARE_PATCH := $(ECO_BUILD)/spare_patch.tcl
-$(eval $(call stamp,spare_patch,$(ECO_BUILD)/patch.tcl,scripts/spare_patch.py scripts/eco_patch.py,))
-$(SPARE_PATCH): $(STAMPS)/spare_patch.sha256
-	$(PYTHON) scripts/spare_patch.py $(ECO_BUILD)/patch.tcl $@.new > $(ECO_BUILD)/logs/spare_patch.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/logs/spare_patch.log; rm -f $@.new; exit 1; }
-	$(PYTHON) scripts/eco_patch.py --old $(BUILD)/final.v --new $(ECO_NETLIST) $(addprefix --liberty ,$(LIB_FILES)) \
-	    --hold scan_en=0 --hold scan_mode=0 --new-register-cell $(SPARE_REGISTER) --check $@.new >> $(ECO_BUILD)/logs/spare_patch.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/logs/spare_patch.log; rm -f $@.new; exit 1; }
-	@tail -1 $(ECO_BUILD)/logs/spare_patch.log | grep -q '^PASS' || { tail -20 $(ECO_BUILD)/logs/spare_patch.log; rm -f $@.new; exit 1; }
-	@mv $@.new $@
-	@grep '^PASS' $(ECO_BUILD)/logs/spare_patch.log
-
-$(eval $(call eco_stage,8_1_metal_eco,$(ECO_START) $(SPARE_PATCH) $(BUILD)/scan_chains.txt $(wildcard $(ECO_AVOID)),$(ECO_BUILD)/8_1_metal.def))
-$(eval $(call eco_stage,8_2_metal_route,$(ECO_BUILD)/8_1_metal.def $(ECO_BUILD)/8_1_touched.txt $(ECO_BUILD)/8_1_joins.txt $(ECO_BUILD)/8_1_spares.txt $(ECO_BUILD)/8_1_dropped.txt scripts/net_wiring.tcl,$(ECO_BUILD)/8_2_scratch.def))
-
-# The route runs up to eight times: a spare whose pins it cannot reach on Metal1 to Metal3 goes into the
-# list of spares to avoid, and the next run takes other spares. A run that names only spares already on
-# the list makes no progress and ends the loop.
-route-metal:
-	@for round in 1 2 3 4 5 6 7 8; do \
-	    rm -f $(ECO_BUILD)/8_2_avoid.txt; \
-	    $(MAKE) --no-print-directory $(ECO_BUILD)/8_2_scratch.def && exit 0; \
-	    test -s $(ECO_BUILD)/8_2_avoid.txt || exit 1; \
-	    if test -f $(ECO_AVOID) && ! grep -vxF -f $(ECO_AVOID) $(ECO_BUILD)/8_2_avoid.txt > /dev/null; then \
-	        echo "route $$round: the spares to avoid are on the list already: $$(tr '\n' ' ' < $(ECO_BUILD)/8_2_avoid.txt)"; exit 1; \
-	    fi; \
-	    cat $(ECO_BUILD)/8_2_avoid.txt >> $(ECO_AVOID); \
-	    echo "route $$round: spares to avoid: $$(tr '\n' ' ' < $(ECO_BUILD)/8_2_avoid.txt)"; \
-	done; exit 1
-
-# The routed nets go into the patched layout, whose every other line stays. The masks that the change
-# needs are those on which a shape differs from the release's layout, which the route lists: Metal1 to
-# Metal3 and their vias, and the layers of any start net that it had to route whole.
-$(ECO_BUILD)/final.def: $(ECO_BUILD)/8_2_scratch.def $(ECO_BUILD)/8_1_metal.def scripts/def_splice.py scripts/mask_changes.py
-	$(PYTHON) scripts/def_splice.py $(ECO_BUILD)/8_1_metal.def $(ECO_BUILD)/8_2_scratch.def $(ECO_BUILD)/8_2_touched.txt $@.new \
-	    --joins $(ECO_BUILD)/8_2_joins.txt > $(ECO_BUILD)/logs/def_splice.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/def_splice.log; rm -f $@.new; exit 1; }
-	$(PYTHON) scripts/mask_changes.py $(BUILD)/final.def $@.new --lef $(TECH_LEF) --layers-file $(ECO_BUILD)/8_2_layers_changed.txt \
-	    --report $(ECO_BUILD)/reports/8_2_masks.rpt > $(ECO_BUILD)/logs/mask_changes.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/mask_changes.log; rm -f $@.new; exit 1; }
-	@mv $@.new $@
-	@tail -1 $(ECO_BUILD)/logs/def_splice.log
-	@tail -1 $(ECO_BUILD)/logs/mask_changes.log
-$(eval $(call eco_stage,8_3_metal_final,$(ECO_BUILD)/final.def,$(ECO_BUILD)/final.v))
-else
-$(error ECO_KIND is metal or placed, not '$(ECO_KIND)')
-endif
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/def_to_gds.py
-	$(PYTHON) flow/def_to_gds.py $< $@ $(PLATFORM_DIR)/sg13g2.map $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-	    -- $(CELL_GDS) > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -5 $(ECO_BUILD)/logs/gds.log; exit 1; }
-	@tail -1 $(ECO_BUILD)/logs/gds.log
-
-# ECO=1 points sign-off, the own checks, the hand-off views and the equivalence target at the ECO
-# layout of REVISION, and ECO=0 at the release's own
-ECO ?= 0
-ifeq ($(ECO),1)
-LAYOUT := $(ECO_BUILD)
-SIGNOFF_CONFIG := signoff/fde-$(REVISION)-eco.toml
-SIGNOFF_NAME := fde-$(REVISION)-eco
-else ifeq ($(ECO),0)
-LAYOUT := $(BUILD)
-SIGNOFF_NAME := fde-$(REVISION)
-else
-$(error ECO is 0 or 1, not '$(ECO)')
-endif
-
 # hand-off views: LEF abstract, Liberty at the slow and fast corners, netlist, SPEF, SDC and GDS,
 # each timing view from a session with that corner's libraries alone, and all from the final layout
-HANDOFF := build/handoff/$(patsubst fde-%,%,$(SIGNOFF_NAME))
-HANDOFF_EXTRA_SDC := $(if $(filter 1metal,$(ECO)$(ECO_KIND)),$(ECO_SDC_FILE))
-# make signoff and make handoff take release 2.1's layouts (ECO=0) and release 2.2's change (ECO=1),
-# unless ECO is named
-ECOS := $(if $(filter command line,$(origin ECO)),$(ECO),0 1)
+SIGNOFF_NAME := fde-$(REVISION)
+SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
+HANDOFF := build/handoff/$(REVISION)
 BOTH_REVISIONS := $(and $(filter base,$(REVISIONS)),$(filter final,$(REVISIONS)))
 
-# make handoff writes release 2.1's views and the change's, unless ECO is named, and compares the LEF
-# abstracts of the two revisions, and of the change with its release
+# make handoff writes the views of each revision and compares the LEF abstracts of the two
 handoff:
-	for eco in $(ECOS); do for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision ECO=$$eco handoff-revision || exit 1; done; done
-	$(if $(BOTH_REVISIONS),for eco in $(ECOS); do $(MAKE) ECO=$$eco compare-abstracts || exit 1; done)
-	$(if $(and $(filter 0,$(ECOS)),$(filter 1,$(ECOS))),for revision in $(REVISIONS); do \
-	    $(MAKE) compare-abstracts ABSTRACT_CHECK=compare_abstracts_$$revision-change BASE_ABSTRACT=build/handoff/$$revision/fde.lef \
-	        FINAL_ABSTRACT=build/handoff/$$revision-eco/fde.lef || exit 1; done)
+	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision handoff-revision || exit 1; done
+	$(if $(BOTH_REVISIONS),$(MAKE) compare-abstracts)
 
 # sign-off of the same layout must have run first, because its extraction gives the parasitics; the DEF
 # and GDS handed off must be, byte for byte, the ones that it judged
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
-handoff-revision: $(LAYOUT)/final.gds
+handoff-revision: $(BUILD)/final.gds
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(LOG_DIR)
 	@test -f $(call SIGNOFF_SPEF,slow_1p08V_125C) -a -f $(call SIGNOFF_SPEF,fast_1p32V_m40C) \
 	    || { echo "no sign-off extraction in $(SIGNOFF_OUT): run make signoff first"; exit 1; }
-	@$(PYTHON) scripts/check_signed.py $(SIGNOFF_OUT)/report.json $(LAYOUT)/final.def $(LAYOUT)/final.gds \
-	    || { echo "$(LAYOUT) holds another layout than the one signed off in $(SIGNOFF_OUT): run make signoff first"; exit 1; }
-	RESULTS_DIR=$(LAYOUT) HANDOFF_DIR=$(HANDOFF) HANDOFF_EXTRA_SDC="$(HANDOFF_EXTRA_SDC)" HANDOFF_CORNER=slow HANDOFF_SPEF=$(call SIGNOFF_SPEF,slow_1p08V_125C) $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_slow.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_slow.log; exit 1; }
-	RESULTS_DIR=$(LAYOUT) HANDOFF_DIR=$(HANDOFF) HANDOFF_EXTRA_SDC="$(HANDOFF_EXTRA_SDC)" HANDOFF_CORNER=fast HANDOFF_SPEF=$(call SIGNOFF_SPEF,fast_1p32V_m40C) LIB_FILES="$(FAST_LIB_FILES)" $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_fast.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_fast.log; exit 1; }
-	cp $(LAYOUT)/final.gds $(HANDOFF)/fde.gds
-	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(HANDOFF_EXTRA_SDC) $(HANDOFF)/
+	@$(PYTHON) scripts/check_signed.py $(SIGNOFF_OUT)/report.json $(BUILD)/final.def $(BUILD)/final.gds \
+	    || { echo "$(BUILD) holds another layout than the one signed off in $(SIGNOFF_OUT): run make signoff first"; exit 1; }
+	RESULTS_DIR=$(BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=slow HANDOFF_SPEF=$(call SIGNOFF_SPEF,slow_1p08V_125C) $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_slow.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_slow.log; exit 1; }
+	RESULTS_DIR=$(BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=fast HANDOFF_SPEF=$(call SIGNOFF_SPEF,fast_1p32V_m40C) LIB_FILES="$(FAST_LIB_FILES)" $(call stage_command,7_handoff) > $(LOG_DIR)/7_handoff_fast.log 2>&1 || { tail -20 $(LOG_DIR)/7_handoff_fast.log; exit 1; }
+	cp $(BUILD)/final.gds $(HANDOFF)/fde.gds
+	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(HANDOFF)/
 	@ls $(HANDOFF)
 
 # sign-off of the whole layout from synthesis on, then the project's own checks and the comparison of
-# the two revisions' pins
+# the two revisions' pins with each other and of each with the outline's pin list
 # Every check runs even when an earlier one fails, and the target fails at the end naming them all.
-SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
 OWN_CHECKS := scan-shift reset-x clock-tree
 signoff:
 	@failed=""; \
-	for eco in $(ECOS); do \
-	    for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision ECO=$$eco signoff-revision || failed="$$failed fde-$$revision-eco$$eco"; done; \
-	    $(if $(BOTH_REVISIONS),$(MAKE) ECO=$$eco compare-pins PIN_DIR=build/pins/revisions-eco$$eco \
-	        BASE_PINS=$$($(MAKE) -s --no-print-directory REVISION=base ECO=$$eco layout-def) \
-	        FINAL_PINS=$$($(MAKE) -s --no-print-directory REVISION=final ECO=$$eco layout-def) || failed="$$failed compare-pins-eco$$eco";) \
-	    for revision in $(REVISIONS); do \
-	        $(MAKE) REVISION=$$revision ECO=$$eco compare-pins PIN_DIR=build/pins/$$revision-eco$$eco-outline BASE_PINS=$(FLOORPLAN_PINS) \
-	            FINAL_PINS=$$($(MAKE) -s --no-print-directory REVISION=$$revision ECO=$$eco layout-def) || failed="$$failed compare-pins-$$revision-eco$$eco-outline"; \
-	    done; \
+	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision signoff-revision || failed="$$failed fde-$$revision"; done; \
+	$(if $(BOTH_REVISIONS),$(MAKE) compare-pins PIN_DIR=build/pins/revisions || failed="$$failed compare-pins";) \
+	for revision in $(REVISIONS); do \
+	    $(MAKE) REVISION=$$revision compare-pins PIN_DIR=build/pins/$$revision-outline BASE_PINS=$(FLOORPLAN_PINS) \
+	        FINAL_PINS=$$($(MAKE) -s --no-print-directory REVISION=$$revision layout-def) || failed="$$failed compare-pins-$$revision-outline"; \
 	done; \
-	$(if $(filter 1,$(ECOS)),for revision in $(REVISIONS); do \
-	    $(MAKE) REVISION=$$revision compare-pins PIN_DIR=build/pins/$$revision-change \
-	        BASE_PINS=$$($(MAKE) -s --no-print-directory REVISION=$$revision ECO=0 layout-def) \
-	        FINAL_PINS=$$($(MAKE) -s --no-print-directory REVISION=$$revision ECO=1 layout-def) || failed="$$failed compare-pins-$$revision-change"; \
-	done;) \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 layout-def:
-	@echo $(LAYOUT)/final.def
-
-# a change's routed layout takes the spares it names, sets the metal step and has its own chain file
-ifeq ($(ECO)$(ECO_KIND),1metal)
-ROUTED_CHECK := CHECK_DESIGN=$(LAYOUT)/final.def CHECK_SPARES=$(ECO_BUILD)/8_1_spares.txt CHECK_CHAINS=$(ECO_BUILD)/scan_chains.txt \
-    CHECK_DROPPED=$(ECO_BUILD)/8_1_dropped.txt CHECK_METAL_STEP=1
-else
-ROUTED_CHECK := CHECK_DESIGN=$(LAYOUT)/final.def
-endif
+	@echo $(BUILD)/final.def
 
 # SIGNOFF_ARGS passes more options to sign-off, such as --record
 signoff-revision:
-	@$(if $(filter 1,$(ECO)),$(MAKE) ECO=1 eco,$(MAKE) $(LAYOUT)/final.gds) || { echo "$(SIGNOFF_NAME) failed: layout"; exit 1; }
+	@$(MAKE) $(BUILD)/final.gds || { echo "$(SIGNOFF_NAME) failed: layout"; exit 1; }
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
-	$(MAKE) worst-paths SIGNOFF_OUT=$(SIGNOFF_OUT) || failed="$$failed worst-paths"; \
+	$(MAKE) worst-paths || failed="$$failed worst-paths"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
-	$(ROUTED_CHECK) $(MAKE) check-floorplan || failed="$$failed check-floorplan-routed"; \
-	for check in $(OWN_CHECKS); do $(MAKE) ECO=$(ECO) $$check || failed="$$failed $$check"; done; \
+	CHECK_DESIGN=$(BUILD)/final.def $(MAKE) check-floorplan || failed="$$failed check-floorplan-routed"; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "$(SIGNOFF_NAME) failed:$$failed"; exit 1; fi
 
 # the flow's routed timing against sign-off's on the 20 worst setup and hold endpoints of the func
 # mode, without a capacitance scale and with the flow's; sign-off must have run on the same layout
-CORRELATION := $(LAYOUT)/correlation
-correlation: $(LAYOUT)/6_1_fill.odb
-	@test -f $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv -a $(SIGNOFF_OUT)/report.json -nt $(LAYOUT)/final.def \
-	    || { echo "no sign-off timing of $(LAYOUT)/final.def in $(SIGNOFF_OUT): run make signoff first"; exit 1; }
+CORRELATION := $(BUILD)/correlation
+correlation: $(BUILD)/6_1_fill.odb
+	@test -f $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv -a $(SIGNOFF_OUT)/report.json -nt $(BUILD)/final.def \
+	    || { echo "no sign-off timing of $(BUILD)/final.def in $(SIGNOFF_OUT): run make signoff first"; exit 1; }
 	python3 scripts/correlation.py endpoints $(SIGNOFF_OUT)/timing/func 20 > $(CORRELATION).endpoints
 	CORRELATE_DB=$< CORRELATE_ENDPOINTS=$(CORRELATION).endpoints CORRELATE_SCALES="1.0:1.0 $(RC_SCALE_SLOW):$(RC_SCALE_FAST)" \
 	    CORRELATE_OUT=$(CORRELATION).tsv $(call stage_command,correlate) > $(LOG_DIR)/correlate.log 2>&1 || { tail -20 $(LOG_DIR)/correlate.log; exit 1; }
@@ -424,11 +241,11 @@ correlation: $(LAYOUT)/6_1_fill.odb
 
 # the late endpoints of the routed layout within PATH_SLACK_MAX of failing, by cause
 PATH_SLACK_MAX ?= 0.3
-path-classes: $(LAYOUT)/6_1_fill.odb
-	PATH_DB=$< PATH_LIST=$(LAYOUT)/paths.tsv PATH_SLACK_MAX=$(PATH_SLACK_MAX) $(path_list_command) > $(LOG_DIR)/path_list.log 2>&1 \
+path-classes: $(BUILD)/6_1_fill.odb
+	PATH_DB=$< PATH_LIST=$(BUILD)/paths.tsv PATH_SLACK_MAX=$(PATH_SLACK_MAX) $(path_list_command) > $(LOG_DIR)/path_list.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/path_list.log; exit 1; }
 	@grep "^paths listed" $(LOG_DIR)/path_list.log
-	python3 scripts/path_classes.py $(LAYOUT)/paths.tsv
+	python3 scripts/path_classes.py $(BUILD)/paths.tsv
 
 # the five worst setup and hold paths of each mode, read from sign-off's own path reports
 worst-paths:
@@ -451,25 +268,10 @@ compare-pins:
 	    $(call pin_list,$(FINAL_PINS),$(PIN_DIR)/final.txt) && \
 	    python3 scripts/compare_pins.py $(PIN_DIR)/base.txt $(PIN_DIR)/final.txt)
 
-ABSTRACT_SUFFIX := $(if $(filter 1,$(ECO)),-eco)
-BASE_ABSTRACT ?= build/handoff/base$(ABSTRACT_SUFFIX)/fde.lef
-FINAL_ABSTRACT ?= build/handoff/final$(ABSTRACT_SUFFIX)/fde.lef
-ABSTRACT_CHECK ?= compare_abstracts$(ABSTRACT_SUFFIX)
 compare-abstracts:
-	$(call own_check,$(ABSTRACT_CHECK),python3 scripts/compare_pins.py $(BASE_ABSTRACT) $(FINAL_ABSTRACT))
+	$(call own_check,compare_abstracts,python3 scripts/compare_pins.py build/handoff/base/fde.lef build/handoff/final/fde.lef)
 
-# equivalence, scan held off: the placed netlist against the RTL, or with ECO=1 the ECO layout's
-# netlist against the patched RTL
-ifeq ($(ECO),1)
-EQUIVALENCE_DIR = $(realpath build)/eco/$(REVISION)/equivalence
-EQUIVALENCE_SOURCES := $(ECO_RTL_FILES)
-EQUIVALENCE_STAGES := $(ECO_SYNTH_DIR)/stages
-equivalence: $(ECO_BUILD)/final.def $(ECO_NETLIST)
-	@mkdir -p $(EQUIVALENCE_DIR)/work
-	$(reference_command) > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -5 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
-	$(call equivalence_job,$(ECO_BUILD)/final.v)
-	$(equivalence_command)
-else
+# equivalence of the placed netlist with the RTL, scan held off
 EQUIVALENCE_SOURCES := $(SOURCE_FILES)
 EQUIVALENCE_STAGES := $(SYNTH_DIR)/stages
 equivalence: $(BUILD)/3_place.odb $(SYNTH_NETLIST_FILES)
@@ -478,19 +280,14 @@ equivalence: $(BUILD)/3_place.odb $(SYNTH_NETLIST_FILES)
 	$(reference_command) > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -5 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
 	$(call equivalence_job,$(BUILD)/3_place.v)
 	$(equivalence_command)
-endif
 
-# the layout picture, the map of the spare groups, and for a release's own layout the congestion map of
-# its global route
-images: $(LAYOUT)/final.def $(if $(filter 0,$(ECO)),$(BUILD)/5_1_grt.odb)
-	@mkdir -p $(LAYOUT)/reports $(LAYOUT)/logs
-	RESULTS_DIR=$(LAYOUT) REPORTS_DIR=$(LAYOUT)/reports QT_QPA_PLATFORM=offscreen openroad -exit flow/images.tcl \
-	    > $(LAYOUT)/logs/images.log 2>&1 || { tail -5 $(LAYOUT)/logs/images.log; exit 1; }
-	python3 scripts/spare_map.py $(if $(filter 1metal,$(ECO)$(ECO_KIND)),--taken $(ECO_BUILD)/8_1_spares.txt) $(LAYOUT)/final.def \
-	    $(LAYOUT)/reports/spare_map.png $(SC_LEF) $(ADDITIONAL_LEFS)
-ifeq ($(ECO),0)
+# the layout picture, the map of the spare groups and the congestion map of the global route
+images: $(BUILD)/final.def $(BUILD)/5_1_grt.odb
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	RESULTS_DIR=$(BUILD) REPORTS_DIR=$(REPORTS_DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/images.tcl \
+	    > $(LOG_DIR)/images.log 2>&1 || { tail -5 $(LOG_DIR)/images.log; exit 1; }
+	python3 scripts/spare_map.py $(BUILD)/final.def $(REPORTS_DIR)/spare_map.png $(SC_LEF) $(ADDITIONAL_LEFS)
 	python3 scripts/congestion_map.py $(BUILD)/5_1_grt.def $(REPORTS_DIR)/5_congestion.rpt $(REPORTS_DIR)/congestion.png $(ADDITIONAL_LEFS)
-endif
 
 versions:
 	@$(tool_versions)
@@ -501,17 +298,10 @@ clean:
 # own checks
 # The scan shift and the reset run take the placed netlist until the final one exists, and the
 # clock tree check the latest database after the tree. A check passes only on exit 0 with a PASS line.
-# An ECO layout keeps the release's scan chains, as long as it adds no flip-flop.
-ifeq ($(ECO),1)
-OWN := $(ECO_BUILD)/own
-NETLIST ?= $(ECO_BUILD)/final.v
-CLOCK_TREE_DESIGN ?= $(ECO_BUILD)/final.def
-else
 OWN := $(patsubst %/flow,%/own,$(BUILD))
 NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/3_place.v)
 CLOCK_TREE_DESIGN ?= $(firstword $(wildcard $(BUILD)/final.def $(BUILD)/4_2_cts_repair.odb) $(BUILD)/4_1_cts.odb)
-endif
-SCAN_CHAINS ?= $(if $(filter 1metal,$(ECO)$(ECO_KIND)),$(ECO_BUILD),$(BUILD))/scan_chains.txt
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SIM_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
     $(addprefix $(KIT)/sg13g2_sram/verilog/,$(addsuffix .v,$(MACROS)) \
     RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
@@ -528,13 +318,10 @@ endef
 
 .PHONY: scan-shift reset-x clock-tree power-groups write-counts
 
-# A change's chain file comes from its spare stage, whose outputs the later stages follow by content:
-# make brings the netlist up to date first, and a spare stage run again with the same outputs leaves
-# it as it is. A layout's chain file must be no newer than its netlist.
+# a layout's chain file must be no newer than its netlist
 scan-shift:
-	$(if $(filter 1metal,$(ECO)$(ECO_KIND)),@$(MAKE) --no-print-directory $(NETLIST))
 	@test -f $(NETLIST) -a -f $(SCAN_CHAINS) || { echo "FAIL: $(NETLIST) or $(SCAN_CHAINS) is missing"; exit 1; }
-	$(if $(filter 1metal,$(ECO)$(ECO_KIND)),,@test ! $(SCAN_CHAINS) -nt $(NETLIST) || { echo "FAIL: $(NETLIST) is older than $(SCAN_CHAINS)"; exit 1; })
+	@test ! $(SCAN_CHAINS) -nt $(NETLIST) || { echo "FAIL: $(NETLIST) is older than $(SCAN_CHAINS)"; exit 1; }
 	$(call own_check,scan_shift,$(call netlist_sim_command,scan_shift_tb,scripts/scan_shift_tb.sv $(NETLIST) $(SIM_MODELS) +chains=$(SCAN_CHAINS)))
 
 reset-x:

@@ -11,17 +11,14 @@ file mkdir $out
 # constraints without the driving cells
 # they name a cell of the library that this session has loaded, and a timing view made with them
 # counts the chip's port driver into every arc
-# a change's additions follow the release's constraints
 set kept [open $out/fde_view_$corner.sdc w]
-foreach file [concat $::env(SDC_FILE) [expr {[info exists ::env(HANDOFF_EXTRA_SDC)] ? $::env(HANDOFF_EXTRA_SDC) : ""}]] {
-    set sdc [open $file]
-    foreach line [split [read $sdc] \n] {
-        if {![string match set_driving_cell* $line]} {
-            puts $kept $line
-        }
+set sdc [open $::env(SDC_FILE)]
+foreach line [split [read $sdc] \n] {
+    if {![string match set_driving_cell* $line]} {
+        puts $kept $line
     }
-    close $sdc
 }
+close $sdc
 close $kept
 read_sdc $out/fde_view_$corner.sdc
 
