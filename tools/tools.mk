@@ -16,7 +16,6 @@ tool_versions = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIVALENCE_TOO
 check_command = $(PNR_TOOL) -exit scripts/check_floorplan.tcl
 pin_list_command = $(PNR_TOOL) -exit scripts/pin_list.tcl
 path_list_command = $(PNR_TOOL) -exit scripts/path_list.tcl
-metal_check_command = $(PNR_TOOL) -exit scripts/metal_route_check.tcl
 
 # own checks
 # gate-level benches: top and files; the cells run from X, without delays
@@ -28,3 +27,4 @@ netlist_sim_command = $(SIMULATOR) sim --top $(1) -nospecify -DFUNCTIONAL $(2)
 bench_sim_command = $(SIMULATOR) sim $(addprefix --top ,$(1)) --timescale 1ns/1ps --x-initial 0 -nospecify -DFUNCTIONAL \
     $(addprefix -D,$(RTL_DEFINES)) --threads $(THREADS) --build-threads $(THREADS) $(2)
 clock_tree_command = $(PNR_TOOL) -exit scripts/clock_tree.tcl
+release_order_command = $(PNR_TOOL) -exit scripts/release_order.tcl
