@@ -203,7 +203,7 @@ handoff-revision: $(BUILD)/final.gds
 # sign-off of the whole layout from synthesis on, then the project's own checks and the comparison of
 # the two revisions' pins with each other and of each with the outline's pin list
 # Every check runs even when an earlier one fails, and the target fails at the end naming them all.
-OWN_CHECKS := scan-shift reset-x clock-tree
+OWN_CHECKS := scan-shift reset-x clock-tree release-order
 signoff:
 	@failed=""; \
 	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision signoff-revision || failed="$$failed fde-$$revision"; done; \
@@ -296,8 +296,9 @@ clean:
 	rm -rf $(BUILD)
 
 # own checks
-# The scan shift and the reset run take the placed netlist until the final one exists, and the
-# clock tree check the latest database after the tree. A check passes only on exit 0 with a PASS line.
+# The scan shift and the reset run take the placed netlist until the final one exists, the clock tree
+# check the latest database after the tree, and the release order the final layout. A check passes only
+# on exit 0 with a PASS line.
 OWN := $(patsubst %/flow,%/own,$(BUILD))
 NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/3_place.v)
 CLOCK_TREE_DESIGN ?= $(firstword $(wildcard $(BUILD)/final.def $(BUILD)/4_2_cts_repair.odb) $(BUILD)/4_1_cts.odb)
@@ -316,7 +317,7 @@ define own_check
 	fi
 endef
 
-.PHONY: scan-shift reset-x clock-tree power-groups write-counts
+.PHONY: scan-shift reset-x clock-tree release-order power-groups write-counts
 
 # a layout's chain file must be no newer than its netlist
 scan-shift:
@@ -329,6 +330,14 @@ reset-x:
 
 clock-tree:
 	$(call own_check,clock_tree,RESULTS_DIR=$(OWN) CLOCK_TREE_DESIGN=$(CLOCK_TREE_DESIGN) $(clock_tree_command))
+
+# every register that core_rst_n resets through buffers alone is released no later than the
+# synchronizer's first stage can see the release, on the final layout's extracted wires at the slow and
+# fast corners; RELEASE_ORDER_FIRST names another register as the first stage
+RELEASE_ORDER_FIRST ?=
+release-order: $(BUILD)/final.def
+	$(call own_check,release_order,RESULTS_DIR=$(OWN) RELEASE_ORDER_DESIGN=$< RELEASE_ORDER_FIRST=$(RELEASE_ORDER_FIRST) \
+	    $(release_order_command))
 
 # power by register group from sign-off's power step, beside an earlier table when POWER_BEFORE is set
 POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
