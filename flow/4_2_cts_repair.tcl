@@ -61,6 +61,99 @@ puts "memory inputs above $input_target ns: [llength $input_buffers] buffered"
 if {[llength $input_buffers]} {
     set_dont_touch [get_cells $input_buffers]
 }
+
+# reset release order
+# The reset-loss flag's register and the reset synchronizer take core_rst_n from one buffered net, so
+# the flag's latest release, with its recovery time and earliest clock, came 0.44 ns (slow) and 0.19 ns
+# (fast) after the earliest release that the first stage can see, with its removal time and latest clock
+# (specification, Reset-loss flag). The first stage's reset therefore takes delay cells beside it, one at
+# a time, until every other register that the pin resets through buffers alone is released 0.1 ns ahead
+# of it at both corners on the estimated wires. The last cell takes the smallest size that reaches that,
+# to keep the stage's recovery slack. The second stage needs no delay, because it takes the first
+# stage's output. The first stage's removal check is off in the constraints and is timed here only for
+# its library time.
+set order_aim 0.1
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+proc buffered_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+            lappend loads {*}[buffered_loads [[$inst findITerm X] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "RESET_B" && [[$inst getMaster] isSequential]} {
+            lappend loads [$inst getName]
+        }
+    }
+    return $loads
+}
+proc rise_arrival {corner pin kind} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "no rise at [get_full_name $pin] in the $corner corner"
+    }
+    expr {$kind eq "early" ? $early : $late}
+}
+proc library_time {corner pin kind} {
+    with_output_to_variable text [list report_checks -to $pin -path_delay [expr {$kind eq "recovery" ? "max" : "min"}] \
+        -scene $corner -digits 4]
+    if {![regexp -line "^\\s*(-?\[0-9.]+)\\s+-?\[0-9.]+\\s+library $kind time\$" $text -> value]} {
+        error "no library $kind time at [get_full_name $pin] in the $corner corner"
+    }
+    return $value
+}
+proc order_margin {corner first registers} {
+    set port [get_ports core_rst_n]
+    set pin [get_pins $first/RESET_B]
+    set first_edge [expr {[rise_arrival $corner $pin early] - [rise_arrival $corner $port early] \
+        - [library_time $corner $pin removal] - [rise_arrival $corner [get_pins $first/CLK] late]}]
+    set margin ""
+    foreach name $registers {
+        set pin [get_pins $name/RESET_B]
+        set edge [expr {[rise_arrival $corner $pin late] - [rise_arrival $corner $port late] \
+            - [library_time $corner $pin recovery] - [rise_arrival $corner [get_pins $name/CLK] early]}]
+        if {$margin eq "" || $first_edge - $edge < $margin} {
+            set margin [expr {$first_edge - $edge}]
+        }
+    }
+    return $margin
+}
+set released [buffered_loads [[$block findBTerm core_rst_n] getNet]]
+set synchronizer [lsearch -all -inline -glob $released u_core_reset.u_sync.*]
+set first [lsearch -inline -glob $synchronizer u_core_reset.u_sync.stage1_q*]
+set direct [lsearch -all -inline -not -glob $released u_core_reset.u_sync.*]
+if {$first eq "" || ![llength $direct]} {
+    error "core_rst_n resets no first stage or no other register through buffers alone: [join $released {, }]"
+}
+unset_path_exceptions -hold -from [get_ports core_rst_n] -to [get_pins $first/RESET_B]
+estimate_parasitics -placement
+set location [lmap value [[$block findInst $first] getLocation] {ord::dbu_to_microns $value}]
+set order_cells {}
+set margins [lmap corner {slow fast} {order_margin $corner $first $direct}]
+while {[tcl::mathfunc::min {*}$margins] < $order_aim} {
+    if {[llength $order_cells] == 6} {
+        error [format "the first stage's reset took 6 delay cells and the release order still has %+.3f and %+.3f ns" {*}$margins]
+    }
+    set index [llength $order_cells]
+    set cell [insert_buffer -buffer_cell [lindex $delay_cells end] -location $location \
+        -load_pins [list $first/RESET_B] \
+        -buffer_name core_reset_delay_$index -net_name core_reset_delayed_$index]
+    $cell rename core_reset_delay_$index
+    [[$cell findITerm X] getNet] rename core_reset_delayed_$index
+    lappend order_cells [$cell getName]
+    estimate_parasitics -placement
+    foreach size $delay_cells {
+        replace_cell [$cell getName] $size
+        estimate_parasitics -placement
+        set margins [lmap corner {slow fast} {order_margin $corner $first $direct}]
+        if {[tcl::mathfunc::min {*}$margins] >= $order_aim} break
+    }
+    puts [format "release order: %s as %s" [$cell getName] [[$cell getMaster] getName]]
+}
+puts [format "release order: %d delay cells, margin %+.3f ns (slow) and %+.3f ns (fast)" [llength $order_cells] {*}$margins]
+if {[llength $order_cells]} {
+    set_dont_touch [get_cells $order_cells]
+}
 detailed_placement
 check_legal $::env(REPORTS_DIR)/4_placement.rpt
 global_connect
