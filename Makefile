@@ -173,12 +173,13 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/def_to_gds.py
 	    -- $(CELL_GDS) > $(LOG_DIR)/gds.log 2>&1 || { tail -5 $(LOG_DIR)/gds.log; exit 1; }
 	@tail -1 $(LOG_DIR)/gds.log
 
-# hand-off views: LEF abstract, Liberty at the slow and fast corners, netlist, SPEF, SDC and GDS,
-# each timing view from a session with that corner's libraries alone, and all from the final layout
 SIGNOFF_NAME := fde-$(REVISION)
 SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
-HANDOFF := build/handoff/$(REVISION)
 BOTH_REVISIONS := $(and $(filter base,$(REVISIONS)),$(filter final,$(REVISIONS)))
+
+# hand-off views: LEF abstract, Liberty at the slow and fast corners, netlist, SPEF, SDC and GDS,
+# each timing view from a session with that corner's libraries alone, and all from the final layout
+HANDOFF := build/handoff/$(REVISION)
 
 # make handoff writes the views of each revision and compares the LEF abstracts of the two
 handoff:
