@@ -23,6 +23,7 @@ set lead_tolerance 0.03
 # leaves less than the specification's lead window, the memories are aimed at the middle of what is
 # left, with a tolerance 0.015 ns inside its edges.
 set lead_low 0.30
+set lead_top 0.40
 set skew_limit 0.55
 set macros {}
 foreach inst [$block getInsts] {
@@ -221,13 +222,17 @@ proc lock_others {changed} {
     return $locked
 }
 
-# A change is judged again on the rerouted wires of the next round. Where sizing the trims in place
+# A change is judged again on the rerouted wires of the next round. Where sizing the trims or the tap
 # left a memory further off than before, their earlier sizes come back and the memory is settled,
 # because the estimate after a change has been seen 0.06 ns off the rerouted result. The last round
-# only brings back sizes, so that every change made is measured.
+# only brings back sizes, so that every change made is measured. A memory still outside the tolerance
+# there takes back the sizes of the round whose lead lay deepest inside the check's window (0.3 to
+# 0.4 ns, and within the skew budget), because one memory whose tap alone was resized swung between
+# two sizes 0.033 ns to either side of its aim and ended 0.003 ns over the skew budget.
 set settled {}
 set ::no_room {}
 set last_state {}
+set history {}
 set rounds 4
 for {set round 0} {$round < $rounds} {incr round} {
     set start_state {}
@@ -260,23 +265,44 @@ for {set round 0} {$round < $rounds} {incr round} {
         set miss [expr {[clock_arrival slow $pin] - $target}]
         set chain [trim_chain $name]
         set cells [lmap trim $chain {[[$block findInst $trim] getMaster] getName}]
-        if {[dict exists $last_state $name]} {
-            lassign [dict get $last_state $name] last_miss last_chain last_cells
-            if {abs($miss) > abs($last_miss) + 0.005 && $chain eq $last_chain && $cells ne $last_cells} {
-                unset_dont_touch [get_cells $chain]
-                foreach trim $chain cell $last_cells {
-                    replace_cell $trim $cell
+        set tap ${name}_clock_tap
+        set measured [expr {$mean - [clock_arrival slow $pin]}]
+        set state [list $miss $chain $cells [[[$block findInst $tap] getMaster] getName] $measured]
+        # sizes to bring back, the tap's with the trims': those of the round before, where this round is
+        # further off, and in the last round, where this one is outside the tolerance, those of the round
+        # whose lead lay deepest inside the window that the clock tree check allows
+        set back {}
+        if {$round == $rounds - 1 && abs($miss) > $tolerance && [dict exists $history $name]} {
+            set upper [expr {min($lead_top, $lead_high)}]
+            set deepest [expr {min($measured - $lead_low, $upper - $measured)}]
+            foreach earlier [dict get $history $name] {
+                set depth [expr {min([lindex $earlier 4] - $lead_low, $upper - [lindex $earlier 4])}]
+                if {$depth > $deepest} {
+                    set back $earlier
+                    set deepest $depth
                 }
-                set_dont_touch [get_cells $chain]
-                lappend changed {*}$chain
-                lappend rewired ${name}_clock_tap
-                lappend settled $name
-                puts [format "clock eco round %d %-16s missed by %+.3f ns against %+.3f ns before, %s back to %s" $round $name \
-                    $miss $last_miss [join [lreverse $chain] " and "] [join [lreverse $last_cells] " and "]]
-                continue
             }
+        } elseif {[dict exists $last_state $name] && abs($miss) > abs([lindex [dict get $last_state $name] 0]) + 0.005} {
+            set back [dict get $last_state $name]
         }
-        dict set last_state $name [list $miss $chain $cells]
+        if {$back ne "" && [lindex $back 1] eq $chain && [lrange $back 2 3] ne [lrange $state 2 3]} {
+            lassign $back last_miss last_chain last_cells last_tap last_lead
+            set sized [concat $chain [list $tap]]
+            unset_dont_touch [get_cells $sized]
+            foreach trim $chain cell $last_cells {
+                replace_cell $trim $cell
+            }
+            replace_cell $tap $last_tap
+            set_dont_touch [get_cells $sized]
+            lappend changed {*}$sized
+            lappend rewired $tap
+            lappend settled $name
+            puts [format "clock eco round %d %-16s missed by %+.3f ns against %+.3f ns before, %s back to %s" $round $name \
+                $miss $last_miss [join [lreverse $sized] " and "] [join [lreverse [concat $last_cells [list $last_tap]]] " and "]]
+            continue
+        }
+        dict set last_state $name $state
+        dict lappend history $name $state
         if {abs($miss) <= $tolerance || $round == $rounds - 1} continue
         set driver [tap_driver $name]
         set driver_name [$driver getName]
