@@ -19,17 +19,34 @@ between them.
 revision    use
 =========== ===================================================================
 fde-base    equalized chips as they leave the inverse transform; OFFSETu reads
-            0 and ignores writes; ID reads 0x0FDE0188 (revision 1)
+            0 and ignores writes; ID reads 0x0FDE01C8 (revision 1)
 fde-final   each user's chips are also derotated by that user's carrier
             offset; OFFSET0 to OFFSET7 are written by the estimator's software
-            and STATUS bits 23:16 show words waiting; ID reads 0x0FDE0288
+            and STATUS bits 23:16 show words waiting; ID reads 0x0FDE02C8
             (revision 2)
 =========== ===================================================================
 
-Both ID values are those of releases 2.0 and 2.1 with USERS = 8. Bits 7:6 (RELEASE)
-read 2, and bits 5:4 (METAL_STEP) read 0 until a metal-only change flips them
-(interface description, Register port). Release 2.2 reads 0x0FDE0198 and
-0x0FDE0298.
+Both ID values are those of release 3.0 with USERS = 8. Bits 7:6 (RELEASE)
+read 3, and bits 5:4 (METAL_STEP) read 0 until a metal-only change flips them
+(interface description, Register port).
+
+Release 3.0 lays out both revisions anew, in the same outline and with the
+same pins and spare groups, from release 2.2's function with four repairs.
+A tap header that waits for a take-on stays at the port with tap_ready low,
+also through a core reset, and a header that reaches the port in the cycle in
+which a block's spectrum copy ends is taken on by that block (specification,
+Tap framing). The register port takes an address phase that comes while its
+reset synchronizer still holds it, whatever drives ahb_hready (interface
+description, Register port). The base revision holds the first core-side
+write after a fabric reset until the core has acknowledged its set, as the
+final revision does. The core-side clock gates are enabled during the core
+reset. Ports, pins, outline, the register map and the port budgets are
+unchanged, so the chip takes the new views and changes nothing else. Two
+points concern the chip's logic at the ports. tap_ready now depends on
+tap_data[63] in the same cycle (interface description, Tap stream), so the
+channel estimator's stream must hold a beat while tap_ready is low and must
+not derive tap_valid or tap_data from tap_ready in the same cycle. A header
+that is discarded or rejected holds tap_ready low for one cycle.
 
 Release 2.0 lays out both revisions anew in the outline and with the pins of
 release 1.3. Its RTL takes release 1.3's rule for a disabled user's header
@@ -324,8 +341,9 @@ word written for its burst. Release 2.0 follows release 1.3.
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ID bits 7:4 read 0 on every release 1.x part, so RELEASE reads 0 there and 2
-on every release 2.x (Revisions). With USERS = 8 the ID reads:
+ID bits 7:4 read 0 on every release 1.x part, so RELEASE reads 0 there, 2
+on every release 2.x and 3 on release 3.0 (Revisions). With USERS = 8 the ID
+reads:
 
 =========== ============ ============
 revision    release 1.2  release 1.3
@@ -338,14 +356,15 @@ Release 1.2 and 1.3 read the same ID, so the block cannot tell them apart.
 Software for a release 1.x part must learn its release from outside the
 block, or follow the rules below, which hold on both.
 
-On release 2.x parts METAL_STEP tells release 2.2 from the earlier ones:
+On release 2.x parts METAL_STEP tells release 2.2 from the earlier ones, and
+RELEASE tells release 3.0 from them all:
 
-=========== ==================== ============
-revision    releases 2.0 and 2.1 release 2.2
-=========== ==================== ============
-fde-base    0x0FDE0188           0x0FDE0198
-fde-final   0x0FDE0288           0x0FDE0298
-=========== ==================== ============
+=========== ==================== ============ ============
+revision    releases 2.0 and 2.1 release 2.2  release 3.0
+=========== ==================== ============ ============
+fde-base    0x0FDE0188           0x0FDE0198   0x0FDE01C8
+fde-final   0x0FDE0288           0x0FDE0298   0x0FDE02C8
+=========== ==================== ============ ============
 
 Releases 2.0 and 2.1 read the same ID, because they have the same function
 and software rules and differ only in the clock period that they are signed
