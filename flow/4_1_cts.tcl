@@ -54,10 +54,11 @@ detailed_placement
 # the wires changes the balance of the branches little, and the clock ECO sets the memory leads on
 # the scaled extraction after routing.
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-# The leaves aim at 0.13 ns of slew at the slow corner, in place of the 0.094 ns that the libraries'
-# pace gives. Sign-off allows 0.15 ns at the typical corner, where the tree is about a third faster,
-# and the sharper edges had cost 0.47 mW of clock power by the estimate here.
-set leaf_slew 0.13
+# The leaves aim at 0.18 ns of slew at the slow corner, in place of the 0.094 ns that the libraries'
+# pace gives. Sign-off allows 0.15 ns at the typical corner, where the tree is about a third faster.
+# The worst clock pin there read 92 ps at an aim of 0.13 ns and 107 ps at 0.16 ns, with 0.12 mW less
+# tree power in the base revision, and the power goals leave the new layouts little room.
+set leaf_slew 0.18
 set tree_nets [list $trunk_end fab_clk]
 foreach gate [get_cells -hierarchical *_gate.u_cell] {
     lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]

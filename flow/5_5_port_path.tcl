@@ -45,33 +45,25 @@ set gate_sizes [lsort -unique [lmap cell [get_lib_cells */[regsub {_[0-9]+$} $ga
 # each corner is read at sign-off's scale of the extracted capacitance, since the fast corner's hold
 # is the bound
 extract_corners $::env(RESULTS_DIR)/5_5_port_path
-set best {}
-set best_score -1e9
+set trials {}
 foreach gate $gate_sizes {
     replace_cell [get_cells $gate_name] [lindex [get_lib_cells */$gate] 0]
     foreach master $candidates {
         replace_cell [get_cells $driver_name] [lindex [get_lib_cells */$master] 0]
         set setup [path_slack max slow]
         set hold [path_slack min fast]
-        set score [expr {min($setup - $setup_goal, $hold - $hold_goal)}]
         puts [format "port path: %-16s %-22s setup %6.3f  hold %6.3f" $gate $master $setup $hold]
-        if {$score > $best_score} {
-            set best_score $score
-            set best [list $gate $master]
-        }
+        lappend trials [list [expr {min($setup - $setup_goal, $hold - $hold_goal)}] $gate $master]
     }
 }
-lassign $best best_gate best_master
-replace_cell [get_cells $gate_name] [lindex [get_lib_cells */$best_gate] 0]
-replace_cell [get_cells $driver_name] [lindex [get_lib_cells */$best_master] 0]
-puts "port path: $gate_name was $gate_start, takes $best_gate; $driver_name was $start_master, takes $best_master"
 
-if {$best_gate ne $gate_start || $best_master ne $start_master} {
-    # placement
-    # every other cell is locked, so that only the two cells move if their new widths need room
+# The estimate keeps the old wires, and a wider cell can move and take other ones, so each pair is
+# placed, routed and timed again, best first, until one clears both goals.
+proc place_and_route {cells} {
+    set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
-        if {$inst eq $driver_inst || $inst eq $gate_inst || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {$inst in $cells || [$inst getPlacementStatus] ne "PLACED"} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -81,11 +73,10 @@ if {$best_gate ne $gate_start || $best_master ne $start_master} {
     }
     check_legal $::env(REPORTS_DIR)/5_5_placement.rpt
 
-    # rerouting
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     global_route -start_incremental
     set touched {}
-    foreach inst [list $driver_inst $gate_inst] {
+    foreach inst $cells {
         foreach iterm [$inst getITerms] {
             lappend touched [$iterm getNet]
         }
@@ -101,27 +92,39 @@ if {$best_gate ne $gate_start || $best_master ne $start_master} {
     set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/5_5_antenna.rpt]
     puts "port path antenna violations: $antenna_count"
     if {$antenna_count > 0} {
-        error "the port path's driver left $antenna_count antenna violations, see $::env(REPORTS_DIR)/5_5_antenna.rpt"
+        error "the port path's cells left $antenna_count antenna violations, see $::env(REPORTS_DIR)/5_5_antenna.rpt"
+    }
+
+    # the router's markers are counted from its report, which it rewrites on each pass
+    set markers 0
+    if {[file exists $::env(REPORTS_DIR)/5_5_route_drc.rpt]} {
+        set markers [regexp -all -line {^\s*violation type} [read [set channel [open $::env(REPORTS_DIR)/5_5_route_drc.rpt]]]]
+        close $channel
+    }
+    puts "port path router markers: $markers"
+    if {$markers > 0} {
+        error "the port path's cells left $markers router markers, see $::env(REPORTS_DIR)/5_5_route_drc.rpt"
     }
 }
-global_connect
 
-# the router's markers are counted from its report, which it rewrites on each pass
-set markers 0
-if {[file exists $::env(REPORTS_DIR)/5_5_route_drc.rpt]} {
-    set markers [regexp -all -line {^\s*violation type} [read [set channel [open $::env(REPORTS_DIR)/5_5_route_drc.rpt]]]]
-    close $channel
+set met 0
+foreach trial [lrange [lsort -real -decreasing -index 0 $trials] 0 3] {
+    lassign $trial score gate master
+    replace_cell [get_cells $gate_name] [lindex [get_lib_cells */$gate] 0]
+    replace_cell [get_cells $driver_name] [lindex [get_lib_cells */$master] 0]
+    place_and_route [list $driver_inst $gate_inst]
+    global_connect
+    extract_corners $::env(RESULTS_DIR)/5_5_port_path
+    set setup [path_slack max slow]
+    set hold [path_slack min fast]
+    puts [format "port path: %s takes %s and %s takes %s, routed: setup %.3f ns, hold %.3f ns" \
+        $gate_name $gate $driver_name $master $setup $hold]
+    if {$setup >= $setup_goal && $hold >= $hold_goal} {
+        set met 1
+        break
+    }
 }
-puts "port path router markers: $markers"
-if {$markers > 0} {
-    error "the port path's driver left $markers router markers, see $::env(REPORTS_DIR)/5_5_route_drc.rpt"
-}
-
-extract_corners $::env(RESULTS_DIR)/5_5_port_path
-set setup [path_slack max slow]
-set hold [path_slack min fast]
-puts [format "port path after rerouting: setup %.3f ns, hold %.3f ns" $setup $hold]
-if {$setup < $setup_goal || $hold < $hold_goal} {
+if {!$met} {
     error [format "tap_data\[63\] to tap_ready: setup %.3f ns, hold %.3f ns against %.2f and %.2f" $setup $hold $setup_goal $hold_goal]
 }
 
