@@ -21,16 +21,23 @@ The lower pictures show the placed cells (green), the 55 spare groups (yellow), 
 release 2.2 takes (cyan squares) and the metal step pairs of ID (magenta, top of the east column)
 over the macros.
 
-Release 2.2 adds STATUS bit 4, RESET_LOST, which records a sample lost at a core reset release, and
-moves ID's metal step to 1, as a metal-only change of release 2.1's routed layouts in both
-revisions: 40 (base) and 53 (final) spare cells are taken in place, no cell is added, moved,
-resized or removed, and only the change's nets are routed again. The change needs new masks for
-Metal1 to Metal4 and Via1 to Via3; Via4 and everything above it are held. Release 2.1, the
-122.88 MHz grade of release 2.0's RTL, stays in the repository, and `make signoff` rebuilds and signs
-off both releases. Release 2.1 gives SIGNOFF PASS in both revisions, and so do both revisions'
-changes (release 2.2), each with every own check and every pin comparison.
-One own target of release 2.1 is open: the global route ends 1 track over its adjusted capacity on
-2 edges (base) and 1 edge (final) (signoff/pending).
+Release 3.0, in progress on this checkout, lays out both revisions anew from release 2.2's function
+with four RTL repairs: a waiting tap header stays at the port, also through a core reset; the
+register port takes an address phase that comes while its reset synchronizer still holds it; the
+base revision holds the first core-side write after a fabric reset until the core has its set; and
+the core-side clock gates are enabled during the core reset. ID reads release 3, metal step 0
+(0x0FDE01C8 and 0x0FDE02C8). Release 3.0 is not signed off yet. Its RTL passes the benches of both
+revisions at both periods, `make power-up` and `make bench-users`. Sign-off runs of its layouts
+in this checkout's build, none of them with `--record`:
+
+| run | flow | fde-base | fde-final |
+|---|---|---|---|
+| A | leaf slew 0.13 ns | SIGNOFF FAIL: power 37.39 mW against the goal of 37.0, and the record of release 2.2 | not finished |
+| C | leaf slew 0.18 ns, port path stage tried in turn | power 36.83 mW, setup +0.235 ns, hold +0.063 ns (`--only power,slack,clocks`) | power check passed; the rest not read |
+
+Release 2.2's metal-only change (eco/, `flow/8_*.tcl`, `signoff/fde-*-eco.toml`,
+`constraints/fde_func_eco.sdc`) is no part of the build from release 3.0 on; it runs from its own
+commit, c2b401a. The tables below are release 2.2's and stay until release 3.0 is signed off.
 
 ## Targets and results
 
