@@ -275,9 +275,8 @@ The final revision takes the base revision's outline settings, so make builds th
 first when the final needs it. Both floorplans place every signal pin from `flow/pins.txt`, the pin
 list of release 1.3's routed layout, and the macros and the spare groups by the same scripts.
 
-`make signoff` builds both revisions from synthesis to GDS, and release 2.2's change of each, runs the
-whole sign-off on each of the four (results in build/signoff/fde-base, fde-final, fde-base-eco and
-fde-final-eco), lists the worst paths, runs the own checks on each (floorplan, scan shift, reset from
+`make signoff` builds both revisions from synthesis to GDS, runs the whole sign-off on each (results
+in build/signoff/fde-base and fde-final), lists the worst paths, runs the own checks on each (floorplan, scan shift, reset from
 X, clock tree), and compares every pin of the two revisions' routed layouts with each other, of each
 layout with `flow/pins.txt`, and of each change with its release. Every check runs, and the target fails at the
 end if any did. `make signoff REVISION=final` takes one revision alone and leaves the comparison of
@@ -291,14 +290,7 @@ without time stamps, so the same DEF gives the same GDS. `make images` draws the
 once (8.138 ns); `CORE_PERIOD=NS` lays out a trial at another period, which sign-off does not read.
 `make correlation` and `make path-classes` read a signed-off layout (Release 2.1).
 
-The ECO targets serve a change of a signed-off release: `make eco-source`, `eco-synth`, `eco-patch`
-and `eco` apply the patches in eco/ to a copy of the RTL and the testbench in build/eco/REVISION,
-synthesize it, compute the logical patch and bring it into the routed layout. `ECO_KIND=metal` (the
-default) takes spares and routes only the change's nets; `ECO_KIND=placed` adds cells beside their
-loads, as release 1.3 did. `ECO=1` points `make signoff`, the own checks, `make handoff`,
-`make images` and `make equivalence` at the change's layout, whose sign-off configuration is
-`signoff/fde-REVISION-eco.toml`, and `ECO=0` at the release's own. Without `ECO`, `make signoff` and
-`make handoff` take both, and also compare each revision's pins and LEF abstract between them.
+The ECO targets of release 2.2 are no longer in the Makefile; they run from commit c2b401a.
 
 ## Test
 
