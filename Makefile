@@ -324,10 +324,11 @@ endef
 
 .PHONY: scan-shift reset-x clock-tree release-order power-groups write-counts
 
-# a layout's chain file must be no newer than its netlist
+# the chain file must list the netlist's scan flip-flops, spares aside, each once: its content, not its
+# date, ties it to the netlist's layout
 scan-shift:
 	@test -f $(NETLIST) -a -f $(SCAN_CHAINS) || { echo "FAIL: $(NETLIST) or $(SCAN_CHAINS) is missing"; exit 1; }
-	@test ! $(SCAN_CHAINS) -nt $(NETLIST) || { echo "FAIL: $(NETLIST) is older than $(SCAN_CHAINS)"; exit 1; }
+	$(call own_check,chain_names,python3 scripts/chain_names.py $(SCAN_CHAINS) $(NETLIST))
 	$(call own_check,scan_shift,$(call netlist_sim_command,scan_shift_tb,scripts/scan_shift_tb.sv $(NETLIST) $(SIM_MODELS) +chains=$(SCAN_CHAINS)))
 
 reset-x:
