@@ -335,6 +335,8 @@ dict for {index entry} $chains {
         set previous $name
     }
 }
+# the port that drives a net through buffers, delay cells and an even number of inverters; hold repair
+# in the shift mode puts delay cells on scan_en's tree
 proc from_port {net} {
     set inverted 0
     for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
@@ -356,7 +358,7 @@ proc from_port {net} {
         set master [[$driver getMaster] getName]
         if {[string match sg13g2_inv_* $master]} {
             set inverted [expr {!$inverted}]
-        } elseif {![string match sg13g2_buf_* $master]} {
+        } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
             return ""
         }
         set net [[$driver findITerm A] getNet]
