@@ -95,6 +95,48 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets [lindex $tree_nets 0] -sink_clustering_size 8 -no_inverters -max_slew $leaf_slew -max_skew 0.08 -apply_ndr none \
     -sink_clustering_max_diameter 60 -latency_as_skew
 clock_tree_synthesis -clk_nets [lindex $tree_nets 1] -sink_clustering_size 8 -no_inverters -max_slew $leaf_slew -max_skew 0.08 -apply_ndr none
+
+# fanout
+# The library's fanout limit of 8 binds the clock nets too, and the builder does not keep the first
+# level under the trunk's end to it: at a leaf slew of 0.18 ns it gave the final revision's trunk end
+# 11 branches. The driver of such a net is cloned beside itself on the same input, and the loads are
+# shared out in order of x, so that every branch keeps the same number of cells from the root.
+set clock_fanout_limit 8
+foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= $clock_fanout_limit
+        || ![regexp {^(clock_trunk_|clkbuf_)} [$driver getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    set loads [lsort -integer -command {apply {{a b} {
+        expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
+    set parts [expr {([llength $loads] + $clock_fanout_limit - 1) / $clock_fanout_limit}]
+    set share [expr {([llength $loads] + $parts - 1) / $parts}]
+    for {set part 1} {$part < $parts} {incr part} {
+        set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_part$part]
+        $clone setLocation {*}[$driver getLocation]
+        $clone setPlacementStatus PLACED
+        set part_net [odb::dbNet_create $block [$net getName]_part$part]
+        $part_net setSigType CLOCK
+        [$clone findITerm A] connect $input
+        [$clone findITerm X] connect $part_net
+        foreach iterm [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] {
+            $iterm disconnect
+            $iterm connect $part_net
+        }
+        set_dont_touch [get_cells [$clone getName]]
+        puts [format "clock fanout: %s drove %d loads; %s takes %d of them" [$net getName] [llength $loads] \
+            [$clone getName] [llength [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]]]
+    }
+}
+global_connect
 detailed_placement
 
 set ::clock_tree_built 1
