@@ -64,6 +64,55 @@ puts "slew eco: [llength $slow] memory inputs above $slew_pick ns"
 set changed {}
 set touched {}
 global_route -start_incremental
+
+# drive capacitance
+# Sign-off's extraction read 301.4 fF at the slow corner on a net that the routed repair left on an
+# sg13g2_buf_1 (limit 300 fF) in the final revision, where the rules here read 291.7 fF, 3.3% less.
+# The nets are read once more on the slow rules with 6% more capacitance, and each driver over its
+# limit there is sized up one step of its own function, in the same reroute as the slew buffers.
+# Memory outputs (a limit of 0 in their views) and the clock tree's cells are left out.
+set cap_margin 1.06
+set margin_rules $::env(RESULTS_DIR)/slow_margin.rules
+exec python3 [file dirname [info script]]/../scripts/scale_rules.py $::env(PLATFORM_DIR)/rcx_patterns.rules \
+    $margin_rules [expr {$::env(RC_SCALE_SLOW) * $cap_margin}]
+proc capacitance_over {rules} {
+    extract_for_timing $rules
+    with_output_to_variable text {report_check_types -max_capacitance -violators -corner slow -digits 4}
+    set found {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin limit cap slack]} continue
+        if {$limit == 0.0} continue
+        lappend found [list $pin $limit $cap]
+    }
+    return $found
+}
+set upsized 0
+foreach entry [capacitance_over $margin_rules] {
+    lassign $entry pin limit cap
+    set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(clkbuf_|clock_)} [$inst getName]] || ![regexp {^(sg13g2_\w+_)(\d+)$} $master -> family size]} {
+        puts [format "capacitance %-32s %.4f pF of %.4f at a 6%% margin, %s not sized" $pin $cap $limit $master]
+        continue
+    }
+    set bigger ""
+    foreach step {2 4 8 16} {
+        if {$step > $size && [[ord::get_db] findMaster $family$step] ne "NULL"} {
+            set bigger $family$step
+            break
+        }
+    }
+    if {$bigger eq ""} {
+        puts [format "capacitance %-32s %.4f pF of %.4f at a 6%% margin, no larger %s" $pin $cap $limit $master]
+        continue
+    }
+    replace_cell [$inst getName] $bigger
+    lappend changed [$inst getName]
+    incr upsized
+    puts [format "capacitance %-32s %.4f pF of %.4f at a 6%% margin: %s from %s to %s" $pin $cap $limit \
+        [$inst getName] $master $bigger]
+}
+puts "capacitance: $upsized drivers sized up"
 foreach entry $slow {
     lassign $entry name slew
     set pin [get_pins $name]
@@ -136,7 +185,13 @@ if {$markers > 0} {
     error "the slew buffers left $markers router markers, see $::env(REPORTS_DIR)/5_4_route_drc.rpt"
 }
 
-extract_for_timing $rc_rules
+set over [capacitance_over $rc_rules]
+foreach entry $over {
+    puts [format "capacitance left %-32s %.4f pF of %.4f" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
+}
+if {[llength $over]} {
+    error "[llength $over] drivers still over their capacitance limit"
+}
 set left [slow_pins $slew_target]
 foreach entry $left {
     puts [format "slew eco left %-32s %.3f ns" {*}$entry]
