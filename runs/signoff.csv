@@ -1,19 +1,19 @@
 name,figure,value
 fde-base,bench_block_cycles,6343
 fde-base,bench_transform_cycles,288
-fde-base,cell_area_um2,545601
+fde-base,cell_area_um2,549928
 fde-base,core_area_um2,2.59573e+06
 fde-base,die_area_um2,2.66261e+06
-fde-base,excepted_endpoints,482
-fde-base,exceptions,15
-fde-base,hold_slack_ns,0.071895
+fde-base,excepted_endpoints,484
+fde-base,exceptions,14
+fde-base,hold_slack_ns,0.063211
 fde-base,max_delays_ns,19.157
 fde-base,period_ns,8.138
-fde-base,power_mw,36.8581
-fde-base,setup_slack_ns,0.421552
-fde-base,synth_cells,31517
-fde-base,timed_endpoints,22517
-fde-base,wire_length_um,2.59962e+06
+fde-base,power_mw,36.8259
+fde-base,setup_slack_ns,0.234823
+fde-base,synth_cells,31616
+fde-base,timed_endpoints,22613
+fde-base,wire_length_um,2.5992e+06
 fde-base-eco,bench_block_cycles,6343
 fde-base-eco,bench_transform_cycles,288
 fde-base-eco,cell_area_um2,545601
@@ -31,19 +31,19 @@ fde-base-eco,timed_endpoints,22537
 fde-base-eco,wire_length_um,2.6081e+06
 fde-final,bench_block_cycles,6343
 fde-final,bench_transform_cycles,288
-fde-final,cell_area_um2,669650
+fde-final,cell_area_um2,677136
 fde-final,core_area_um2,2.59573e+06
 fde-final,die_area_um2,2.66261e+06
-fde-final,excepted_endpoints,1602
-fde-final,exceptions,15
-fde-final,hold_slack_ns,0.066504
+fde-final,excepted_endpoints,1604
+fde-final,exceptions,14
+fde-final,hold_slack_ns,0.051414
 fde-final,max_delays_ns,19.157
 fde-final,period_ns,8.138
-fde-final,power_mw,38.0591
-fde-final,setup_slack_ns,0.166846
-fde-final,synth_cells,38148
-fde-final,timed_endpoints,29627
-fde-final,wire_length_um,2.96105e+06
+fde-final,power_mw,38.2706
+fde-final,setup_slack_ns,0.130741
+fde-final,synth_cells,37957
+fde-final,timed_endpoints,29709
+fde-final,wire_length_um,2.98183e+06
 fde-final-eco,bench_block_cycles,6343
 fde-final-eco,bench_transform_cycles,288
 fde-final-eco,cell_area_um2,669650
