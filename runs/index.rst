@@ -114,6 +114,13 @@ final, release_2_2 K         final stage   +0.139    0.0         +0.069    n/a  
 final, release_2_2 K         sign-off      +0.153    0.0         +0.067    n/a         0      669,650 um2
 base, release_2_1 N          sign-off      +0.422    0.0         +0.072    2           0      545,601 um2
 final, release_2_1 N         sign-off      +0.167    0.0         +0.067    1           0      669,650 um2
+base, release_3_0 A          sign-off      +0.232    0.0         n/a       0           n/a    fails power
+final, release_3_0 A         trial         n/a       n/a         n/a       3           n/a    fails power
+base, release_3_0 C          sign-off      +0.235    0.0         +0.063    1           0      549,928 um2
+final, release_3_0 C         sign-off      +0.213    0.0         +0.056    2           0      fails electrical
+final, release_3_0 D         sign-off      +0.131    0.0         +0.051    1           0      fails electrical
+base, release_3_0 E          sign-off      +0.235    0.0         +0.063    1           0      549,928 um2
+final, release_3_0 E         sign-off      +0.131    0.0         +0.051    1           0      677,136 um2
 ===========================  ============  ========  ==========  ========  ==========  =====  ==============
 
 Figures marked * are the synthesis estimate. Timing is at the slow corner with ideal clocks up to
@@ -183,5 +190,11 @@ the fourth layout, the cell area is that of the standard cells alone.
   taken, the routing of the change's nets with every other wire held, the masks that change, the
   flag's release timing and the runs A to G with the failed ones. Route rows give the router's
   markers in the DRC column.
+- ``release_3_0.rst``: release 3.0, both revisions laid out anew with four RTL repairs: why a new
+  layout and not a metal-only change, runs A to E with the failed ones (power at a leaf slew of
+  0.13 ns, the clock trunk's fanout, the scan enable trace through a delay cell, one net over its
+  capacitance limit), the global route, the port path from tap_data[63] to tap_ready, the release
+  order under both readings of the removal time, and SIGNOFF PASS of both revisions in run E with
+  figures against release 2.2. Run A's rows give sign-off's figures where the run read them.
 - ``pin_comparison.rst``: the pins of the base and final revisions compared on the routed layouts and
   the LEF abstracts, and the comparison failing on a pin moved by one track.
