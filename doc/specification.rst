@@ -583,16 +583,18 @@ requirements at both corners:
   is still held. A sample at such an edge would be lost without being
   flagged.
 
-Both are met by the point at which the flag's reset joins core_rst_n's
-buffered net, late enough for the removal check and early enough for the
-order. Where no point fits both, the first stage's reset is delayed by spare
-buffers. The final stage of the metal-only change checks the order at both
-corners in its release order report and fails if it is broken, and sign-off
-checks the removal. For this, release 2.2's functional constraints give
-core_rst_n the budget of a core input against the mean clock arrival (0 at
-least, 3.5 ns at most) in place of release 2.1's bound for an asynchronous
-release, and keep the hold check from the pin off for the synchronizer's two
-stages alone.
+Both are met by the flag's place on core_rst_n's buffered net, late enough
+for the removal check and early enough for the order. From release 3.0 the
+repair after the clock tree puts delay cells beside the synchronizer's first
+stage on its reset, so that the order holds at both corners. The release
+order check (``make release-order``, one of ``make signoff``'s own checks)
+reads the final layout's extracted wires at the slow and fast corners and
+fails if the order is broken at either; it takes each library removal and
+recovery time with its sign, as the timing check adds it to the clock's
+arrival. Sign-off checks the removal. For this, the functional constraints
+give core_rst_n the budget of a core input against the mean clock arrival
+(0 at least, 3.5 ns at most), and keep the hold check from the pin off for
+the synchronizer's two stages alone.
 
 Control crossing
 ~~~~~~~~~~~~~~~~

@@ -1184,7 +1184,8 @@ metal-only flow:
   (3,144 of 3,144) and on release 2.2 (3,147 and 4,164).
 * The scan shift check refused a chain file newer than the netlist. After the spare stage ran again
   with the same outputs it failed on the base revision's change, whose netlist make keeps by
-  content. For a change it now brings the netlist up to date through make instead.
+  content. For the change it then brought the netlist up to date through make instead; from
+  release 3.0 the guard reads the two files' content (see Own checks of release 3.0's layouts).
 
 ``make handoff`` checks that the DEF and GDS it hands off are the ones that sign-off judged, by the
 hashes in sign-off's report (``scripts/check_signed.py``). It was seen to fail on the base revision's
@@ -1264,6 +1265,30 @@ seeds 1 to 200 it failed then on 28 seeds in the base revision and 56 in the fin
 passes now on every one. Of the final revision's 56, 25 failed only on derotator_clear at the first
 core_clk edge, which is now checked out of reset.
 
+
+Own checks of release 3.0's layouts
+-----------------------------------
+
+``make signoff`` runs the same own checks on each revision's new layout (runs/release_3_0.rst). Three
+were changed with release 3.0:
+
+* The scan shift check's guard compared the dates of the chain file and the netlist. It now reads
+  both (``scripts/chain_names.py``): every register that the chain file lists must be a scan
+  flip-flop of the netlist, once in all chains, and every scan flip-flop but the unused spares must
+  be listed. It failed on a copy of the base revision's chain file short of one register, and on
+  the base revision's chain file against the final revision's netlist (33 listed registers that
+  the netlist does not hold, 1,048 flip-flops on no chain), and passes on both revisions' own
+  files.
+* The floorplan check's trace from each scan enable to scan_en stopped at a delay cell, which hold
+  repair in the shift mode had put at the root of the final revision's scan_en tree, and it failed
+  all 4,161 enables of that routed layout. It now follows delay cells as it follows buffers; with
+  one branch of the base revision's routed tree moved onto another net, it fails 802 enables.
+* The release order check (``make release-order``) is new to the flow. It takes each library
+  removal and recovery time with its sign, as the timing check adds it to the clock's arrival, and
+  failed on all four orders with the synchronizer's second stage named as the first
+  (``RELEASE_ORDER_FIRST``). Release 2.2's
+  check took the removal time's magnitude, under which the final revision's slow-corner margin
+  would be -0.042 ns.
 
 Not covered
 -----------
