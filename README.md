@@ -14,113 +14,103 @@ selected by the define `FDE_FINAL` in its design file alone.
 
 | fde-base | fde-final |
 |---|---|
-| ![base layout](runs/layout_base_2_2.png) | ![final layout](runs/layout_final_2_2.png) |
-| ![base spare cells](runs/spare_map_base_2_2.png) | ![final spare cells](runs/spare_map_final_2_2.png) |
+| ![base layout](runs/layout_base_3_0.png) | ![final layout](runs/layout_final_3_0.png) |
+| ![base spare cells](runs/spare_map_base_3_0.png) | ![final spare cells](runs/spare_map_final_3_0.png) |
 
-The lower pictures show the placed cells (green), the 55 spare groups (yellow), the spares that
-release 2.2 takes (cyan squares) and the metal step pairs of ID (magenta, top of the east column)
-over the macros.
+The pictures are release 3.0's layouts (run E). The lower ones show the placed cells (green), the
+55 spare groups (yellow), none of them taken, and the metal step pairs of ID (magenta, top of the
+east column) over the macros.
 
-Release 3.0, in progress on this checkout, lays out both revisions anew from release 2.2's function
-with four RTL repairs: a waiting tap header stays at the port, also through a core reset; the
-register port takes an address phase that comes while its reset synchronizer still holds it; the
-base revision holds the first core-side write after a fabric reset until the core has its set; and
-the core-side clock gates are enabled during the core reset. ID reads release 3, metal step 0
-(0x0FDE01C8 and 0x0FDE02C8). Release 3.0 is not signed off yet. Its RTL passes the benches of both
-revisions at both periods, `make power-up` and `make bench-users`. Sign-off runs of its layouts
-in this checkout's build, none of them with `--record`:
-
-| run | flow | fde-base | fde-final |
-|---|---|---|---|
-| A | leaf slew 0.13 ns | SIGNOFF FAIL: power 37.39 mW against the goal of 37.0, and the record of release 2.2 | not finished |
-| C | leaf slew 0.18 ns, port path stage tried in turn | power 36.83 mW, setup +0.235 ns, hold +0.063 ns (`--only power,slack,clocks`) | power check passed; the rest not read |
-
-Release 2.2's metal-only change (eco/, `flow/8_*.tcl`, `signoff/fde-*-eco.toml`,
-`constraints/fde_func_eco.sdc`) is no part of the build from release 3.0 on; it runs from its own
-commit, c2b401a. The tables below are release 2.2's and stay until release 3.0 is signed off.
+Release 3.0 lays out both revisions anew from release 2.2's function with four RTL repairs: a
+waiting tap header stays at the port, also through a core reset; the register port takes an
+address phase that comes while its reset synchronizer still holds it; the base revision holds the
+first core-side write after a fabric reset until the core has its set; and the core-side clock
+gates are enabled during the core reset. ID reads release 3, metal step 0 (0x0FDE01C8 and
+0x0FDE02C8). Both revisions are signed off: SIGNOFF PASS in one `make signoff` run (run E in
+runs/release_3_0.rst), with every own check and pin comparison passing, and `make handoff` wrote
+their views from the same build.
 
 ## Targets and results
 
-Figures come from release 2.2's sign-off runs in one build (run J of the base revision's change, run
-K of the final revision's; runs/release_2_2.rst), each with `--record`, so they are the figures in
-runs/signoff.csv; release 2.1's figures from its sign-off in the same build are in brackets where they
-differ. Own checks are those of `make signoff` in the same build. Release 2.1's own table is in
-runs/release_2_1.rst, and release 2.0's, at 8.695 ns, in runs/release_2_0.rst.
+Figures come from release 3.0's sign-off run E, made with `--record`, so they are the figures in
+runs/signoff.csv, and from the own checks of the same `make signoff`. Release 2.2's figures are in
+runs/release_2_2.rst and beside release 3.0's in runs/release_3_0.rst.
 
 | target | limit | fde-base | fde-final | from |
 |---|---|---|---|---|
-| verdict of `signoff run` on release 2.2 (release 2.1) | SIGNOFF PASS | SIGNOFF PASS (SIGNOFF PASS) | SIGNOFF PASS (SIGNOFF PASS) | sign-off |
-| cells added, removed, resized, moved against release 2.1 | 0 each | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off frozen |
-| base layers, pins, pin order, outline, Via4 and up against release 2.1 | unchanged | unchanged | unchanged | sign-off frozen |
-| masks changed (aim: Metal1 to Metal3, Via1, Via2) | | Metal1 to Metal4, Via1 to Via3 | Metal1 to Metal4, Via1 to Via3 | `scripts/mask_changes.py` |
-| spares taken | from the 55 groups | 40 | 53 | `flow/8_1_metal_eco.tcl` |
+| verdict of `signoff run` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 | core clock period | at most 8.138 ns (122.88 MHz); limit 8.695 ns | 8.138 ns | 8.138 ns | sign-off goals |
-| setup at the slow corner, at 8.138 ns | +0.03 ns | +0.422 ns (2.1: +0.422) | +0.153 ns (2.1: +0.167) | sign-off goals |
-| hold, fast corner, func and shift | +0.050 ns | +0.073, +0.073 ns | +0.067, +0.067 ns | sign-off goals |
-| reset-loss flag: release order margin, slow and fast | at least 0 | +0.485, +0.209 ns | +0.677, +0.233 ns | `flow/8_3_metal_final.tcl` |
+| setup at the slow corner, at 8.138 ns | +0.03 ns | +0.235 ns | +0.131 ns | sign-off goals |
+| hold, fast corner, func and shift | +0.050 ns | +0.063, +0.063 ns | +0.051, +0.051 ns | sign-off goals |
+| tap_data[63] to tap_ready: setup slow, hold fast | inside the port budgets | +0.235, +0.175 ns | +0.260, +0.163 ns | sign-off |
+| reset-loss flag: release order margin, slow and fast | at least 0 | +0.415, +0.169 ns | +0.294, +0.133 ns | `make release-order` |
 | fabric clock | 10 ns | met | met | sign-off |
-| power, eight-user workload at 122.88 MHz | 37.0 and 38.6 mW | 36.88 mW (2.1: 36.86) | 38.10 mW (2.1: 38.06) | sign-off goals |
-| clock-pin slew, typical | 150 ps | 96.3 ps | 106.2 ps | sign-off |
+| power, eight-user workload at 122.88 MHz | 37.0 and 38.6 mW | 36.83 mW | 38.27 mW | sign-off goals |
+| clock-pin slew, typical | 150 ps | 104.9 ps | 124.0 ps | sign-off |
 | block cycles, eight users and an update (bench at 29.95 cycles a sample) | 6,708 | 6,343 | 6,343 | bench `test=workload` |
 | transform cycles | 288 | 288 | 288 | bench `test=workload` |
-| core_clk insertion, slow corner | 3.0 ns | 2.07 ns | 2.24 ns | `make clock-tree` |
-| core_clk skew, every sink | 0.55 ns | 0.499 ns | 0.529 ns | `make clock-tree` |
-| memory clock lead, slow corner | 0.3 to 0.4 ns | 0.344 to 0.393 ns | 0.348 to 0.384 ns | `make clock-tree` |
-| static IR drop | 3% | 0.07% (0.82 mV) | 0.05% (0.55 mV) | sign-off |
-| utilization of the scan netlist, spares aside (release 2.1's cells) | 50% (base), near 54% (final) | 50.05% | 62.42%, missed (review finding D7: the offset words) | `make check-floorplan` |
+| core_clk insertion, slow corner | 3.0 ns | 2.12 ns | 2.29 ns | `make clock-tree` |
+| core_clk skew, every sink | 0.55 ns | 0.533 ns | 0.504 ns | `make clock-tree` |
+| memory clock lead, slow corner | 0.3 to 0.4 ns | 0.319 to 0.364 ns | 0.338 to 0.391 ns | `make clock-tree` |
+| static IR drop | 3% | 0.07% (0.80 mV) | 0.05% (0.62 mV) | sign-off |
+| utilization of the scan netlist, spares aside | 50% (base), near 54% (final) | 50.24% | 62.56%, missed (review finding D7: the offset words) | `make check-floorplan` |
 | spare groups, rows within 200 um | 55 groups, every row outside the central channel | 55, 187.2 um | 55, 187.2 um | `make check-floorplan` |
-| metal step pairs abutted, the step's cell driving | both bits | both, step 1 | both, step 1 | `make check-floorplan` |
-| cells, spares aside (release 2.1's synthesis) | about 32,000 | 31,517 | 38,148 | synthesis |
+| metal step pairs abutted, the step's cell driving | both bits | both, step 0 | both, step 0 | `make check-floorplan` |
+| cells from synthesis, spares aside | about 32,000 | 31,616 | 37,957 | sign-off |
 | outline | die 2,001.12 x 1,330.56 um | same | same | sign-off goals |
-| pins | `flow/pins.txt`, identical in both and in both releases | 243, equal to 2.1's | 243, equal to 2.1's and to the base's | `make compare-pins` |
+| pins | `flow/pins.txt`, identical in both revisions and in every release | 243, equal | 243, equal, and equal to the base's | `make compare-pins`, `make handoff` |
 | signal layers | Metal1 to Metal5 | Metal1 to Metal5 | Metal1 to Metal5 | sign-off |
-| global route overflow (release 2.1's layout) | none | 2 edges, 1 track (pending) | 1 edge, 1 track (pending) | flow |
+| global route overflow | none | 1 edge, 1 track (pending) | 1 edge, 1 track (pending) | flow |
 | DRC, LVS, antennas | clean | clean | clean | sign-off |
-| coverage, lines and branches | 90% | 99.3%, 97.7% | 99.5%, 98.4% | sign-off |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 96.7%, 85.0% | 96.7%, 85.0% | sign-off |
+| coverage, lines and branches | 90% | 99.3%, 97.8% | 99.5%, 98.4% | sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 96.7%, 80.0% | 96.7%, 80.0% | sign-off |
 | derotator error against an exact rotation | | | -49.5 dB worst, -55.0 dB rms | model tests |
 | output window against an unblocked MMSE | -20 dB (two paths, either order) | -24.3 dB, -25.4 dB | same | model tests |
-| scan chains | 8, one clock each | 8 shift through, the change's registers in | 8 shift through, the change's registers in | `make scan-shift` |
+| scan chains | 8, one clock each | 8 shift through | 8 shift through | `make scan-shift` |
 | control outputs known after reset | | known | known | `make reset-x` |
+| power-up from random register values | | seeds 1 to 40 pass | seeds 1 to 40 pass | `make power-up` (CI) |
+| tap header cases at USERS 6 and 7 | | pass | pass | `make bench-users` (CI) |
 
 Timing is at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners with extracted
 parasitics, 5% derates and the clock uncertainties, in both modes. The design is one level, so no
-flat timing across a hierarchy is needed. Release 2.2's testbench runs every case at 8.695 ns and
-at 8.138 ns, and the power workload runs at 8.138 ns (verification description, Release 2.2);
-release 2.1's locked testbench runs at 8.695 ns alone. The release order margins are the final
-stage's own check of the reset-loss flag against the synchronizer's first stage (specification,
-Reset-loss flag); sign-off times the flag's removal and recovery itself. The DRC deck runs without the kit's extra rules (`[decks] extra_rules =
-false`), as a release of this size does. The spare cells are left out of the cell figures and the
-utilization; they hold 1,265 cells and 15,268 um2.
+flat timing across a hierarchy is needed. The testbench runs every case at 8.695 ns and at
+8.138 ns, and the power workload runs at 8.138 ns (verification description). The release order
+margins are the own check of the reset-loss flag against the synchronizer's first stage
+(specification, Reset-loss flag); sign-off times the flag's removal and recovery itself. The DRC
+deck runs without the kit's extra rules (`[decks] extra_rules = false`), as a release of this size
+does. The spare cells are left out of the cell figures and the utilization; they hold 1,265 cells
+and 15,268 um2.
 
 ## Open items
 
-`signoff/pending` holds one own target of release 2.1: the global route ends 1 track over the
-adjusted capacity on 2 gcell edges in the base revision and 1 in the final revision, all in or beside
-the central channel. Three attempts on the released placement left edges in both (runs/release_2_1.rst),
-and detailed routing is clean. Release 2.2 freezes the base layers, so the row stays as release 2.1's;
-the placement-side fix for the next placement change is in runs/release_2_2.rst. These are the known
-weaknesses:
+`signoff/pending` holds one own target: the global route ends 1 track over the adjusted capacity on
+1 gcell edge in each revision, at band X's south edge just east of the central channel, where a
+TopMetal1 strap's via stacks take tracks from every signal layer; free tracks are left there and
+detailed routing is clean (runs/release_3_0.rst). These are the known weaknesses:
 
-- Release 2.2 aimed at new masks for Metal1 to Metal3 and their vias alone. Five start nets (base)
-  and six (final) near the register file's read multiplexer had to be routed whole, so Via3 and
-  Metal4 change too (runs/release_2_2.rst).
-- The `[frozen] except` list that the issue asked for names no spare: base_layers sees no change in
-  a spare that keeps its master and place, and an entry that matches no change fails the check. The
-  taken spares are listed in build/eco/REVISION/8_1_spares.txt and in runs/release_2_2.rst instead.
-- The route of the final revision's change left out seven spares over five runs before it
-  converged, and the route stage needed a widening step for a marker between routed nets alone.
-  Its avoid lists repeated from run to run at the fixed thread count of 4; at another count the
-  router's order, and with it the layout, may differ.
+- The margins to the goals are small: the final revision's hold is +0.051 ns against +0.050, and
+  power is 0.17 mW (base) and 0.33 mW (final) under the goals. Power moved by several tenths of a
+  milliwatt with the placement over release 3.0's runs.
+- The port path stage reads the path from tap_data[63] to tap_ready 0.18 to 0.20 ns (setup) and
+  0.08 to 0.09 ns (hold) tighter than sign-off does; the cause was not traced, so the stage's goals
+  are met with room that it does not see.
+- The release order check takes the first stage's library removal time with its sign, as the timing
+  check does. Release 2.2's check took its magnitude, under which the final revision's slow-corner
+  margin would be -0.042 ns (runs/release_3_0.rst).
+- The flow's extraction read 3.3% less capacitance than sign-off's on the one net that failed the
+  capacitance limit in run D. The slew ECO now sizes up every driver over its limit at 6% more
+  capacitance; a larger difference on another net would be seen only by sign-off.
+- 16 of the 20 control mutants are caught in each revision, against 17 in release 2.2 (bar 14);
+  which mutant the new RTL lets survive was not traced.
+- A header with a user at or above USERS can be sent only when USERS is below 8, and sign-off's
+  bench runs USERS = 8 alone. `make bench-users` runs the tap header cases at USERS 6 and 7 in the
+  simulator, without coverage or mutants.
 - The reset-loss flag's set term cannot be tested in scan, because in scan mode the core's reset is
   the pin. The flag's release timing (removal against the mean clock arrival, and the order against
   the synchronizer's first stage) rests on the chip releasing core_rst_n from a register on core_clk
   in its balanced tree (integration notes).
 - After a core reset the bench reads STATUS in the first cycle and once settled; it does not time
   bit 4 in between. After a fabric reset it times it (6 to 9 fab_clk cycles).
-- Release 2.1's locked testbench runs core_clk at 8.695 ns, and its enable_take_on case fails at
-  8.138 ns. Release 2.2's testbench places that write from the period, and every release 2.2 bench
-  run is made at both periods (verification description, Release 2.2).
 - Release 2.0 and release 2.1 parts read the same ID, because the function and the software rules
   are the same, so software cannot tell the 122.88 MHz grade from the ID (integration notes).
 - The memories' read registers are moved beside their pins after global placement by a flow step,
@@ -129,10 +119,9 @@ weaknesses:
   any cell that legalization moves more than 40 um.
 - The rows of the central channel between back-to-back macro rows hold no spare group, because
   groups there left the clock tree no room beside the trunk. Those rows lie up to 322 um from a
-  group. Release 2.2 used 40 and 53 of the 1,265 spares; the northeast groups ran short of buffers
-  in the final revision, where two long nets took a spare multiplexer as their buffer and one cell
-  lies 419 um from its goal (runs/release_2_2.rst).
-- The final revision fills 62.3% of the outline against the requirements' near 54%, because the
+  group. In release 2.2's change the northeast groups ran short of buffers in the final revision
+  (runs/release_2_2.rst).
+- The final revision fills 62.6% of the outline against the requirements' near 54%, because the
   per-user offset words alone take about 40,000 um2 (review finding D7).
 - Five register groups shared with the base revision stay ungated in the final revision: the status
   crossing's two copies, the tap header, the control set and its receiver, 1.29 mW together at
@@ -144,9 +133,9 @@ weaknesses:
 - The weights saturate whenever sigma2 is below 4,096 and both antennas fade at the same bins.
   Paths of nearly equal strength give -7.3 dB against the unblocked equalizer (see the
   specification, Output window).
-- The release of core_rst_n must be placed just after a sample (integration notes). From release
-  2.2 the block records a release that breaks the rule in STATUS bit 4. A late first synchronizer
-  stage is modelled but not simulated.
+- The release of core_rst_n must be placed just after a sample (integration notes). The block
+  records a release that breaks the rule in STATUS bit 4. A late first synchronizer stage is
+  modelled but not simulated.
 - Release 1.2 and release 1.3 parts read the same ID, so software for a 1.x part must know its
   release from elsewhere (integration notes, Earlier releases).
 - Mutants that no port can show survive in each revision, among them one that holds the output
@@ -156,41 +145,44 @@ weaknesses:
 - The east column beside the tables is 244 um, below the plan's 250 um, and band X sits one point
   over 65% local density. Both are accepted in the frozen outline (review findings F1 and F2).
 
-## Release 2.2
+## Release 3.0
 
-Release 2.2 is commit c2b401a and holds release 2.1 and its change in both revisions; the commits
-after it change only documents, pictures and run records. In the same build, release 2.1 was signed
-off again in both revisions after the GDS writer stopped writing time stamps.
+Release 3.0's sign-off record is commit 642a802; the commits after it change only documents, run
+records and pictures. Its run record is runs/release_3_0.rst.
 
 | configuration | `make signoff` | own checks | signed off |
 |---|---|---|---|
-| fde-base (release 2.1) | SIGNOFF PASS | all pass | yes |
-| fde-final (release 2.1) | SIGNOFF PASS | all pass | yes |
-| fde-base-eco (release 2.2) | SIGNOFF PASS (run J) | all pass (scan shift after its guard was fixed, run again alone) | yes |
-| fde-final-eco (release 2.2) | SIGNOFF PASS (run K) | all pass | yes |
+| fde-base | SIGNOFF PASS (run E) | all pass | yes |
+| fde-final | SIGNOFF PASS (run E) | all pass | yes |
 
-To rebuild both releases from a clean checkout:
+To rebuild it from a clean checkout:
 
 ```
 git clone <this repository> fde && cd fde
-make signoff                  # release 2.1 (ECO=0) and release 2.2 (ECO=1) of both revisions:
-                              # layouts, sign-off, own checks and pin comparisons
-make handoff                  # views of both releases in build/handoff/{base,final}{,-eco}
-make signoff ECO=0            # release 2.1 alone
-make signoff ECO=1            # release 2.2 alone, from release 2.1's layouts
+make signoff                  # both revisions: layouts, sign-off, own checks and pin comparisons
+make handoff                  # views of both revisions in build/handoff/{base,final}
 ```
 
-Release 2.2's layout is made by `make eco`: the patches in eco/ are applied to a copy of the RTL and
-the testbench and synthesized, the logical patch is computed and mapped onto the spares' kinds,
-`flow/8_1_metal_eco.tcl` takes the spares, `flow/8_2_metal_route.tcl` routes the change's nets
-(up to eight times, leaving out a spare whose pins it cannot reach, and stopping when a run names no new one), and `flow/8_3_metal_final.tcl`
-writes the netlist and the timing and release order reports. The layouts repeat exactly at a fixed
-thread count; the release was built with 4, the default.
+The layouts repeat exactly at a fixed thread count; release 3.0's were built with 4, the default
+(`make gds` and `make gds REVISION=final`), and its sign-off ran with `make signoff
+SIGNOFF_ARGS=--record THREADS=14` on those layouts. `THREADS` is not part of a stage's inputs, so
+built layouts are not made again at another count.
 
 ## Earlier releases
 
-Release 2.1 (commit 298b520, runs/release_2_1.rst) is the layout that release 2.2 changes, and this
-checkout rebuilds it with `make signoff ECO=0`. Its own commit signs it off alone:
+Release 2.2 (commit c2b401a, runs/release_2_2.rst) is the metal-only change of release 2.1's
+layouts that adds STATUS bit 4 (RESET_LOST). Its scripts and patches (eco/, `flow/8_*.tcl`,
+`signoff/fde-*-eco.toml`, `constraints/fde_func_eco.sdc`) stay in this checkout outside the build
+and CI, and run from its own commit, which also rebuilds release 2.1's layouts that it changes:
+
+```
+git worktree add ../fde-2.2 c2b401a && cd ../fde-2.2
+make signoff                  # release 2.1 (ECO=0) and release 2.2 (ECO=1) of both revisions
+make handoff                  # views of both releases in build/handoff/{base,final}{,-eco}
+```
+
+Release 2.1 (commit 298b520, runs/release_2_1.rst) is the layout that release 2.2 changes. Its own
+commit signs it off alone:
 
 ```
 git worktree add ../fde-2.1 298b520 && cd ../fde-2.1
@@ -244,16 +236,16 @@ notes keep the tap and offset-word rules of releases 1.2 and 1.3 for software of
 | scripts/ | the project's own checks and small generators |
 | tools/ | synthesis, the tools' command lines, hooks and versions (see tools/README.rst) |
 | signoff/ | the sign-off configurations, the locked limits and the pending list |
+| eco/ | release 2.2's change: its plan, the RTL and testbench patches and the patched copies' design files, which run from commit c2b401a |
 
-| eco/ | release 2.2's change: its plan, the RTL and testbench patches and the patched copies' design files |
-
-A later change goes into eco/ as patches (integration notes, Metal-only changes).
+A later metal-only change goes into eco/ as patches (integration notes, Metal-only changes).
 
 ## Tools
 
 The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD and KLayout, Verilator, Python 3 with
-pytest and numpy, and the installed `signoff` command, which is the project's sign-off. An ECO also
-needs GNU patch and yosys-abc (for the proof of its logical patch). Synthesis, placement and
+pytest and numpy, and the installed `signoff` command, which is the project's sign-off. Release
+2.2's metal-only change, from its own commit, also needs GNU patch and yosys-abc (for the proof of
+its logical patch). Synthesis, placement and
 routing, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst).
 
 ## Build
@@ -276,10 +268,11 @@ first when the final needs it. Both floorplans place every signal pin from `flow
 list of release 1.3's routed layout, and the macros and the spare groups by the same scripts.
 
 `make signoff` builds both revisions from synthesis to GDS, runs the whole sign-off on each (results
-in build/signoff/fde-base and fde-final), lists the worst paths, runs the own checks on each (floorplan, scan shift, reset from
-X, clock tree), and compares every pin of the two revisions' routed layouts with each other, of each
-layout with `flow/pins.txt`, and of each change with its release. Every check runs, and the target fails at the
-end if any did. `make signoff REVISION=final` takes one revision alone and leaves the comparison of
+in build/signoff/fde-base and fde-final), lists the worst paths, runs the own checks on each
+(floorplan on the placed and on the routed layout, scan shift, reset from X, clock tree, release
+order), and compares every pin of the two revisions' routed layouts with each other and of each
+layout with `flow/pins.txt`. Every check runs, and the target fails at the end if any did.
+`SIGNOFF_ARGS=--record` makes sign-off write its figures to runs/signoff.csv. `make signoff REVISION=final` takes one revision alone and leaves the comparison of
 the two out. `make handoff`, after `make signoff`, writes each revision's GDS, LEF abstract, netlist,
 Liberty and SPEF at the slow and fast corners, and the SDC of each mode, from its final layout and
 sign-off's extraction to build/handoff/base and build/handoff/final, and compares the pins of the two
@@ -288,7 +281,7 @@ for byte, the files that sign-off judged, by the hashes in sign-off's report; th
 without time stamps, so the same DEF gives the same GDS. `make images` draws the layout and the spare groups into the build folder's reports.
 `THREADS` (default 4) sets the thread count of every stage. The constraints give core_clk's period
 once (8.138 ns); `CORE_PERIOD=NS` lays out a trial at another period, which sign-off does not read.
-`make correlation` and `make path-classes` read a signed-off layout (Release 2.1).
+`make correlation` and `make path-classes` read a signed-off layout (runs/release_2_1.rst).
 
 The ECO targets of release 2.2 are no longer in the Makefile; they run from commit c2b401a.
 
@@ -298,14 +291,11 @@ The ECO targets of release 2.2 are no longer in the Makefile; they run from comm
 make ci
 ```
 
-runs the model's tests, then three groups side by side: `signoff run signoff/fde.toml --only
+runs the model's tests, then two groups side by side: `signoff run signoff/fde.toml --only
 lock,design,bench,coverage,mutants` and `signoff run signoff/fde-final.toml --only
-lock,design,bench`, then `make power-up`; the base flow through placement with the floorplan check,
-equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed design; and
-the bench of release 2.2's patched copies of both revisions at both periods (`signoff run
-signoff/fde-REVISION-eco.toml --only lock,design,bench`). `.ci/run` installs what these use and
-calls it. On release 2.2's last code commit (8a9573e), `.ci/run` passed in a clean clone with an
-empty HOME in 346 s, on a machine busy with sign-off runs.
+lock,design,bench`, then `make power-up` and `make bench-users`; and the base flow through
+placement with the floorplan check, equivalence of the placed netlist with the RTL, and `signoff run
+--early` on the placed design. `.ci/run` installs what these use and calls it. On 7c5b8f3, `.ci/run` passed in a clean clone with an empty HOME in 726 s.
 
 `make power-up` runs the testbench's `power_up` run in the simulator with every register of the
 design starting at a random value, once for each of the seeds 1 to 40, in both revisions (logs in
