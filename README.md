@@ -295,7 +295,7 @@ runs the model's tests, then two groups side by side: `signoff run signoff/fde.t
 lock,design,bench,coverage,mutants` and `signoff run signoff/fde-final.toml --only
 lock,design,bench`, then `make power-up` and `make bench-users`; and the base flow through
 placement with the floorplan check, equivalence of the placed netlist with the RTL, and `signoff run
---early` on the placed design. `.ci/run` installs what these use and calls it. On 7c5b8f3, `.ci/run` passed in a clean clone with an empty HOME in 726 s.
+--early` on the placed design. `.ci/run` installs what these use and calls it. On cc53bf2, `.ci/run` passed in a clean clone with an empty HOME in 748 s.
 
 `make power-up` runs the testbench's `power_up` run in the simulator with every register of the
 design starting at a random value, once for each of the seeds 1 to 40, in both revisions (logs in
