@@ -223,8 +223,10 @@ below). At every core_clk period from 8.138 to 8.695 ns such a write takes
 10 to 12 wait states, because each of the four phases of its request and
 acknowledge crosses a two-stage synchronizer between asynchronous clocks. A
 set that is being sent again after a reset of either side is waited for too,
-so the first such write after a reset takes up to 21 wait states. A write to
-any other address completes without wait states.
+so the first such write after a reset takes up to 21 wait states, and up to
+24 where its address phase is kept at a fabric reset release (25 where it is
+kept from the edge that the release meets). A write to any other address
+completes without wait states.
 
 ========= =========== ====== ==================================================
 address   name        access function
