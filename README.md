@@ -109,6 +109,9 @@ detailed routing is clean (runs/release_3_0.rst). These are the known weaknesses
   the pin. The flag's release timing (removal against the mean clock arrival, and the order against
   the synchronizer's first stage) rests on the chip releasing core_rst_n from a register on core_clk
   in its balanced tree (integration notes).
+- The bench takes 10 to 40 wait states for a core-side write at a fabric reset release, not the
+  interface description's bound of 24 (25 from the edge that the release meets), which was derived
+  from the RTL and not observed in simulation.
 - After a core reset the bench reads STATUS in the first cycle and once settled; it does not time
   bit 4 in between. After a fabric reset it times it (6 to 9 fab_clk cycles).
 - Release 2.0 and release 2.1 parts read the same ID, because the function and the software rules
